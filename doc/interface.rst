@@ -1,0 +1,281 @@
+..
+   ---------------------------------------------------------------------------
+   interface.rst
+   Ports, protocols and registers of cgt_cluster
+   ---------------------------------------------------------------------------
+
+===============================
+jayapura-cgt cluster: interface
+===============================
+
+1 Ports
+=======
+
+cgt_cluster has the ports below. Every port except the clocks and resets is
+synchronous to the clock named in the table, sampled and driven at its rising
+edge. Budgets are the external delays that the specification gives, counted
+from the mean clock arrival at the cluster's port registers.
+
+============================ ===== ===== ======== ======= =====================================
+Port                         Dir   Width Clock    Budget  Function
+============================ ===== ===== ======== ======= =====================================
+clk                          in    1     ..       ..      core clock, 850 MHz
+rst_n                        in    1     async    ..      core reset, active low
+reg_clk                      in    1     ..       ..      register port clock, 100 MHz
+reg_rst_n                    in    1     async    ..      register port reset, active low
+reg_req                      in    1     reg_clk  4 ns    access request
+reg_we                       in    1     reg_clk  4 ns    1 write, 0 read
+reg_addr                     in    16    reg_clk  4 ns    byte address
+reg_wdata                    in    32    reg_clk  4 ns    write data
+reg_ack                      out   1     reg_clk  4 ns    access done
+reg_rdata                    out   32    reg_clk  4 ns    read data, valid with reg_ack
+reg_irq                      out   1     reg_clk  4 ns    STATUS.DONE and CTRL.IRQ_ENABLE
+noc_in_valid                 in    1     clk      530 ps  load beat offered
+noc_in_ready                 out   1     clk      530 ps  load beat accepted
+noc_in_data                  in    256   clk      530 ps  four 64-bit lanes
+noc_out_valid                out   1     clk      530 ps  unload beat offered
+noc_out_ready                in    1     clk      530 ps  unload beat accepted
+noc_out_data                 out   256   clk      530 ps  four 64-bit lanes
+halo_w_tx_up                 out   1     clk      640 ps  this cluster's core is out of reset
+halo_w_tx_valid              out   1     clk      640 ps  flit sent west
+halo_w_tx_row                out   1     clk      640 ps  tile row of the flit (0 south)
+halo_w_tx_data               out   64    clk      640 ps  two points
+halo_w_tx_credit             in    1     clk      640 ps  one flit credit from the west
+halo_w_rx_up                 in    1     clk      640 ps  west partner is out of reset
+halo_w_rx_valid              in    1     clk      640 ps  flit received from the west
+halo_w_rx_row                in    1     clk      640 ps  tile row of the flit
+halo_w_rx_data               in    64    clk      640 ps  two points
+halo_w_rx_credit             out   1     clk      640 ps  one flit credit to the west
+halo_e_*                     ..    ..    clk      640 ps  east link, as halo_w_*
+red_tx_valid                 out   1     clk      590 ps  cluster sums sent
+red_tx_data                  out   64    clk      590 ps  D (63:32) and G (31:0)
+red_rx_valid                 in    1     clk      590 ps  global sums received
+red_rx_data                  in    64    clk      590 ps  D (63:32) and G (31:0)
+scan_en                      in    1     ..       ..      scan shift enable
+scan_mode                    in    1     ..       ..      scan test mode
+scan_in                      in    19    ..       ..      chain inputs
+scan_out                     out   19    ..       ..      chain outputs
+============================ ===== ===== ======== ======= =====================================
+
+Scan chains 0 to 15 run through the tiles (chain 2 t + m is chain m of tile
+t), chains 16 and 17 through the top's clk flops and chain 18 through its
+reg_clk flops. scan_en and scan_mode are held low in the functional mode.
+
+2 Register port
+===============
+
+2.1 Protocol
+------------
+
+The register port uses a four-phase handshake on reg_clk. The host raises
+reg_req with reg_we, reg_addr and reg_wdata stable. The cluster performs the
+access in the core domain and raises reg_ack, with reg_rdata valid for a
+read. The host then lowers reg_req, and the cluster lowers reg_ack. The host
+may raise reg_req again in the cycle after it sees reg_ack low. Address bits
+1:0 are ignored.
+
+An access takes about eight reg_clk cycles from reg_req to reg_ack, because
+it crosses to clk and back through two-flop synchronisers.
+
+2.2 Registers
+-------------
+
+The registers are listed in the following table. Unlisted addresses read as
+0 and ignore writes, and are acknowledged like the others. RW1C bits are
+cleared by writing 1.
+
+====== =============== ====== ============ ===================================
+Offset Name            Access Reset        Function
+====== =============== ====== ============ ===================================
+0x00   ID              RO     0x43475401   identifies the cluster
+0x04   CTRL            RW     0x0000000E   solve and link configuration
+0x08   CMD             WO     ..           START, LOAD, UNLOAD; reads 0
+0x0C   STATUS          RO/W1C 0x00000000   state and outcome of the last solve
+0x10   TOL             RW     0x00000000   binary32 stop tolerance on g
+0x14   MAX_ITER        RW     0x00000010   ITERATE sweeps at most (15:0)
+0x18   ITER            RO     0x00000000   ITERATE sweeps run in the last solve
+0x1C   XFER            RW     0x00000000   transfer set-up
+0x20   RESULT_G        RO     0x00000000   last global g received
+0x24   RESULT_D        RO     0x00000000   last global d received
+0x28   ALPHA           RO     0x00000000   last a computed
+0x2C   BETA            RO     0x00000000   last b computed
+0x30   PERF_SWEEP      RO     0x00000000   worst sweep time of the last solve
+0x34   PERF_REDUCTION  RO     0x00000000   worst reduction time of the last solve
+0x38   PERF_ITERATION  RO     0x00000000   worst iteration time of the last solve
+====== =============== ====== ============ ===================================
+
+The CTRL fields are shown in the following table.
+
+==== ============= =========================================================
+Bit  Name          Function
+==== ============= =========================================================
+0    X0_ZERO       x0 is zero: HALO on r and no RESIDUAL
+1    LOOPBACK      the collector's sums feed the scalar unit; red_rx unused
+2    WEST_BOUNDARY the west link is a boundary
+3    EAST_BOUNDARY the east link is a boundary
+4    IRQ_ENABLE    reg_irq follows STATUS.DONE
+==== ============= =========================================================
+
+The CMD fields are shown in the following table. A write may set several.
+
+==== ======== ===========================================================
+Bit  Name     Function
+==== ======== ===========================================================
+0    START    run a solve
+1    LOAD     load COUNT words from the NoC into the XFER plane and row
+2    UNLOAD   unload COUNT words of the XFER plane and row to the NoC
+==== ======== ===========================================================
+
+The STATUS fields are shown in the following table. START clears bits 8 to
+13 when the solve begins.
+
+==== ============= ====== ==================================================
+Bit  Name          Access Function
+==== ============= ====== ==================================================
+0    BUSY          RO     a solve is running, drain included
+1    XFER_BUSY     RO     a load or unload is in progress
+2    START_PENDING RO     a start waits for the transfer to finish
+3    WEST_UP       RO     halo_w_rx_up as seen by the core
+4    EAST_UP       RO     halo_e_rx_up as seen by the core
+8    DONE          RW1C   the last solve has ended
+9    CONVERGED     RW1C   it ended with g at or below TOL
+10   LIMIT         RW1C   it ended at MAX_ITER
+11   BREAKDOWN     RW1C   it ended on a non-finite a or b
+12   LINK_LOST     RW1C   it ended, or never started, on a link that was down
+13   NONFINITE     RW1C   a non-finite result occurred in the solve
+14   CMD_ERROR     RW1C   a command was refused
+==== ============= ====== ==================================================
+
+The XFER fields are shown in the following table.
+
+====== ========= ======================================================
+Bits   Name      Function
+====== ========= ======================================================
+2:0    PLANE     0 x, 1 r, 2 p, 3 w, 4 s, 5 z; 6 and 7 refuse the command
+4      ROW       tile row, 0 south (tiles 0 to 3), 1 north (tiles 4 to 7)
+15:8   FIRST     first word
+23:16  COUNT     words less one (0 to 255 give 1 to 256 words)
+====== ========= ======================================================
+
+The three PERF registers count clk cycles. PERF_SWEEP is the worst over the
+tiles and the ITERATE sweeps of the last solve, from a tile's first update
+issue of a sweep to its last issue plus one issue interval. PERF_REDUCTION
+is the worst time from the last tile's partial-sum register to the last
+scalar register of the same sweep. PERF_ITERATION is the worst time from
+the first update issue of one ITERATE sweep to the first of the next.
+
+3 NoC port
+==========
+
+A load or unload is set up in XFER and started by CMD. Lane c of a beat
+(noc_in_data or noc_out_data bits 64 c + 63 to 64 c) is word FIRST + k
+(modulo 256) of the selected plane of the tile in column c of the selected
+row, for beat k. A word holds two points, the even point in bits 31:0.
+
+During a load, noc_in_ready is high until COUNT + 1 beats have been
+accepted. During an unload, noc_out_valid rises when the first word is
+ready, and each word stays on noc_out_data until noc_out_ready accepts it.
+noc_out_valid may fall between words while the cluster reads ahead, but
+never while a word waits. At every other time noc_in_ready and noc_out_valid
+are low, and a beat offered on noc_in is left waiting.
+
+4 Cluster halo links
+====================
+
+4.1 Flits
+---------
+
+The west and east links are alike. A flit carries two points of the edge
+column of one tile: the west link sends column 0 of tiles 0 and 4, the east
+link column 15 of tiles 3 and 7. halo_*_tx_row names the tile row (0 for the
+south tile, 1 for the north tile), and the flit holds local rows 2 m (bits
+31:0) and 2 m + 1 (bits 63:32). A sweep sends 16 flits for each tile row on
+each link that is not a boundary. A received flit goes to the tile of the
+named row at the same edge, and its points fill that tile's ring in order.
+
+4.2 Credits and levels
+----------------------
+
+A sender may have at most as many flits outstanding as it holds credits. Its
+credit counter starts at zero, gains one for each cycle with
+halo_*_tx_credit high, and loses one for each flit sent. The receiver grants
+4 credits, one a cycle, once it sees the partner's up level high, and then
+returns one credit for each flit that leaves its link buffer.
+
+halo_*_tx_up is high while the core is out of reset. While the partner's
+level (halo_*_rx_up) is low, a link clears its credit counter and its link
+buffers, the edge tiles' rings on that side are emptied, and no credit is
+granted. A running solve then ends with STATUS.LINK_LOST.
+
+A link set as a boundary by CTRL sends no flits, grants no credits and
+ignores what it receives. Its up level is still driven.
+
+5 Reduction link
+================
+
+After each INIT and ITERATE sweep the cluster sends its sums (G, D) as one
+pulse of red_tx_valid. With CTRL.LOOPBACK clear it then waits for one pulse
+of red_rx_valid with the global sums. A pulse of red_rx_valid while no reply
+is awaited is ignored.
+
+6 Resets
+========
+
+What a reset of one domain does at the ports is shown in the following
+table. A reset counts from its synchronised assertion, two edges of its own
+clock after the pin falls, to its synchronised release, two edges after the
+pin rises.
+
+============= ===================================== ===================================
+Port          While rst_n is asserted               While reg_rst_n is asserted
+============= ===================================== ===================================
+noc_in_ready  low                                   unchanged
+noc_out_valid low                                   unchanged
+halo tx_up    low                                   unchanged
+halo tx_valid low                                   unchanged
+halo rx_credit low; no credit is granted            unchanged
+red_tx_valid  low                                   unchanged
+reg_ack       low until the core leaves reset       low; reg_req is ignored
+reg_irq       low                                   low
+============= ===================================== ===================================
+
+A core reset aborts a running solve and a transfer in progress, and returns
+every register of the core to its reset value. A register access that is in
+flight during a core reset completes after the core leaves reset, and is
+then carried out on the reset registers. A register port reset drops the
+access in flight. The core finishes that access if it has seen it, and its
+acknowledge is discarded.
+
+The first cycle after each reset ends is an ordinary cycle: a register
+request raised in the first reg_clk cycle after reg_rst_n is released is
+served, and a beat offered on noc_in in the first clk cycle after rst_n is
+released waits, as at any time with no load in progress.
+
+7 Requests that meet
+====================
+
+The outcome where two requests meet on one register or resource is shown in
+the following table.
+
+=============================================== ==============================================
+Case                                            Outcome
+=============================================== ==============================================
+CTRL, TOL or MAX_ITER written during a solve    register changes; the solve keeps the values
+                                                captured at its start
+XFER written during a transfer                  register changes; the transfer keeps its own
+START during a solve                            refused, CMD_ERROR
+START during a load or unload                   held (START_PENDING) until the last beat is
+                                                accepted, then the solve starts
+START with LOAD or UNLOAD in one write          the transfer runs first, then the solve
+LOAD or UNLOAD during a solve or transfer       refused, CMD_ERROR
+LOAD and UNLOAD in one write                    both refused, CMD_ERROR
+LOAD or UNLOAD with PLANE 6 or 7                refused, CMD_ERROR
+load beat offered during a solve                not accepted (noc_in_ready low)
+credit and flit in the same cycle on a link     both take effect; the counter is unchanged
+flits of both edge tiles ready in one cycle     one is sent, the other next, in turn
+                                                (south first after a north flit and the
+                                                reverse)
+START with a link down that is not a boundary   no sweep runs; DONE and LINK_LOST
+STATUS bit written 1 while it is being set      set wins
+register access in the first cycle after reset  served as usual
+=============================================== ==============================================

@@ -1,0 +1,570 @@
+..
+   ---------------------------------------------------------------------------
+   spec.rst
+   Specification of the jayapura-cgt cluster
+   ---------------------------------------------------------------------------
+
+=====================================
+jayapura-cgt cluster: specification
+=====================================
+
+1 Design
+========
+
+The jayapura-cgt cluster solves A x = b on a 64 x 64 part of a structured
+grid with pipelined conjugate gradients. A is the five-point Laplacian with
+unit coefficients::
+
+   (A u)(i, j) = 4 u(i, j) - u(i-1, j) - u(i+1, j) - u(i, j-1) - u(i, j+1)
+
+The grid spacing is folded into b by the host. The chip chains 32 clusters
+from west to east, so a cluster exchanges halo points with its west and east
+neighbours only. Its north and south edges are the domain boundary, where u
+is 0.
+
+The cluster (cgt_cluster) contains eight hardened tiles (cgt_tile, instances
+u_tile_0 to u_tile_7) and a central spine with the shared units. Each tile
+owns 16 x 32 points, keeps six vector planes in six single-port SRAMs and
+runs one sweep over all its points per iteration. The spine holds the NoC
+load and unload port, the partial-sum collector, the scalar unit, the
+sequencer, the register port and the two cluster halo links. The core runs
+at 850 MHz (clk, 1.176 ns). The register port runs on reg_clk at 100 MHz,
+asynchronous to clk.
+
+The ports and registers are given in the interface specification (Cluster
+interface). This document gives the function, the arithmetic, the
+micro-architecture and the physical plan.
+
+2 Algorithm
+===========
+
+2.1 Iteration
+-------------
+
+The solver uses the pipelined CG recurrences of Ghysels and Vanroose. Every
+iteration is one sweep over all points of every tile. A sweep applies the
+operations below to each point, in this order of dependence. Primes mark the
+values written back by the sweep. The scalars a (alpha) and b (beta) of a
+sweep are computed from the two global dot products accumulated by the sweep
+before it.
+
+The operations of one point in an ITERATE sweep are listed in the following
+table.
+
+==== =============================== =============
+Step Operation                       Unit
+==== =============================== =============
+1    q = A w (old w, halo at edges)  stencil adder
+2    z' = fma(b, z, q)               FMA
+3    s' = fma(b, s, w)               FMA
+4    p' = fma(b, p, r)               FMA
+5    x' = fma(a, p', x)              FMA
+6    r' = fma(-a, s', r)             FMA
+7    w' = fma(-a, z', w)             FMA
+8    g_l = fma(r', r', g_l)          FMA
+9    d_l = fma(w', r', d_l)          FMA
+==== =============================== =============
+
+Steps 2 to 9 are eight FMA operations a point. With FMA_PIPES = 2 a point
+issues every 4 cycles, so the 512 points of a tile take 2,048 cycles. The
+stencil always reads the values of w from before the sweep, including those
+of the neighbouring points that the sweep has already updated.
+
+2.2 Sweep kinds
+---------------
+
+The same sweep engine runs every phase of a solve. Each kind reads one plane
+through the stencil, writes some planes and sends the boundary of one plane
+to the neighbours, as the following table shows.
+
+============ ============= =================================== =============== =========
+Kind         Stencil input Writes                              Sends boundary  Sums
+============ ============= =================================== =============== =========
+HALO         none          nothing                             x or r (old)    no
+RESIDUAL     x             r' = fma(q, -1.0, r)                r' (new)        no
+INIT         r             w' = q, p' = s' = z' = +0           w' (new)        g_0, d_0
+ITERATE      w             steps 2 to 9                        w' (new)        g, d
+============ ============= =================================== =============== =========
+
+In INIT the sums are g_l = fma(r, r, g_l) and d_l = fma(w', r, d_l), with r
+unchanged. A solve runs the kinds in this order:
+
+1. HALO on x, then RESIDUAL, when CTRL.X0_ZERO is 0 (general x0, r loaded
+   with b).
+2. HALO on r, when CTRL.X0_ZERO is 1 (x0 = 0, r loaded with b). RESIDUAL
+   is skipped.
+3. INIT.
+4. ITERATE, until a stop.
+
+Each sweep reads, at its edges, the boundary points that the neighbours sent
+in the sweep before it. HALO reads no halo points.
+
+2.3 Scalars and stop rules
+--------------------------
+
+The global sums g_i and d_i of sweep i (INIT is sweep 0) are the sums over
+all clusters. The scalar unit computes the scalars of the next ITERATE
+sweep::
+
+   i = 0:   b_0 = +0                      a_0 = g_0 / d_0
+   i > 0:   b_i = g_i / g_(i-1)           a_i = g_i / (d_i - b_i g_i / a_(i-1))
+
+The exact operation sequence is given in section 3.5. After the sums of a
+sweep arrive, the sequencer decides in this order:
+
+1. Converged: g_i is not NaN and g_i <= TOL (binary32 comparison, with -0
+   equal to +0). The solve stops with STATUS.CONVERGED.
+2. Limit: the number of ITERATE sweeps run in this solve equals MAX_ITER.
+   The solve stops with STATUS.LIMIT.
+3. Breakdown: a_i or b_i is infinite or NaN. The scalars are never
+   broadcast. The solve stops with STATUS.BREAKDOWN, and x keeps the last
+   finite iterate.
+4. Otherwise a_i and b_i are broadcast and the next ITERATE sweep updates.
+
+x is current at every stop, because step 5 runs in the same sweep as step 6.
+Every cluster of the chip reads the same global sums, so every cluster stops
+after the same sweep.
+
+3 Arithmetic
+============
+
+3.1 Number format
+-----------------
+
+All arithmetic is IEEE 754 binary32 with the following rules.
+
+- Each FMA computes round(a b + c) from the exact value with one rounding,
+  to nearest with ties to even. Each add computes round(a + b).
+- A subnormal input is taken as a zero of its sign.
+- The exact result is rounded to a 24-bit significand with unbounded
+  exponent. A rounded magnitude below 2^-126 gives a zero with the sign of
+  the exact value. A rounded magnitude of 2^128 or more gives an infinity.
+- An exact zero sum takes the sign of IEEE 754 round to nearest: x + (-x)
+  is +0 and (-0) + (-0) is -0. The zero product of an FMA has the sign of
+  a xor b.
+- Any NaN input, inf x 0 and inf - inf give the canonical quiet NaN
+  0x7fc00000.
+- mul(a, b) is fma(a, b, -0.0), which equals round(a b) for every input.
+  neg(a) flips the sign bit only.
+
+Every result that is an infinity or a NaN sets a sticky status bit
+(STATUS.NONFINITE). Such a result does not stop the solve by itself.
+
+3.2 Stencil
+-----------
+
+Let c be the point, u and v its neighbours one row nearer the spine and one
+row nearer the far edge, and e and o its west and east neighbours. The
+stencil computes::
+
+   t1 = add(u, v)
+   t2 = add(e, o)
+   t3 = add(t1, t2)
+   q  = add(4c, neg(t3))
+
+4c is c with its exponent raised by 2, which is exact for finite c below
+2^126 and infinite above. A neighbour beyond a boundary is +0.
+
+3.3 Tile partial sums
+---------------------
+
+A tile accumulates each sum in two lanes. Point n (n = 16 k + j for local
+row k and column j, in sweep order) adds into lane n mod 2, in increasing n.
+Both lanes start at +0. At the end of the sweep the partial sums are::
+
+   g_part = add(g_0, g_1)
+   d_part = add(d_0, d_1)
+
+3.4 Collector
+-------------
+
+The collector adds the partial sums of tiles 0 to 7 in a fixed tree, the
+same for g and d::
+
+   G = add(add(add(g0, g1), add(g2, g3)), add(add(g4, g5), add(g6, g7)))
+
+3.5 Scalar unit
+---------------
+
+The scalar unit has one FMA. A division n / x is computed from a
+reciprocal y of x::
+
+   recip(x):  y = seed(x)
+              e = fma(neg(x), y, 1.0);  y = fma(y, e, y)      (first step)
+              e = fma(neg(x), y, 1.0);  y = fma(y, e, y)      (second step)
+   div(n, y, x):
+              q0 = mul(n, y)
+              rm = fma(neg(x), q0, n)
+              q  = fma(rm, y, q0)
+
+seed(x) is built from the sign s, biased exponent E and fraction f of x.
+With k the top 7 bits of f, the seed has the sign s, the biased exponent
+253 - E and the fraction T[k] << 15, where::
+
+   T[k] = round_half_even(256 (2 / (1 + (k + 0.5) / 128) - 1))
+
+T[0] is 254 and T[127] is 1. A zero or subnormal x gives an infinite seed, an
+infinite x a zero seed and a NaN x the canonical NaN, each with the sign of
+x. E of 253 or 254 gives a zero seed of sign s. The seed then passes through
+both steps unchanged in form: its NaN, infinity or zero flows through the
+FMAs by the rules of section 3.1.
+
+The scalars of sweep i are then computed in this sequence::
+
+   i = 0:   b   = +0
+            a   = div(g_0, recip(d_0), d_0)
+   i > 0:   b   = div(g_i, recip(g_(i-1)), g_(i-1))
+            t   = div(mul(b, g_i), recip(a_(i-1)), a_(i-1))
+            den = add(d_i, neg(t))
+            a   = div(g_i, recip(den), den)
+
+The reciprocals of g_(i-1) and a_(i-1) can be formed during the sweep, so
+only recip(den) lies on the critical path. Each add of this section is
+fma(x, 1.0, y).
+
+4 Tile
+======
+
+4.1 Geometry and planes
+-----------------------
+
+Tile t (0 to 7) stands in row t / 4 (0 south, 1 north) and column t mod 4
+(0 west to 3 east). Each tile sweeps from local row 0, at its spine edge, to
+row 31, at its far edge, and in each row from local column 0 (west) to 15
+(east). Global cluster coordinates follow from the table below, with X from
+west and Y from south.
+
+========= ================= =================
+Tile row  X                 Y
+========= ================= =================
+0 (south) 16 (t mod 4) + j  31 - k
+1 (north) 16 (t mod 4) + j  32 + k
+========= ================= =================
+
+The planes x, r, p, w, s and z stand in plane SRAMs 0 to 5. Word a of a plane
+holds the points 2a (bits 31:0) and 2a + 1 (bits 63:32) in sweep order, so
+word 8 k + j / 2 holds row k. A sweep reads and writes each plane word once,
+which leaves the single port idle six cycles in eight.
+
+4.2 Sweep engine
+----------------
+
+cgt_sweep_ctrl issues one point every 8 / FMA_PIPES cycles (4 at the chosen
+FMA_PIPES = 2). A read front runs ahead of the updates. It reads the stencil
+plane one row ahead into the line buffer (cgt_line_buffer), which holds the
+old values of the two rows around the current row and the incoming row, and
+reads the other planes for the point pair being updated. The stencil
+(cgt_stencil) forms q on one pipelined adder, four adds a point. The FMA
+pipes (cgt_fma, latency 6) run the eight operations of each point on a fixed
+slot schedule, and cgt_dot keeps the two lanes of each sum and the
+partial-sum register.
+
+A sweep of kind ITERATE starts its read front at ctrl_start and holds its
+first update until the scalar registers have been loaded (scalar_valid). The
+front of the next sweep therefore runs during the scalar gap, and the first
+update issues within two cycles of the scalar registers being written. A
+ctrl_stop ends a front that waits for scalars.
+
+The sweep time is measured from the first update issue of a sweep to its last
+issue plus one issue interval. At FMA_PIPES = 2 it is 2,048 cycles when no
+halo point is late.
+
+4.3 Halo rings and credits
+--------------------------
+
+The halo SRAM (fakeregfile_64x64, two points a word, written one point at a
+time under the write mask) holds four rings. Each ring holds 8 points more
+than one sweep sends to it, so a sender can run up to 8 points ahead of its
+receiver. The ring sizes are shown in the following table.
+
+======= ================= ============= ======= ==========
+Ring    Sent by           Points/sweep  Points  Words
+======= ================= ============= ======= ==========
+west    west neighbour    32            40      0 to 19
+east    east neighbour    32            40      20 to 39
+spine   spine neighbour   16            24      40 to 51
+far     far neighbour     16            24      52 to 63
+======= ================= ============= ======= ==========
+
+A tile sends the new values of its column 0 on the west port, column 15 on
+the east port, row 0 on the spine port and row 31 on the far port, each in
+sweep order. The receiver keeps each ring in arrival order and the stencil
+takes the points in the same order.
+
+Each link between two tile ports is credit based. A sender holds a credit
+counter that starts at zero, sends a point only with a credit, and takes one
+credit for each pulse of its tx_credit input. After reset each receiver
+grants its ring size in credits, one a cycle, and then returns one credit for
+each point that the stencil has taken from the ring.
+
+A port whose bit in ctrl_boundary is set is a boundary. It reads +0 for
+every point, drops what it would send, grants no credits and needs none. The
+far ports of this cluster are always boundaries.
+
+4.4 End of a solve
+------------------
+
+When a solve stops, the last sweep's boundary points are still on their way
+to the neighbours. Each ring therefore discards exactly the points still owed
+by the sweep before the stop: 32 or 16, less those that the read front of the
+aborted sweep has already taken, and 0 on a boundary. It returns their
+credits as usual. Points beyond that count belong to the next solve and are
+kept. A tile reports ctrl_drained when every owed point has been discarded
+and every point it had to send has left its ports. The sequencer reports
+done only when every tile is drained and both cluster links have sent their
+last flit.
+
+When a cluster link reports its partner down (section 6.3), the edge tiles'
+rings on that side are emptied, their send credits on that side are cleared
+and their owed count on that side is zero.
+
+4.5 Tile ports
+--------------
+
+Every tile port except clk, rst_n and scan_en is registered at the tile edge:
+inputs are captured by a flop at the port and outputs come from a flop. The
+ports are listed in the following table.
+
+=================== ===== ====== ============================================
+Port                Dir   Width  Function
+=================== ===== ====== ============================================
+clk                 in    1      core clock
+rst_n               in    1      synchronous reset from the top's synchroniser
+scan_en             in    1      scan shift enable, clock gate test enable
+scan_in             in    2      scan chain inputs
+scan_out            out   2      scan chain outputs
+plane_valid         in    1      one plane access (outside a solve)
+plane_we            in    1      1 write, 0 read
+plane_sel           in    3      plane 0 to 5 (x, r, p, w, s, z)
+plane_addr          in    8      word address
+plane_wdata         in    64     write data, two points
+plane_rvalid        out   1      read data valid, 4 cycles after plane_valid
+plane_rdata         out   64     read data
+ctrl_start          in    1      pulse: start a sweep of ctrl_kind
+ctrl_kind           in    2      0 HALO, 1 RESIDUAL, 2 INIT, 3 ITERATE
+ctrl_halo_plane     in    1      HALO sends 0 x, 1 r
+ctrl_stop           in    1      pulse: end the solve and drain the rings
+ctrl_boundary       in    4      boundary bits: west, east, spine, far
+ctrl_link_down      in    2      west, east cluster link down
+ctrl_busy           out   1      a sweep or drain is in progress
+ctrl_sweep_done     out   1      pulse: last result of the sweep written
+ctrl_drained        out   1      no owed points, nothing left to send
+ctrl_nonfinite      out   1      sticky non-finite result since ctrl_start of
+                                 a HALO sweep
+ctrl_sweep_cycles   out   12     sweep time of the last ITERATE sweep
+scalar_valid        in    1      pulse: load the scalar registers
+scalar_alpha        in    32     a of the next ITERATE sweep
+scalar_beta         in    32     b of the next ITERATE sweep
+psum_valid          out   1      pulse: partial sums of an INIT or ITERATE
+psum_g              out   32     g_part
+psum_d              out   32     d_part
+halo_P_tx_valid     out   1      point sent (P is west, east, spine or far)
+halo_P_tx_data      out   32     the point
+halo_P_tx_credit    in    1      one credit returned by the receiver
+halo_P_rx_valid     in    1      point received
+halo_P_rx_data      in    32     the point
+halo_P_rx_credit    out   1      one credit granted to the sender
+=================== ===== ====== ============================================
+
+The top drives ctrl_start, ctrl_kind and ctrl_halo_plane to all tiles in the
+same cycle, and ctrl_stop likewise.
+
+5 Cluster top
+=============
+
+5.1 Units
+---------
+
+The spine holds the units below, placed from west to east as section 8
+describes.
+
+================= ============================================================
+Unit              Function
+================= ============================================================
+cgt_noc_port      256-bit load and unload, one 64-bit lane for each tile column
+cgt_collector     adds the eight partial-sum pairs, drives the reduction link
+cgt_scalar_unit   one FMA, reciprocal seed table, a and b, stop test
+cgt_sequencer     sweep kinds, iteration count, start, stop, status
+cgt_reg_port      reg_clk request and acknowledge, crossing, registers
+cgt_halo_link     west and east cluster links to the edge tiles
+spine stages      psum, scalar and control pipeline stages, reset synchronisers
+================= ============================================================
+
+5.2 Fixed latencies
+-------------------
+
+Two latencies are fixed for every tile, without arbitration. A value leaves
+the tile's partial-sum register at edge t and is in the collector's input
+register at edge t + 3 (tile output register, spine stage, collector input).
+A value leaves the scalar unit's result register at edge t and is in the
+scalar registers of all eight tiles at edge t + 3 (column stage, tile input
+register, scalar register).
+
+5.3 Loads and unloads
+---------------------
+
+A transfer is set up in the XFER register (plane, tile row, first word and
+word count) and started by CMD.LOAD or CMD.UNLOAD. Lane c (bits 64 c + 63 to
+64 c) of each 256-bit NoC word belongs to the tile of column c in the
+selected row. Beat k of a transfer holds word FIRST + k (modulo 256) of the
+selected plane of each of those four tiles. Plane traffic never meets a
+sweep: noc_in_ready and noc_out_valid stay low while a solve runs, and a
+start waits until the transfer in progress has finished, the last unload
+word included.
+
+6 Links
+=======
+
+6.1 Cluster halo links
+----------------------
+
+Each cluster link carries flits of two points with a tag that names the tile
+row. A flit holds the points of local rows 2 m and 2 m + 1 of the edge
+column of the tile in that row. The link credits count flits. The protocol,
+the up levels and the boundary bits are given in the interface
+specification.
+
+6.2 Reduction link
+------------------
+
+The collector sends the cluster's sums (G, D) once after each INIT and
+ITERATE sweep, as one flit on red_tx. The global sums arrive as one flit on
+red_rx. With CTRL.LOOPBACK set, the collector's sums go straight to the
+scalar unit, for a cluster that runs alone.
+
+6.3 Link loss
+-------------
+
+A cluster link whose partner level falls clears its credit counter and link
+buffers, empties the edge tiles' rings on that side (ctrl_link_down) and ends
+a running solve with STATUS.LINK_LOST. A start while a cluster link that is
+not a boundary has its partner down runs no sweep. It ends at once with
+STATUS.DONE and STATUS.LINK_LOST.
+
+7 Clocks, modes and resets
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed in the following table.
+
+======== ============== ==========================================
+Clock    Period         Function
+======== ============== ==========================================
+clk      1.176 ns       core, root at the north-west corner
+reg_clk  10 ns          register port, asynchronous to clk
+======== ============== ==========================================
+
+The functional mode (func) runs both clocks at their periods. The scan shift
+mode (shift) runs both at 10 ns with scan_en and scan_mode high. Every flop
+is a scan flop with a synchronous reset or none. Clock gates
+(cgt_clock_gate, ICGx1) stop the line buffer, the FMA pipes between sweeps
+and the plane port when idle. Their test enable is scan_en. Scan chains
+never mix clock domains. Each tile has two chains.
+
+7.2 Resets
+----------
+
+rst_n resets the core domain and reg_rst_n the register port domain. Both
+are active low and may change at any time. Each domain synchronises both the
+assertion and the release of its reset in two flops. The handshake outputs
+of a domain (ready, valid, credit, up and reg_ack) are driven low from flops
+at the first edge after the synchronised reset asserts, and the logic behind
+them is reset one edge later. No transfer can therefore complete on the edge
+that resets the logic behind it, and no port changes inside the setup window
+of an outside register. Each clock must run while its reset is asserted,
+for at least four of its cycles.
+
+A reset of one domain leaves the other running. The interface specification
+gives what is seen at the ports.
+
+8 Floorplan and clock plan
+==========================
+
+8.1 Tile
+--------
+
+The six plane SRAMs (16.72 x 42 um, pins on one long edge on M4) stand in a
+row along the tile's far edge as three facing pairs (MY and R0), each pair
+sharing a pin channel of 8 um kept free of cells::
+
+   row width = 6 x 16.72 + 3 x 8 + 2 x 0.08 spacing  =  124.5 um
+
+The tile is 132 x 109 um, which gives 54% starting utilization for about
+25,000 cells and seven macros. The datapath fills the band between the SRAM
+row and the spine edge, with the FMA pipes in the middle, the line buffer
+and stencil beside the w plane and the halo SRAM near the spine edge. The
+spine-edge ports line that edge. West and east halo pins share their y
+positions, so the links between tiles run straight across the channels.
+
+8.2 Cluster
+-----------
+
+The cluster is 572 x 276 um::
+
+   width  = 4 x 132 + 3 x 12 (channels) + 2 x 4 (margins)  = 572 um
+   height = 2 x 109 + 50 (spine) + 2 x 4 (margins)          = 276 um
+
+South tiles are placed R0 and north tiles MX, so every spine edge faces the
+spine. The spine holds, from west to east, the west halo link and the
+reduction registers, the collector, scalar unit, sequencer and register port
+near the middle, and the east halo link. Each column's part of the spine
+holds that column's NoC lane registers, psum stages and scalar stage. The NoC
+pins of lane c lie on the south edge under column c.
+
+8.3 Clock
+---------
+
+The clock enters at the north-west corner and runs down the west margin to
+the spine, along the spine to its middle and out by a balanced tree to the
+eight tile clock pins, each in the middle of the tile's spine edge.
+Insertion must stay within 600 ps and skew within 100 ps at every flop of
+all eight tiles. The top's part is planned at 300 ps and the tile's at
+250 ps, and the top's own registers are balanced to the tile pin plus the
+tile's insertion.
+
+8.4 Power
+---------
+
+Tiles route M1 to M6 and end their grid in M6 straps, which are their power
+pins. The top routes to M7, and its M7 straps over the tiles join the tiles'
+M6 straps. The static drop limit of 3% a rail is shared as 1% in the tile
+and 2% in the top, because the drops of the two levels add. The grid is
+sized for 3 mW for each 256x64 SRAM and 2 mW for each 64x64 SRAM on top of
+the cells' power.
+
+9 Budgets
+=========
+
+9.1 Cells
+---------
+
+The cell budget is about 25,000 a tile and 17,000 at the top, so about
+217,000 cells with 56 SRAMs as placed. The specification's ceilings are
+twice these. FMA_PIPES is set within 1 to 3 from the placed count.
+
+9.2 Scalar gap
+--------------
+
+The iteration is the sweep plus the scalar gap. The gap is planned at
+FMA_PIPES = 2 with the testbench's stand-in for the chip reduction network,
+which answers after 64 cycles, as the following table shows.
+
+=============================================== ======
+Part                                            Cycles
+=============================================== ======
+tile drain after the last issue, lane merge     32
+partial-sum register to the collector           3
+collector tree and link register                26
+chip reduction network (testbench stand-in)     64
+scalar unit, one reciprocal on the critical path 96
+broadcast to the scalar registers               3
+restart of the update stream                    2
+total                                           226
+=============================================== ======
+
+An iteration therefore takes 2,274 cycles, against a bound of 2,304. The
+requirement of 2,048 cycles an iteration is met only at FMA_PIPES = 3, since
+every update of a sweep needs the scalars of the sweep before. The
+reduction round trip stays within one sweep.
