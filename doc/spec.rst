@@ -351,7 +351,7 @@ ctrl_sweep_done     out   1      pulse: last result of the sweep written
 ctrl_drained        out   1      no owed points, nothing left to send
 ctrl_nonfinite      out   1      sticky non-finite result since ctrl_start of
                                  a HALO sweep
-ctrl_sweep_cycles   out   12     sweep time of the last ITERATE sweep
+ctrl_sweep_cycles   out   16     sweep time of the last ITERATE sweep
 scalar_valid        in    1      pulse: load the scalar registers
 scalar_alpha        in    32     a of the next ITERATE sweep
 scalar_beta         in    32     b of the next ITERATE sweep
