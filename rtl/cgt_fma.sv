@@ -143,7 +143,7 @@ module cgt_fma #(
     end
   end
 
-  // Biased exponent of window bit 77, before the leading zeros are taken off
+  // Biased exponent of a leading one at window bit 77
   assign exponent_base = anchor_addend ? 10'(exponent_c) + 10'd1
                                        : 10'(exponent_a) + 10'(exponent_b) - 10'd99;
 

@@ -219,12 +219,12 @@ def fma_cases(rng, count):
         cases.append((a, b, c))
 
     # Cancellation of the product by the addend
-    events = Counter()
+    unused = Counter()
     for _ in range(share * 2):
         a = random_normal(rng, 90, 164)
         b = random_normal(rng, 90, 164)
-        product, _ = fma_reference(a, b, MINUS_ZERO, events)
-        if product & 0x7F800000 in (0, 0x7F800000):
+        product, _ = fma_reference(a, b, MINUS_ZERO, unused)
+        if (product & 0x7F800000) in (0, 0x7F800000):
             continue
         c = nudge(product ^ 0x80000000, rng.randint(-3, 3))
         cases.append((a, b, c))
@@ -233,7 +233,7 @@ def fma_cases(rng, count):
     for _ in range(share):
         a = random_short(rng, 12, 100, 154)
         b = random_short(rng, 12, 100, 154)
-        product, _ = fma_reference(a, b, MINUS_ZERO, events)
+        product, _ = fma_reference(a, b, MINUS_ZERO, unused)
         cases.append((a, b, product ^ 0x80000000))
     for _ in range(share):
         a = random_short(rng, 13, 110, 144)
@@ -252,6 +252,7 @@ def fma_cases(rng, count):
         a = random_normal(rng, 1, 126)
         b = word(rng.getrandbits(1), 128 - ((a >> 23) & 0xFF) + rng.randint(-1, 1), rng.getrandbits(23))
         c = rng.choice([MINUS_ZERO, 0, random_normal(rng, 1, 3), word(0, 1, 0), word(1, 1, 0)])
+        # Largest significand times a power of two, exact at the boundary
         if rng.random() < 0.3:
             a = (a & 0xFF800000) | 0x7FFFFF
             b = (b & 0xFF800000)
