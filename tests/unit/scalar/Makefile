@@ -1,0 +1,36 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Unit test of the scalar unit
+# -----------------------------------------------------------------------------
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+HERE      := $(ROOT)/tests/unit/scalar
+BUILD     := $(ROOT)/build/unit_scalar
+PYTHON    ?= python3
+VERILATOR ?= verilator
+SOLVES    ?= 3000
+SEED      ?= 1
+JOBS      ?= 4
+
+RTL := $(ROOT)/rtl/cgt_fp_lzc.sv $(ROOT)/rtl/cgt_fp_round.sv $(ROOT)/rtl/cgt_fma.sv \
+       $(ROOT)/rtl/cgt_recip_seed.sv $(ROOT)/rtl/cgt_scalar_unit.sv
+
+.PHONY: test lint vectors clean
+
+test: lint $(BUILD)/scalar.vec $(BUILD)/obj/tb_cgt_scalar_unit
+	$(BUILD)/obj/tb_cgt_scalar_unit +vectors=$(BUILD)/scalar.vec
+
+lint:
+	$(VERILATOR) --lint-only -Wall --top-module cgt_scalar_unit $(RTL)
+
+vectors: $(BUILD)/scalar.vec
+
+$(BUILD)/scalar.vec: $(HERE)/gen_scalar_vectors.py $(ROOT)/model/fp32.py
+	$(PYTHON) $< --out $@ --solves $(SOLVES) --seed $(SEED)
+
+$(BUILD)/obj/tb_cgt_scalar_unit: $(RTL) $(HERE)/tb_cgt_scalar_unit.sv
+	$(VERILATOR) --binary --timing --assert -Wno-fatal --top-module tb_cgt_scalar_unit \
+	  --Mdir $(BUILD)/obj -o tb_cgt_scalar_unit --build-jobs $(JOBS) $(RTL) $(HERE)/tb_cgt_scalar_unit.sv
+
+clean:
+	rm -rf $(BUILD)
