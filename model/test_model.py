@@ -8,9 +8,14 @@ import math
 import random
 from fractions import Fraction
 
-import pytest
+import numpy
 
+import cluster
 import fp32
+import scalar
+import tile
+
+GRID = 64
 
 
 # =============================================================================
@@ -251,3 +256,286 @@ def test_truncation_is_detected(monkeypatch):
     monkeypatch.setattr(fp32, "round_to_binary32", truncate)
     assert len(mismatches_fma(2000, 3)) > 100
     assert len(mismatches_add(2000, 4)) > 100
+
+
+# =============================================================================
+# Stencil
+# =============================================================================
+
+def small_integer(generator):
+    return fp32.from_float(float(generator.randint(-40, 40)))
+
+
+def test_tile_stencil_against_dense_product():
+    generator = random.Random(5)
+    plane = [small_integer(generator) for _ in range(tile.POINTS)]
+    halo = tile.Halo(
+        west=[small_integer(generator) for _ in range(tile.ROWS)],
+        east=[small_integer(generator) for _ in range(tile.ROWS)],
+        spine=[small_integer(generator) for _ in range(tile.COLUMNS)],
+        far=[small_integer(generator) for _ in range(tile.COLUMNS)],
+    )
+
+    # Padded grid of rows -1 to 32 and columns -1 to 16
+    width = tile.COLUMNS + 2
+    padded = numpy.zeros((tile.ROWS + 2) * width)
+    for n, bits in enumerate(plane):
+        k, j = divmod(n, tile.COLUMNS)
+        padded[(k + 1) * width + j + 1] = fp32.to_float(bits)
+    for k in range(tile.ROWS):
+        padded[(k + 1) * width] = fp32.to_float(halo.west[k])
+        padded[(k + 1) * width + width - 1] = fp32.to_float(halo.east[k])
+    for j in range(tile.COLUMNS):
+        padded[j + 1] = fp32.to_float(halo.spine[j])
+        padded[(tile.ROWS + 1) * width + j + 1] = fp32.to_float(halo.far[j])
+
+    matrix = numpy.zeros((tile.POINTS, padded.size))
+    for n in range(tile.POINTS):
+        k, j = divmod(n, tile.COLUMNS)
+        centre = (k + 1) * width + j + 1
+        matrix[n, centre] = 4
+        for offset in (-width, width, -1, 1):
+            matrix[n, centre + offset] = -1
+    expected = matrix @ padded
+
+    planes = {name: [fp32.POSITIVE_ZERO] * tile.POINTS for name in tile.PLANES}
+    planes["r"] = plane
+    result = tile.sweep(tile.INIT, planes, halo)
+    assert [fp32.to_float(bits) for bits in result.planes["w"]] == list(expected)
+    assert result.sent["west"] == [result.planes["w"][tile.COLUMNS * k] for k in range(tile.ROWS)]
+    assert result.sent["far"] == result.planes["w"][tile.POINTS - tile.COLUMNS:]
+
+
+def cluster_grid_values(model, plane):
+    values = numpy.zeros((GRID, GRID))
+    for (x, y), bits in model.grid(plane).items():
+        values[y, x] = fp32.to_float(bits)
+    return values
+
+
+def laplacian(values, west=None, east=None):
+    padded = numpy.pad(values, 1)
+    if west is not None:
+        padded[1:-1, 0] = west
+    if east is not None:
+        padded[1:-1, -1] = east
+    return 4 * values - padded[:-2, 1:-1] - padded[2:, 1:-1] - padded[1:-1, :-2] - padded[1:-1, 2:]
+
+
+def link_column(table):
+    column = numpy.zeros(GRID)
+    for y in range(GRID):
+        row, k = (0, tile.ROWS - 1 - y) if y < tile.ROWS else (1, y - tile.ROWS)
+        column[y] = fp32.to_float(table[row][k])
+    return column
+
+
+def test_cluster_stencil_against_dense_product():
+    generator = random.Random(6)
+    west_table = [[small_integer(generator) for _ in range(tile.ROWS)] for _ in range(2)]
+    east_table = [[small_integer(generator) for _ in range(tile.ROWS)] for _ in range(2)]
+    model = cluster.Cluster(west_table, east_table)
+    model.load_grid("r", lambda x, y: small_integer(generator))
+    model.load_grid("x", lambda x, y: fp32.POSITIVE_ZERO)
+
+    # INIT leaves w = A r when MAX_ITER is 0
+    record = model.solve(cluster.X0_ZERO | cluster.LOOPBACK, fp32.POSITIVE_ZERO, 0)
+    assert record.status == cluster.DONE | cluster.LIMIT
+    r = cluster_grid_values(model, "r")
+    expected = laplacian(r, link_column(west_table), link_column(east_table))
+    assert numpy.array_equal(cluster_grid_values(model, "w"), expected)
+
+    # Dense operator on the whole grid
+    matrix = numpy.zeros((GRID * GRID, GRID * GRID), dtype=numpy.int16)
+    for y in range(GRID):
+        for x in range(GRID):
+            matrix[y * GRID + x, y * GRID + x] = 4
+            for dx, dy in ((-1, 0), (1, 0), (0, -1), (0, 1)):
+                if 0 <= x + dx < GRID and 0 <= y + dy < GRID:
+                    matrix[y * GRID + x, (y + dy) * GRID + x + dx] = -1
+    dense = (matrix.astype(numpy.int64) @ r.reshape(-1).astype(numpy.int64)).reshape(GRID, GRID)
+    dense[:, 0] -= link_column(west_table).astype(numpy.int64)
+    dense[:, -1] -= link_column(east_table).astype(numpy.int64)
+    assert numpy.array_equal(dense, expected)
+
+    # Flits of the INIT sweep carry the new w of the edge columns
+    flits = [data for row, data in record.west_flits[-2 * 16:] if row == 1]
+    column = [model.planes[4]["w"][tile.COLUMNS * k] for k in range(tile.ROWS)]
+    assert flits == cluster.pack_words(column)
+
+
+def test_times_four():
+    assert tile.times_four(fp32.ONE) == fp32.from_float(4.0)
+    assert tile.times_four(0x7E7FFFFF) == 0x7F7FFFFF
+    assert tile.times_four(0x7E800000) == fp32.INFINITY
+    assert tile.times_four(0xFE800000) == fp32.INFINITY | fp32.SIGN
+    assert tile.times_four(0x80000001) == fp32.NEGATIVE_ZERO
+    assert fp32.is_nan(tile.times_four(fp32.CANONICAL_NAN))
+
+
+# =============================================================================
+# Grid and planes
+# =============================================================================
+
+def test_grid_mapping():
+    positions = set()
+    for tile_index in range(cluster.TILES):
+        for n in range(tile.POINTS):
+            position = cluster.grid_position(tile_index, n)
+            assert cluster.tile_point(*position) == (tile_index, n)
+            positions.add(position)
+    assert len(positions) == GRID * GRID
+    assert cluster.grid_position(0, 0) == (0, 31)
+    assert cluster.grid_position(4, 0) == (0, 32)
+    assert cluster.grid_position(7, tile.POINTS - 1) == (63, 63)
+
+
+def test_load_and_unload():
+    model = cluster.Cluster()
+    generator = random.Random(7)
+    beats = [generator.getrandbits(256) for _ in range(cluster.WORDS)]
+    model.load("s", 1, beats[:40], first_word=230)
+    assert model.unload("s", 1, first_word=230, count=40) == beats[:40]
+    word = beats[0] >> 128 & ((1 << 64) - 1)
+    assert model.planes[6]["s"][460] == word & 0xFFFFFFFF
+    assert model.planes[6]["s"][461] == word >> 32
+
+
+# =============================================================================
+# Scalars
+# =============================================================================
+
+def test_seed_table():
+    assert scalar.SEED_TABLE[0] == 254
+    assert scalar.SEED_TABLE[127] == 1
+    assert all(a > b for a, b in zip(scalar.SEED_TABLE, scalar.SEED_TABLE[1:]))
+
+    assert scalar.seed(fp32.ONE) == 0x3F7F0000
+    assert scalar.seed(fp32.POSITIVE_ZERO) == fp32.INFINITY
+    assert scalar.seed(0x80000001) == fp32.INFINITY | fp32.SIGN
+    assert scalar.seed(fp32.INFINITY | fp32.SIGN) == fp32.NEGATIVE_ZERO
+    assert scalar.seed(0x7F812345) == fp32.CANONICAL_NAN
+    assert scalar.seed(0x7E800000) == fp32.POSITIVE_ZERO
+    assert scalar.seed(0xFF000000) == fp32.NEGATIVE_ZERO
+    assert scalar.seed(0x7E000000) >> 23 == 1
+
+
+def test_reciprocal_and_division():
+    generator = random.Random(8)
+    for _ in range(3000):
+        x = random_moderate(generator, 1, 252)
+        n = random_moderate(generator, 60, 190)
+        y = scalar.recip(x)
+        assert abs(Fraction(fp32.to_float(y)) * Fraction(fp32.to_float(x)) - 1) <= Fraction(1, 2 ** 22)
+        quotient = fp32.to_float(scalar.div(n, y, x))
+        exact = Fraction(fp32.to_float(n)) / Fraction(fp32.to_float(x))
+        if 2.0 ** -125 < abs(exact) < 2.0 ** 127:
+            assert abs(Fraction(quotient) - exact) <= abs(exact) / 2 ** 22
+
+
+def test_scalar_nonfinite_reaches_a_or_b(monkeypatch):
+    results = []
+    fma = fp32.fma
+
+    def recording_fma(a, b, c):
+        result = fma(a, b, c)
+        results.append(result)
+        return result
+
+    monkeypatch.setattr(fp32, "fma", recording_fma)
+    monkeypatch.setattr(scalar, "fma", recording_fma)
+    generator = random.Random(9)
+    choices = [lambda: random_moderate(generator, 1, 254), lambda: random_edge(generator),
+               lambda: generator.choice(SPECIAL_OPERANDS)]
+    for index in range(4000):
+        operands = [generator.choice(choices)() for _ in range(4)]
+        results.clear()
+        a, b = scalar.scalars(index % 2, *operands)
+        assert any(fp32.nonfinite(value) for value in results) == (fp32.nonfinite(a) or fp32.nonfinite(b))
+
+
+def test_stop_rules():
+    unit = scalar.ScalarUnit()
+    assert scalar.at_or_below(fp32.NEGATIVE_ZERO, fp32.POSITIVE_ZERO)
+    assert scalar.at_or_below(fp32.POSITIVE_ZERO, fp32.NEGATIVE_ZERO)
+    assert not scalar.at_or_below(fp32.CANONICAL_NAN, fp32.INFINITY)
+    assert not scalar.at_or_below(fp32.POSITIVE_ZERO, fp32.MINUS_ONE)
+
+    # Converged before limit, limit before breakdown
+    assert unit.decide(fp32.ONE, fp32.ONE, fp32.ONE, True) == scalar.CONVERGED
+    unit.start()
+    assert unit.decide(fp32.POSITIVE_ZERO, fp32.POSITIVE_ZERO, fp32.MINUS_ONE, True) == scalar.LIMIT
+    assert (unit.alpha, unit.beta) == (fp32.POSITIVE_ZERO, fp32.POSITIVE_ZERO)
+    unit.start()
+    assert unit.decide(fp32.POSITIVE_ZERO, fp32.POSITIVE_ZERO, fp32.MINUS_ONE, False) == scalar.BREAKDOWN
+    assert unit.alpha == fp32.CANONICAL_NAN and unit.beta == fp32.POSITIVE_ZERO
+
+    # a_0 = g / d, then b_1 = g_1 / g_0
+    unit.start()
+    two = fp32.from_float(2.0)
+    assert unit.decide(two, fp32.from_float(8.0), fp32.POSITIVE_ZERO, False) == scalar.CONTINUE
+    assert unit.alpha == fp32.from_float(0.25)
+    assert unit.decide(fp32.ONE, fp32.from_float(16.0), fp32.POSITIVE_ZERO, False) == scalar.CONTINUE
+    assert unit.beta == fp32.from_float(0.5)
+    assert unit.alpha == fp32.from_float(1.0 / 14.0)
+
+
+def test_collector_order():
+    big = fp32.from_float(2.0 ** 30)
+    parts = [big, fp32.ONE, fp32.neg(big), fp32.ONE, 0, 0, 0, 0]
+    assert scalar.collect(parts) == fp32.from_float(0.0)
+    parts = [big, fp32.neg(big), fp32.ONE, fp32.ONE, 0, 0, 0, 0]
+    assert scalar.collect(parts) == fp32.from_float(2.0)
+
+
+# =============================================================================
+# Solves
+# =============================================================================
+
+def test_cg_against_float64():
+    generator = random.Random(10)
+    model = cluster.Cluster()
+    model.load_grid("r", lambda x, y: fp32.from_float(generator.uniform(-1.0, 1.0)))
+    model.load_grid("x", lambda x, y: fp32.from_float(generator.uniform(-0.5, 0.5)))
+    b = cluster_grid_values(model, "r")
+    x = cluster_grid_values(model, "x")
+    ctrl = cluster.LOOPBACK | cluster.WEST_BOUNDARY | cluster.EAST_BOUNDARY
+    record = model.solve(ctrl, fp32.POSITIVE_ZERO, 12)
+    assert record.status == cluster.DONE | cluster.LIMIT
+    assert record.kinds == [tile.HALO, tile.RESIDUAL, tile.INIT] + [tile.ITERATE] * 12
+
+    r = b - laplacian(x)
+    p = r.copy()
+    g = (r * r).sum()
+    sums = [g]
+    for _ in range(12):
+        q = laplacian(p)
+        a = g / (p * q).sum()
+        x = x + a * p
+        r = r - a * q
+        g_next = (r * r).sum()
+        p = r + g_next / g * p
+        g = g_next
+        sums.append(g)
+
+    solved = cluster_grid_values(model, "x")
+    assert numpy.abs(solved - x).max() <= 1e-4 * numpy.abs(x).max()
+    for (g_bits, _), g_exact in zip(record.sums, sums):
+        assert abs(fp32.to_float(g_bits) - g_exact) <= 1e-4 * g_exact
+
+
+def test_breakdown_and_link_loss():
+    model = cluster.Cluster()
+    model.load_grid("r", lambda x, y: fp32.POSITIVE_ZERO)
+    model.load_grid("x", lambda x, y: fp32.POSITIVE_ZERO)
+    ctrl = cluster.X0_ZERO | cluster.LOOPBACK | cluster.WEST_BOUNDARY | cluster.EAST_BOUNDARY
+    record = model.solve(ctrl, fp32.MINUS_ONE, 5)
+    assert record.status == cluster.DONE | cluster.BREAKDOWN | cluster.NONFINITE
+    assert record.kinds == [tile.HALO, tile.INIT]
+    assert model.registers()["ALPHA"] == fp32.CANONICAL_NAN
+
+    # A link that is no boundary and has no partner runs no sweep
+    record = model.solve(cluster.X0_ZERO | cluster.LOOPBACK | cluster.WEST_BOUNDARY, fp32.POSITIVE_ZERO, 5)
+    assert record.status == cluster.DONE | cluster.LINK_LOST
+    assert record.kinds == []
+    assert model.registers()["ALPHA"] == fp32.CANONICAL_NAN
