@@ -171,12 +171,15 @@ module cgt_scalar_unit (
 
   logic [31:0] g_current;
   logic [31:0] d_current;
+  logic [31:0] tol_current;
   logic        limit_reached;
 
+  // TOL is taken with the sums to keep the comparison off the input ports
   always_ff @(posedge clk) begin
     if (accept) begin
       g_current     <= sums_g;
       d_current     <= sums_d;
+      tol_current   <= tol;
       limit_reached <= at_limit;
     end
   end
@@ -196,19 +199,19 @@ module cgt_scalar_unit (
   // The comparison takes subnormals at their value, unlike the arithmetic,
   // which flushes them. Only the zeros compare equal across signs.
   assign g_zero   = g_current[30:0] == 31'd0;
-  assign tol_zero = tol[30:0] == 31'd0;
+  assign tol_zero = tol_current[30:0] == 31'd0;
   assign g_nan    = (g_current[30:23] == 8'hff) & (g_current[22:0] != 23'd0);
-  assign tol_nan  = (tol[30:23] == 8'hff) & (tol[22:0] != 23'd0);
+  assign tol_nan  = (tol_current[30:23] == 8'hff) & (tol_current[22:0] != 23'd0);
 
   always_comb begin
     if (g_zero && tol_zero) begin
       at_or_below = 1'b1;
-    end else if (g_current[31] != tol[31]) begin
+    end else if (g_current[31] != tol_current[31]) begin
       at_or_below = g_current[31];
     end else if (g_current[31]) begin
-      at_or_below = g_current[30:0] >= tol[30:0];
+      at_or_below = g_current[30:0] >= tol_current[30:0];
     end else begin
-      at_or_below = g_current[30:0] <= tol[30:0];
+      at_or_below = g_current[30:0] <= tol_current[30:0];
     end
   end
 
@@ -251,26 +254,48 @@ module cgt_scalar_unit (
     .seed  (seed)
   );
 
-  function automatic logic [31:0] operand_value(operand_t source);
-    case (source)
-      G_CURRENT:  return g_operand;
-      D_CURRENT:  return d_current;
-      G_PREVIOUS: return g_previous;
-      ALPHA:      return alpha;
-      RECIP_G:    return recip_g;
-      RECIP_A:    return recip_a;
-      SCRATCH_0:  return scratch_0;
-      SCRATCH_1:  return scratch_1;
-      RESULT:     return fma_result;
-      SEED:       return seed;
-      ONE:        return FLOAT_ONE;
-      default:    return FLOAT_ZERO;
-    endcase
-  endfunction
+  logic [31:0] operand_a;
+  logic [31:0] operand_c;
 
-  assign fma_a = operand_value(micro.a) ^ {micro.negate_a, 31'd0};
-  assign fma_b = operand_value(micro.b);
-  assign fma_c = operand_value(micro.c) ^ {micro.negate_c, 31'd0};
+  always_comb begin
+    case (micro.a)
+      G_CURRENT:  operand_a = g_operand;
+      D_CURRENT:  operand_a = d_current;
+      G_PREVIOUS: operand_a = g_previous;
+      ALPHA:      operand_a = alpha;
+      SCRATCH_0:  operand_a = scratch_0;
+      SCRATCH_1:  operand_a = scratch_1;
+      RESULT:     operand_a = fma_result;
+      default:    operand_a = FLOAT_ZERO;
+    endcase
+  end
+
+  always_comb begin
+    case (micro.b)
+      G_CURRENT:  fma_b = g_operand;
+      RECIP_G:    fma_b = recip_g;
+      RECIP_A:    fma_b = recip_a;
+      SCRATCH_1:  fma_b = scratch_1;
+      RESULT:     fma_b = fma_result;
+      SEED:       fma_b = seed;
+      ONE:        fma_b = FLOAT_ONE;
+      default:    fma_b = FLOAT_ZERO;
+    endcase
+  end
+
+  always_comb begin
+    case (micro.c)
+      G_CURRENT:  operand_c = g_operand;
+      SCRATCH_0:  operand_c = scratch_0;
+      SCRATCH_1:  operand_c = scratch_1;
+      RESULT:     operand_c = fma_result;
+      ONE:        operand_c = FLOAT_ONE;
+      default:    operand_c = FLOAT_ZERO;
+    endcase
+  end
+
+  assign fma_a = operand_a ^ {micro.negate_a, 31'd0};
+  assign fma_c = operand_c ^ {micro.negate_c, 31'd0};
 
   // ===========================================================================
   // FMA
