@@ -18,15 +18,15 @@ RTL := $(ROOT)/rtl/cgt_fp_lzc.sv $(ROOT)/rtl/cgt_fp_round.sv $(ROOT)/rtl/cgt_fma
 .PHONY: test lint vectors clean
 
 test: lint $(BUILD)/scalar.vec $(BUILD)/obj/tb_cgt_scalar_unit
-	$(BUILD)/obj/tb_cgt_scalar_unit +vectors=$(BUILD)/scalar.vec
+	$(BUILD)/obj/tb_cgt_scalar_unit +vectors=$(BUILD)/scalar.vec +seeds=$(BUILD)/seed.vec
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module cgt_scalar_unit $(RTL)
 
 vectors: $(BUILD)/scalar.vec
 
-$(BUILD)/scalar.vec: $(HERE)/gen_scalar_vectors.py $(ROOT)/model/fp32.py
-	$(PYTHON) $< --out $@ --solves $(SOLVES) --seed $(SEED)
+$(BUILD)/scalar.vec: $(HERE)/gen_scalar_vectors.py $(ROOT)/model/fp32.py $(ROOT)/model/scalar.py
+	$(PYTHON) $< --out $(BUILD) --solves $(SOLVES) --seed $(SEED)
 
 $(BUILD)/obj/tb_cgt_scalar_unit: $(RTL) $(HERE)/tb_cgt_scalar_unit.sv
 	$(VERILATOR) --binary --timing --assert -Wno-fatal --top-module tb_cgt_scalar_unit \

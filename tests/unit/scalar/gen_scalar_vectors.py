@@ -7,19 +7,15 @@
 import argparse
 import random
 import sys
-from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 import fp32  # noqa: E402
+import scalar  # noqa: E402
 from fp32 import ONE, add, fma, mul, neg  # noqa: E402
-
-CONTINUE = 0
-CONVERGED = 1
-LIMIT = 2
-BREAKDOWN = 3
+from scalar import BREAKDOWN, CONTINUE, CONVERGED, LIMIT  # noqa: E402
 
 # Event kinds of the vector file
 START = 0
@@ -32,52 +28,12 @@ RESET = 3
 LATENCY_STOP = 2
 LATENCY_FIRST = 51
 LATENCY_NEXT = 106
-PREP_CYCLES = 57
+RECIPROCAL_CYCLES = 57
 
 
 # =============================================================================
-# Scalar sequence
+# Reference
 # =============================================================================
-
-def seed_entry(k):
-    exact = 256 * (2 / (1 + (Fraction(k) + Fraction(1, 2)) / 128) - 1)
-    return round(exact)
-
-
-SEED_TABLE = [seed_entry(k) for k in range(128)]
-
-
-def seed(x):
-    sign = x & fp32.SIGN
-    biased = (x >> 23) & 0xFF
-    if biased == 0:
-        return sign | fp32.INFINITY
-    if fp32.is_nan(x):
-        return sign | fp32.CANONICAL_NAN
-    if biased >= 253:
-        return sign
-    return sign | ((253 - biased) << 23) | (SEED_TABLE[(x >> 16) & 0x7F] << 15)
-
-
-def recip(x):
-    y = seed(x)
-    for _ in range(2):
-        e = fma(neg(x), y, ONE)
-        y = fma(y, e, y)
-    return y
-
-
-def div(n, y, x):
-    q0 = mul(n, y)
-    remainder = fma(neg(x), q0, n)
-    return fma(remainder, y, q0)
-
-
-def at_or_below(g, tol):
-    if fp32.is_nan(g) or fp32.is_nan(tol):
-        return False
-    return fp32.to_float(g) <= fp32.to_float(tol)
-
 
 class Reference:
     """Decisions and result registers of the scalar unit, without timing."""
@@ -86,43 +42,32 @@ class Reference:
         self.reset()
 
     def reset(self):
-        self.alpha = 0
-        self.beta = 0
+        self.unit = scalar.ScalarUnit()
         self.beta_known = True
-        self.start()
 
     def start(self):
-        self.first = True
-        self.g_previous = None
-        self.a_previous = None
+        self.unit.start()
+
+    @property
+    def first(self):
+        return self.unit.index == 0
+
+    @property
+    def alpha(self):
+        return self.unit.alpha
+
+    @property
+    def beta(self):
+        return self.unit.beta
 
     def decide(self, g, d, tol, at_limit):
-        if at_or_below(g, tol):
-            self.start()
-            return CONVERGED
-        if at_limit:
-            self.start()
-            return LIMIT
-
-        if self.first:
-            b = fp32.POSITIVE_ZERO
-            a = div(g, recip(d), d)
-        else:
-            b = div(g, recip(self.g_previous), self.g_previous)
-            t = div(mul(b, g), recip(self.a_previous), self.a_previous)
-            den = add(d, neg(t))
-            a = div(g, recip(den), den)
-        self.alpha = a
-        self.beta = b
-        self.beta_known = True
-
-        if fp32.nonfinite(a) or fp32.nonfinite(b):
-            self.start()
-            return BREAKDOWN
-        self.first = False
-        self.g_previous = g
-        self.a_previous = a
-        return CONTINUE
+        decision = self.unit.decide(g, d, tol, at_limit)
+        if decision in (CONTINUE, BREAKDOWN):
+            self.beta_known = True
+        # The unit takes the sums after a stop as those of sweep 0
+        if decision != CONTINUE:
+            self.unit.start()
+        return decision
 
 
 # =============================================================================
@@ -202,12 +147,11 @@ def cg_sums(rng, n, sweeps):
     g, d = dot_pair(r, w)
     yield g, d
 
-    reference = Reference()
+    unit = scalar.ScalarUnit()
     for _ in range(sweeps):
-        decision = reference.decide(g, d, 0, False)
-        if decision != CONTINUE:
+        if unit.decide(g, d, 0, False) != CONTINUE:
             return
-        a, b = reference.alpha, reference.beta
+        a, b = unit.alpha, unit.beta
         q = stencil(w, n)
         for k in range(n * n):
             z[k] = fma(b, z[k], q[k])
@@ -230,7 +174,7 @@ class Writer:
     def __init__(self):
         self.reference = Reference()
         self.rows = []
-        self.prep_end = None  # cycles left of the reciprocals after a continue
+        self.busy_cycles = 0
         self.counts = {}
 
     def count(self, name):
@@ -243,56 +187,49 @@ class Writer:
 
     def start(self, tol, wait):
         self.reference.start()
-        self.prep_end = None
+        self.busy_cycles = 0
         self.emit(START, tol=tol, wait=wait)
 
     def reset(self, cycles):
         self.reference.reset()
-        self.prep_end = None
+        self.busy_cycles = 0
         self.emit(RESET, wait=cycles)
         self.count("reset")
 
     def expected_latency(self, decision, first):
-        if decision in (CONVERGED, LIMIT):
-            full = LATENCY_STOP
-        elif first:
-            full = LATENCY_FIRST
-        else:
-            full = LATENCY_NEXT
-        if self.prep_end is None or self.prep_end <= 0:
-            return full
+        stop = decision in (CONVERGED, LIMIT)
+        if self.busy_cycles <= 0:
+            return LATENCY_STOP if stop else LATENCY_FIRST if first else LATENCY_NEXT
         # Sums that arrive during the reciprocals wait for them to finish
-        if decision in (CONVERGED, LIMIT):
-            return self.prep_end + 1
-        return self.prep_end + LATENCY_NEXT
+        return self.busy_cycles + (1 if stop else LATENCY_NEXT)
 
     def sums(self, g, d, tol, at_limit, wait):
         """Sums followed by a decision, then wait idle cycles."""
         first = self.reference.first
+        if self.busy_cycles > 0:
+            self.count("pending")
         decision = self.reference.decide(g, d, tol, at_limit)
         latency = self.expected_latency(decision, first)
         self.emit(SUMS, g, d, at_limit, tol, wait, decision, latency)
         self.count(("converged", "limit", "breakdown")[decision - 1] if decision else
                    ("continue_first" if first else "continue_next"))
-        if latency != (LATENCY_STOP if decision in (CONVERGED, LIMIT) else
-                       LATENCY_FIRST if first else LATENCY_NEXT):
-            self.count("pending")
+
         # The bench drives the next event wait + 1 cycles after the decision
-        self.prep_end = PREP_CYCLES - (wait + 1) if decision == CONTINUE else None
+        self.busy_cycles = RECIPROCAL_CYCLES - (wait + 1) if decision == CONTINUE else 0
         return decision
 
     def abort(self, g, d, tol, at_limit, rng):
         """Sums whose computation is cut short by solve_start."""
         reference = self.reference
         first = reference.first
-        saved = (reference.alpha, reference.beta, reference.beta_known)
+        saved = (reference.unit.alpha, reference.unit.beta, reference.beta_known)
         decision = reference.decide(g, d, tol, at_limit)
         latency = self.expected_latency(decision, first)
-        reference.alpha, reference.beta, reference.beta_known = saved
+        reference.unit.alpha, reference.unit.beta, reference.beta_known = saved
         if not first and decision in (CONTINUE, BREAKDOWN):
             reference.beta_known = False
         reference.start()
-        self.prep_end = None
+        self.busy_cycles = 0
         self.emit(ABORT, g, d, at_limit, tol, rng.randint(1, latency - 1))
         self.count("abort")
 
@@ -445,29 +382,80 @@ def real_solves(writer, rng, grids):
                     break
 
 
+def read_hex(path):
+    return [int(text, 16) for text in path.read_text().split("\n")
+            if text.strip() and not text.startswith("//")]
+
+
+def case_solves(writer, cases):
+    """Cluster sums of the model's test cases, with their final registers."""
+    replayed = 0
+    folder = None
+    for sums_file in sorted(cases.glob("*/solve*_sums.hex")):
+        # Each case starts from a cluster out of reset
+        if sums_file.parent != folder:
+            folder = sums_file.parent
+            writer.reset(2)
+        regs = read_hex(sums_file.with_name(sums_file.name.replace("_sums", "_regs")))
+        tol, max_iter, status, alpha, beta = regs[1], regs[2], regs[3], regs[7], regs[8]
+        writer.start(tol, 5)
+        decision = CONTINUE
+        for sweep, word64 in enumerate(read_hex(sums_file)):
+            g = word64 & 0xFFFFFFFF
+            d = word64 >> 32
+            decision = writer.sums(g, d, tol, sweep == max_iter, 300)
+        outcome = {CONVERGED: 0x200, LIMIT: 0x400, BREAKDOWN: 0x800}.get(decision, 0)
+        reference = writer.reference
+        if not status & outcome or (reference.alpha, reference.beta) != (alpha, beta):
+            sys.exit(f"{sums_file}: the case's registers disagree with the scalar sequence")
+        replayed += 1
+    if replayed == 0:
+        sys.exit(f"no solves found under {cases}")
+    return replayed
+
+
+def seed_cases(rng):
+    """Every table entry at several exponents, and the special operands."""
+    cases = []
+    for k in range(128):
+        for biased in (1, 126, 127, 252, rng.randint(2, 251)):
+            cases.append(word(rng.getrandbits(1), biased, (k << 16) | rng.getrandbits(16)))
+    for biased in (0, 253, 254, 255):
+        for fraction in (0, 1, 0x400000, 0x7FFFFF):
+            cases.append(word(0, biased, fraction))
+            cases.append(word(1, biased, fraction))
+    return [(x, scalar.seed(x)) for x in cases]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write scalar unit test vectors.")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--solves", type=int, default=3000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--cases", type=Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
-    arguments.out.parent.mkdir(parents=True, exist_ok=True)
-
-    assert SEED_TABLE[0] == 254 and SEED_TABLE[127] == 1
+    arguments.out.mkdir(parents=True, exist_ok=True)
 
     rng = random.Random(arguments.seed)
     writer = Writer()
     directed(writer)
     real_solves(writer, rng, [(6, 40), (8, 60)])
+    replayed = case_solves(writer, arguments.cases)
     sources = [source_random, source_special, source_table]
     for _ in range(arguments.solves):
         random_solve(writer, rng, rng.choice(sources))
 
-    with open(arguments.out, "w") as handle:
+    with open(arguments.out / "scalar.vec", "w") as handle:
         for row in writer.rows:
             handle.write(" ".join(f"{value:x}" for value in row) + "\n")
     summary = " ".join(f"{key}={value}" for key, value in sorted(writer.counts.items()))
-    print(f"scalar vectors: {len(writer.rows)} events, {summary}")
+    print(f"scalar vectors: {len(writer.rows)} events, {replayed} cluster solves, {summary}")
+
+    seeds = seed_cases(rng)
+    with open(arguments.out / "seed.vec", "w") as handle:
+        for x, expected in seeds:
+            handle.write(f"{x:08x} {expected:08x}\n")
+    print(f"seed vectors: {len(seeds)}")
 
 
 if __name__ == "__main__":

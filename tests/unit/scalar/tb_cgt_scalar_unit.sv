@@ -49,6 +49,15 @@ module tb_cgt_scalar_unit;
     .beta           (beta)
   );
 
+  // The seed table on its own, since the Newton steps can hide a wrong entry
+  logic [31:0] seed_value = '0;
+  logic [31:0] seed;
+
+  cgt_recip_seed u_seed (
+    .value (seed_value),
+    .seed  (seed)
+  );
+
   // ===========================================================================
   // Checks
   // ===========================================================================
@@ -98,7 +107,30 @@ module tb_cgt_scalar_unit;
     int          expected_latency;
     int          latency;
     logic        ok;
+    logic [31:0] expected_seed;
 
+    // Seed table
+    if (!$value$plusargs("seeds=%s", path)) begin
+      $fatal(1, "no +seeds=FILE");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    while ($fscanf(file, "%h %h\n", seed_value, expected_seed) == 2) begin
+      #1;
+      line++;
+      if (seed !== expected_seed) begin
+        failed++;
+        report($sformatf("seed of %h is %h, expected %h", seed_value, seed, expected_seed));
+      end else begin
+        passed++;
+      end
+    end
+    $fclose(file);
+    line = 0;
+
+    // Events
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors=FILE");
     end
