@@ -157,6 +157,13 @@ Bits   Name      Function
 23:16  COUNT     words less one (0 to 255 give 1 to 256 words)
 ====== ========= ======================================================
 
+RESULT_G and RESULT_D are written with every pair of global sums received
+(the collector's sums in LOOPBACK), before the stop decision. ALPHA and BETA
+are written only when a and b are computed, which is when a decision passes
+the converged and limit tests, non-finite values of a breakdown included.
+They keep their values otherwise, across solves and through START. ITER is 0
+after a breakdown at the first decision and after a start with a link down.
+
 The three PERF registers count clk cycles. PERF_SWEEP is the worst over the
 tiles and the ITERATE sweeps of the last solve, from a tile's first update
 issue of a sweep to its last issue plus one issue interval. PERF_REDUCTION

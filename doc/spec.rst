@@ -121,9 +121,18 @@ sweep arrive, the sequencer decides in this order:
    finite iterate.
 4. Otherwise a_i and b_i are broadcast and the next ITERATE sweep updates.
 
-x is current at every stop, because step 5 runs in the same sweep as step 6.
-Every cluster of the chip reads the same global sums, so every cluster stops
-after the same sweep.
+The limit test compares the ITERATE sweeps run in this solve with
+MAX_ITER[15:0], so MAX_ITER = 0 stops after INIT. TOL is compared as stored,
+and a NaN TOL never converges. x is current at every stop, because step 5
+runs in the same sweep as step 6. Every cluster of the chip reads the same
+global sums, so every cluster stops after the same sweep.
+
+In binary32 the recursive g drifts from the true residual of x. On the
+workload problem sqrt(g_i / g_0) levels off near 1e-3 after about 100
+iterations while the true relative residual of x grows again, so a TOL far
+below 1e-6 g_0 may never be reached. A host that needs more accuracy
+restarts the solve (reload r with b, X0_ZERO clear), which takes the true
+residual down by about a factor of 50 for each restart on that problem.
 
 3 Arithmetic
 ============
@@ -147,8 +156,10 @@ All arithmetic is IEEE 754 binary32 with the following rules.
 - mul(a, b) is fma(a, b, -0.0), which equals round(a b) for every input.
   neg(a) flips the sign bit only.
 
-Every result that is an infinity or a NaN sets a sticky status bit
-(STATUS.NONFINITE). Such a result does not stop the solve by itself.
+Every result that is an infinity or a NaN, in the tiles, the collector or
+the scalar unit, sets a sticky status bit (STATUS.NONFINITE). Such a result
+does not stop the solve by itself. The scalar sequence gives one exactly
+when a or b is non-finite, so a breakdown always sets NONFINITE.
 
 3.2 Stencil
 -----------
@@ -163,7 +174,8 @@ stencil computes::
    q  = add(4c, neg(t3))
 
 4c is c with its exponent raised by 2, which is exact for finite c below
-2^126 and infinite above. A neighbour beyond a boundary is +0.
+2^126 and infinite above. A subnormal c is flushed first, so its 4c is a
+zero of its sign. A neighbour beyond a boundary is +0.
 
 3.3 Tile partial sums
 ---------------------
@@ -204,8 +216,8 @@ With k the top 7 bits of f, the seed has the sign s, the biased exponent
    T[k] = round_half_even(256 (2 / (1 + (k + 0.5) / 128) - 1))
 
 T[0] is 254 and T[127] is 1. A zero or subnormal x gives an infinite seed, an
-infinite x a zero seed and a NaN x the canonical NaN, each with the sign of
-x. E of 253 or 254 gives a zero seed of sign s. The seed then passes through
+infinite x a zero seed, each with the sign of x, and a NaN x the canonical
+NaN. E of 253 or 254 gives a zero seed of sign s. The seed then passes through
 both steps unchanged in form: its NaN, infinity or zero flows through the
 FMAs by the rules of section 3.1.
 
