@@ -480,4 +480,9 @@ module cgt_scalar_unit (
     @(posedge clk) disable iff (!rst_n) result_due |-> fma_valid
   );
 
+  // An issue straight from sums_valid relies on the idle program counter
+  idle_program : assert property (
+    @(posedge clk) disable iff (!rst_n) !running |-> pc == (first_sweep ? PC_FIRST : PC_NEXT)
+  );
+
 endmodule
