@@ -62,9 +62,11 @@ DR-8    serious  At FMA_PIPES = 3 a point issues every 3  The stencil has ceil(4
                  adder need 4.                                                                     settings are not yet simulated
 DR-9    serious  An iteration at FMA_PIPES = 2 takes the  None within six planes: every update     FIGURE iteration_cycles and
                  sweep plus the scalar gap, 2,274 cycles, needs the scalars of the sweep before.   reduction_cycles of the workload
-                 against the 2,048 of the requirements.   The gap is budgeted at 226 cycles and
-                                                          bounded at 2,304. The README reports
-                                                          the figure against 2,048.
+                 against the 2,048 of the requirements.   The gap is budgeted at 236 cycles (the
+                                                          scalar unit's chain takes 106, not the
+                                                          planned 96) and bounded at 2,304. The
+                                                          README reports the figure against
+                                                          2,048.
 DR-10   serious  Six SRAMs of 16.72 um in three facing    Tile 132 x 109 um with pin channels of   floorplan check in CI
                  pairs need 124.3 um, wider than the      about 8 um.
                  planned 125 um tile with any margin.

@@ -217,9 +217,10 @@ With k the top 7 bits of f, the seed has the sign s, the biased exponent
 
 T[0] is 254 and T[127] is 1. A zero or subnormal x gives an infinite seed, an
 infinite x a zero seed, each with the sign of x, and a NaN x the canonical
-NaN. E of 253 or 254 gives a zero seed of sign s. The seed then passes through
-both steps unchanged in form: its NaN, infinity or zero flows through the
-FMAs by the rules of section 3.1.
+NaN. E of 253 or 254 gives a zero seed of sign s. The two steps always run, and a
+special seed flows through their FMAs by the rules of section 3.1 (the
+reciprocal of a zero is therefore the canonical NaN, because the first step
+multiplies 0 by infinity). Every such case ends in a breakdown.
 
 The scalars of sweep i are then computed in this sequence::
 
@@ -232,7 +233,8 @@ The scalars of sweep i are then computed in this sequence::
 
 The reciprocals of g_(i-1) and a_(i-1) can be formed during the sweep, so
 only recip(den) lies on the critical path. Each add of this section is
-fma(x, 1.0, y).
+fma(x, 1.0, y). The TOL comparison of section 2.3 is the IEEE 754
+less-or-equal on values, with TOL sampled with each pair of sums.
 
 4 Tile
 ======
@@ -570,13 +572,17 @@ tile drain after the last issue, lane merge     32
 partial-sum register to the collector           3
 collector tree and link register                26
 chip reduction network (testbench stand-in)     64
-scalar unit, one reciprocal on the critical path 96
+scalar unit, one reciprocal on the critical path 106
 broadcast to the scalar registers               3
 restart of the update stream                    2
-total                                           226
+total                                           236
 =============================================== ======
 
-An iteration therefore takes 2,274 cycles, against a bound of 2,304. The
+The scalar unit's critical chain is 15 dependent FMA operations. Each
+issues 7 cycles after the one it depends on, because the FMA registers both
+its operands and its result, so the chain takes 105 cycles and the result
+register one more. An iteration therefore takes 2,284 cycles, against a
+bound of 2,304. The
 requirement of 2,048 cycles an iteration is met only at FMA_PIPES = 3, since
 every update of a sweep needs the scalars of the sweep before. The
 reduction round trip stays within one sweep.
