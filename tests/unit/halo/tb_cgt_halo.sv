@@ -497,7 +497,7 @@ module tb_cgt_halo;
   // One solve: a first sweep that reads no halo, full sweeps, then a front
   // that is abandoned by the stop
   task automatic run_solve(input int sweeps, input int stall, input bit slow_tail, input int next_sweeps,
-                           input bit early_next);
+                           input bit early_next, input bit abandon = 1'b1);
     int owed [4];
     int abandoned [4];
     int saved_percent [4];
@@ -540,12 +540,15 @@ module tb_cgt_halo;
       end
     end
 
-    pulse_front_start();
-    for (int side = 0; side < 4; side++) begin
-      abandoned[side] = $urandom_range(slow_tail ? 3 : SWEEP[side] - 1);
-      take_goal[side] = abandoned[side];
+    // A stop after a lost link comes with no new front
+    if (abandon) begin
+      pulse_front_start();
+      for (int side = 0; side < 4; side++) begin
+        abandoned[side] = $urandom_range(slow_tail ? 3 : SWEEP[side] - 1);
+        take_goal[side] = abandoned[side];
+      end
+      wait_takes();
     end
-    wait_takes();
 
     // A neighbour that has already restarted sends the next solve early
     if (early_next) begin
@@ -640,7 +643,7 @@ module tb_cgt_halo;
     apply_reset(4);
     cycles(20);
     run_solve(3, 0, 1'b0, 2, 1'b0);
-    run_solve(2, 0, 1'b0, 3, 1'b1);
+    run_solve(2, 0, 1'b0, 3, 1'b1, 1'b0);
     run_solve(3, 0, 1'b1, 2, 1'b0);
 
     // Bursts from every side and greedy takes
@@ -670,7 +673,7 @@ module tb_cgt_halo;
     fork
       link_loss(0, 150, 30, SWEEP[0] * 2);
     join_none
-    run_solve(2, 100, 1'b0, 2, 1'b0);
+    run_solve(2, 100, 1'b0, 2, 1'b0, 1'b0);
     run_solve(2, 0, 1'b0, 2, 1'b0);
     losses_running = 2;
     fork

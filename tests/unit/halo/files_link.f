@@ -1,0 +1,2 @@
+../../../rtl/cgt_halo_link.sv
+tb_cgt_halo_link.sv
