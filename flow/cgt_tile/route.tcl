@@ -1,0 +1,40 @@
+# -----------------------------------------------------------------------------
+# route.tcl
+# Global and detailed routing, fill
+# -----------------------------------------------------------------------------
+
+source flow/cgt_tile/setup.tcl
+
+set stage_dir $build_dir/route
+set ::clock_tree_built 1
+open_stage $flow_corners $build_dir/cts/$top.odb $func_sdc $free_inputs
+source_hooks route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_routing_layer-$max_routing_layer
+file mkdir $stage_dir
+
+# =============================================================================
+# Global route and repair
+# =============================================================================
+
+global_route -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# =============================================================================
+# Detailed route and fill
+# =============================================================================
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $stage_dir/drc.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage $stage_dir $top
+estimate_parasitics -global_routing
+report_stage $stage_dir route $flow_corners

@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# setup.tcl
+# Settings of the cgt_tile flow
+# -----------------------------------------------------------------------------
+
+source flow/lib/design.tcl
+source flow/lib/save.tcl
+source flow/lib/report.tcl
+source flow/scan/swap.tcl
+source flow/scan/stitch.tcl
+
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Design
+# =============================================================================
+
+set top       cgt_tile
+set build_dir $::env(BUILD_DIR)
+set func_sdc  constraints/cgt_tile.func.sdc
+set shift_sdc constraints/cgt_tile.shift.sdc
+
+# Setup is repaired at the first corner and hold at the last.
+set flow_corners   {SS FF}
+set report_corners {SS TT FF}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Spine edge at the top, far edge at the bottom, in the tile's own frame.
+set die_width        132.0
+set die_height       109.0
+set target_util_pct  54
+set pin_channel      8.0
+set tap_distance     25
+set row_min_width    14.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_chains      2
+set scan_clock       clk
+
+# Held at 0 in func and 1 in shift by the constraints, free in the flow.
+set free_inputs      {scan_en 250}
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set min_routing_layer M2
+set max_routing_layer M6

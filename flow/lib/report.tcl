@@ -1,0 +1,243 @@
+# -----------------------------------------------------------------------------
+# report.tcl
+# Stage figures, timing reports and flow checks
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Figures
+# =============================================================================
+
+proc area_um2 {master} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Cells exclude taps, fill and macros, which are counted apart.
+proc design_figures {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set physical [physical_masters]
+  set cells 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [area_um2 $master]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] in $physical} {
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+      if {[string match SDF* [$master getName]]} {
+        incr scan_flops
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set used [expr {$cell_area + $tap_area + $macro_area}]
+  dict create \
+    cells         $cells \
+    scan_flops    $scan_flops \
+    area_um2      [format %.1f $cell_area] \
+    macro_um2     [format %.1f $macro_area] \
+    core_um2      [format %.1f $core_area] \
+    util_pct      [format %.1f [expr {100.0 * $used / $core_area}]]
+}
+
+# =============================================================================
+# Timing
+# =============================================================================
+
+# Setup at the first corner named and hold at the last, in ns. With one corner
+# the session has no scenes to name.
+proc timing_figures {corners} {
+  set slow [string tolower [lindex $corners 0]]
+  set fast [string tolower [lindex $corners end]]
+  if {[llength $corners] == 1} {
+    set wns [worst_slack -max]
+    set hold [worst_slack -min]
+  } else {
+    set wns [worst_slack -max -scene $slow]
+    set hold [worst_slack -min -scene $fast]
+  }
+  set tns [total_negative_slack -max]
+  dict create \
+    wns_ns  [format %.3f [expr {min(0.0, $wns) / 1000.0}]] \
+    tns_ns  [format %.3f [expr {$tns / 1000.0}]] \
+    setup_slack_ns [format %.3f [expr {$wns / 1000.0}]] \
+    hold_ns [format %.3f [expr {$hold / 1000.0}]]
+}
+
+proc report_timing_files {directory corners} {
+  set slow [string tolower [lindex $corners 0]]
+  set fast [string tolower [lindex $corners end]]
+  set scene_slow {}
+  set scene_fast {}
+  if {[llength $corners] > 1} {
+    set scene_slow [list -scenes $slow]
+    set scene_fast [list -scenes $fast]
+  }
+  report_checks -path_delay max -group_path_count 10 {*}$scene_slow \
+    -fields {slew capacitance fanout} -digits 1 > $directory/setup.rpt
+  report_checks -path_delay min -group_path_count 10 {*}$scene_fast \
+    -digits 1 > $directory/hold.rpt
+  report_checks -path_delay max -group_path_count 200 -format end {*}$scene_slow \
+    -digits 1 > $directory/setup_ends.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $directory/electrical.rpt
+}
+
+# =============================================================================
+# Figures file
+# =============================================================================
+
+proc write_figures {directory stage figures} {
+  set lines {}
+  dict for {key value} $figures {
+    lappend lines "  \"$key\": \"$value\""
+  }
+  set out [open $directory/figures.json w]
+  puts $out "\{\n  \"stage\": \"$stage\",\n[join $lines ",\n"]\n\}"
+  close $out
+  dict for {key value} $figures {
+    puts [format "%-16s %s" $key $value]
+  }
+}
+
+proc report_stage {directory stage corners} {
+  file mkdir $directory
+  set figures [dict merge [design_figures] [timing_figures $corners]]
+  report_timing_files $directory $corners
+  write_figures $directory $stage $figures
+}
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Each check returns a list of problems, empty when it passes.
+
+proc check_endpoints {file} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops \
+    -generated_clocks > $file
+  set problems {}
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[string trim $line] ne ""} {
+      lappend problems "check_setup: [string trim $line]"
+    }
+  }
+  close $in
+  return $problems
+}
+
+# Every name and pattern that an SDC passes to get_* must match something.
+proc check_sdc_matches {sdc_files} {
+  set problems {}
+  foreach sdc $sdc_files {
+    set in [open $sdc]
+    set text [read $in]
+    close $in
+    foreach {all kind patterns} [regexp -all -inline \
+        {\[get_(ports|pins|cells|nets|clocks|lib_cells)\s+(?:-\w+\s+)*\{([^\}]*)\}\]} $text] {
+      foreach pattern $patterns {
+        if {![llength [get_$kind -quiet $pattern]]} {
+          lappend problems "$sdc: get_$kind $pattern matches nothing"
+        }
+      }
+    }
+    foreach {all kind pattern} [regexp -all -inline \
+        {\[get_(ports|pins|cells|nets|clocks|lib_cells)\s+(?:-\w+\s+)*([^\s\{\]\$]+)\]} $text] {
+      if {![llength [get_$kind -quiet $pattern]]} {
+        lappend problems "$sdc: get_$kind $pattern matches nothing"
+      }
+    }
+  }
+  return $problems
+}
+
+# Macros are fixed, inside the core, on the manufacturing grid and apart.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
+  if {$grid < 1} {
+    set grid 1
+  }
+  set core [$block getCoreArea]
+  set problems {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend problems "$name is off the manufacturing grid"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set a [[lindex $macros $i] getBBox]
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]
+          && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend problems "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  return $problems
+}
+
+# Every supply pin of every instance is on a supply net, and each supply net
+# passes the grid check. Before legal placement the grid is checked alone,
+# since cells do not yet sit on their rails.
+proc check_supplies {legal} {
+  set problems {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      set options [expr {$legal ? {} : {-floorplanning}}]
+      if {[catch {check_power_grid -net [$net getName] {*}$options} message]} {
+        lappend problems "grid of [$net getName]: $message"
+      }
+    }
+  }
+  return $problems
+}
+
+proc write_check_report {file problems} {
+  set out [open $file w]
+  foreach problem $problems {
+    puts $out $problem
+  }
+  puts $out "[llength $problems] problems"
+  close $out
+  puts "[llength $problems] problems, listed in $file"
+}
