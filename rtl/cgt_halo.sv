@@ -36,8 +36,10 @@ module cgt_halo (
   logic [3:0]  ring_zero;
   logic [3:0]  ring_take;
   logic [5:0]  ring_head [4];
+  logic [3:0]  ring_clear;
   logic [3:0]  write_request;
   logic [3:0]  write_grant;
+  logic [3:0]  write_landed;
   logic [5:0]  write_slot [4];
   logic [31:0] write_point [4];
   logic [3:0]  port_drained;
@@ -71,10 +73,12 @@ module cgt_halo (
       .ring_zero      (ring_zero[side]),
       .ring_head      (ring_head[side]),
       .ring_take      (ring_take[side]),
+      .ring_clear     (ring_clear[side]),
       .write_request  (write_request[side]),
       .write_slot     (write_slot[side]),
       .write_point    (write_point[side]),
       .write_grant    (write_grant[side]),
+      .write_landed   (write_landed[side]),
       .front_start    (front_start),
       .drain          (drain),
       .drained        (port_drained[side])
@@ -114,22 +118,37 @@ module cgt_halo (
   assign ram_read_enable = take_1 && !zero_1;
 
   // ===========================================================================
+  // Write stage
+  // ===========================================================================
+
+  // A point counts in its ring only once its write has landed, so a take
+  // never reads a word before it is written. A write to the word being read
+  // at the same edge waits a cycle, because the two-port macro leaves such a
+  // read undefined.
+  logic        stage_valid;
+  logic [1:0]  stage_ring;
+  logic [5:0]  stage_slot;
+  logic [31:0] stage_point;
+  logic        stage_collide;
+  logic        stage_drop;
+  logic        stage_write;
+  logic        stage_free;
+
+  assign stage_collide = ram_read_enable && read_ring_1 == stage_ring && read_slot_1[5:1] == stage_slot[5:1];
+  assign stage_drop    = ring_clear[stage_ring];
+  assign stage_write   = stage_valid && !stage_collide && !stage_drop;
+  assign stage_free    = !stage_valid || stage_write || stage_drop;
+
+  for (genvar side = 0; side < 4; side++) begin : g_landed
+    assign write_landed[side] = stage_write && stage_ring == 2'(side);
+  end
+
+  // ===========================================================================
   // Write arbiter
   // ===========================================================================
 
-  // A write to the word being read at the same edge waits a cycle, because
-  // the two-port macro leaves such a read undefined.
-  logic [3:0] write_blocked;
-  logic [3:0] write_candidate;
   logic [1:0] last_writer;
   logic [1:0] writer;
-
-  for (genvar side = 0; side < 4; side++) begin : g_block
-    assign write_blocked[side] = ram_read_enable && read_ring_1 == 2'(side)
-                                 && read_slot_1[5:1] == write_slot[side][5:1];
-  end
-
-  assign write_candidate = write_request & ~write_blocked;
 
   always_comb begin
     logic [1:0] side;
@@ -137,7 +156,7 @@ module cgt_halo (
     writer      = last_writer;
     for (int step = 1; step <= 4; step++) begin
       side = last_writer + 2'(step);
-      if (write_candidate[side] && write_grant == '0) begin
+      if (stage_free && write_request[side] && write_grant == '0) begin
         write_grant[side] = 1'b1;
         writer            = side;
       end
@@ -147,8 +166,20 @@ module cgt_halo (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_writer <= '0;
+      stage_valid <= 1'b0;
     end else begin
       last_writer <= writer;
+      if (stage_free) begin
+        stage_valid <= write_grant != '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_grant != '0) begin
+      stage_ring  <= writer;
+      stage_slot  <= write_slot[writer];
+      stage_point <= write_point[writer];
     end
   end
 
@@ -160,10 +191,10 @@ module cgt_halo (
 
   cgt_halo_ram u_ram (
     .clk          (clk),
-    .write_enable (write_grant != '0),
-    .write_ring   (writer),
-    .write_slot   (write_slot[writer]),
-    .write_point  (write_point[writer]),
+    .write_enable (stage_write),
+    .write_ring   (stage_ring),
+    .write_slot   (stage_slot),
+    .write_point  (stage_point),
     .read_enable  (ram_read_enable),
     .read_ring    (read_ring_1),
     .read_slot    (read_slot_1),

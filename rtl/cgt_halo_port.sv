@@ -24,10 +24,12 @@ module cgt_halo_port #(
   output logic        ring_zero,
   output logic [5:0]  ring_head,
   input  logic        ring_take,
+  output logic        ring_clear,
   output logic        write_request,
   output logic [5:0]  write_slot,
   output logic [31:0] write_point,
   input  logic        write_grant,
+  input  logic        write_landed,
   input  logic        front_start,
   input  logic        drain,
   output logic        drained
@@ -215,13 +217,14 @@ module cgt_halo_port #(
       if (ring_pop) begin
         read_pointer <= read_pointer == LAST_SLOT ? '0 : read_pointer + 1'b1;
       end
-      ring_count <= ring_count + COUNT_WIDTH'(write_grant) - COUNT_WIDTH'(ring_pop);
+      ring_count <= ring_count + COUNT_WIDTH'(write_landed) - COUNT_WIDTH'(ring_pop);
     end
   end
 
   assign write_slot = 6'(write_pointer);
   assign ring_head  = 6'(read_pointer);
   assign ring_zero  = off || muted;
+  assign ring_clear = off;
 
   // Points still to be discarded are hidden from the stencil
   assign ring_avail = off || muted || (ring_count != '0 && discard_count == '0);

@@ -104,6 +104,7 @@ module tb_cgt_halo;
   int cover_reset_traffic  = 0;
   int cover_boundary_reads = 0;
   int cover_discards       = 0;
+  int cover_collisions     = 0;
 
   // ===========================================================================
   // Expected side state
@@ -197,6 +198,9 @@ module tb_cgt_halo;
   always @(posedge clk) begin
     if (edge_rx_valid == 4'b1111) begin
       cover_four_arrivals++;
+    end
+    if (dut.stage_valid && dut.stage_collide) begin
+      cover_collisions++;
     end
   end
 
@@ -298,7 +302,7 @@ module tb_cgt_halo;
 
   for (genvar side = 0; side < 4; side++) begin : g_probe
     always @(posedge clk) begin
-      written_1[side] <= dut.write_grant[side];
+      written_1[side] <= dut.write_landed[side];
       if (read_take && read_ring == 2'(side) && written_1[side]
           && dut.g_port[side].u_port.ring_count == 1) begin
         cover_fresh_take++;
@@ -729,10 +733,11 @@ module tb_cgt_halo;
              cover_ring_full[2], cover_ring_full[3]);
     $display("cover: link losses %0d, owed still arriving %0d, next solve kept %0d, discards %0d",
              cover_link_down, cover_owed_arriving, cover_next_kept, cover_discards);
-    $display("cover: reset in traffic %0d, zero reads %0d", cover_reset_traffic, cover_boundary_reads);
+    $display("cover: reset in traffic %0d, zero reads %0d, write and read on one word %0d",
+             cover_reset_traffic, cover_boundary_reads, cover_collisions);
     if (cover_four_arrivals == 0 || cover_fresh_take == 0 || cover_link_down == 0
         || cover_owed_arriving == 0 || cover_next_kept == 0 || cover_reset_traffic == 0
-        || cover_boundary_reads == 0 || cover_ring_full[0] == 0 || cover_ring_full[1] == 0
+        || cover_boundary_reads == 0 || cover_collisions == 0 || cover_ring_full[0] == 0 || cover_ring_full[1] == 0
         || cover_ring_full[2] == 0 || cover_ring_full[3] == 0) begin
       fail("a required case was not reached");
     end
