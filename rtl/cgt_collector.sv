@@ -212,7 +212,7 @@ module cgt_collector (
   // ===========================================================================
 
   no_partial_sum_during_tree : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (running | all_captured) |-> (psum_valid == 8'd0)
   );
 

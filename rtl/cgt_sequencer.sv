@@ -322,10 +322,16 @@ module cgt_sequencer (
   // Sums to the scalar unit
   // ===========================================================================
 
-  logic collecting;
+  logic        collecting;
+  logic        arriving;
+  logic [63:0] arriving_sums;
+  logic        give_now;
 
   // In LOOPBACK the cluster sums stand for the global sums
-  assign collecting = (state == SWEEP) | (state == GAP);
+  assign collecting    = (state == SWEEP) | (state == GAP);
+  assign arriving      = collecting & ((loopback & collector_valid) | (reply_awaited & reduction_valid));
+  assign arriving_sums = loopback ? collector_sums : reduction_sums;
+  assign give_now      = (state == GAP) & !sums_given & (arriving | sums_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -336,41 +342,35 @@ module cgt_sequencer (
       at_limit      <= 1'b0;
       result_g      <= 32'd0;
       result_d      <= 32'd0;
+    end else if (begin_run) begin
+      sums_ready    <= 1'b0;
+      sums_given    <= 1'b0;
+      reply_awaited <= 1'b0;
+      sums_valid    <= 1'b0;
     end else begin
-      sums_valid <= 1'b0;
-
-      if (begin_run) begin
-        sums_ready    <= 1'b0;
-        sums_given    <= 1'b0;
+      if (collecting && !loopback && collector_valid) begin
+        reply_awaited <= 1'b1;
+      end else if (arriving) begin
         reply_awaited <= 1'b0;
-      end else begin
-        if (collecting && collector_valid) begin
-          if (loopback) begin
-            sums_ready <= 1'b1;
-            result_g   <= collector_sums[31:0];
-            result_d   <= collector_sums[63:32];
-          end else begin
-            reply_awaited <= 1'b1;
-          end
-        end
+      end
 
-        if (collecting && reply_awaited && reduction_valid) begin
-          sums_ready    <= 1'b1;
-          reply_awaited <= 1'b0;
-          result_g      <= reduction_sums[31:0];
-          result_d      <= reduction_sums[63:32];
-        end
+      if (arriving) begin
+        result_g <= arriving_sums[31:0];
+        result_d <= arriving_sums[63:32];
+      end
 
-        if (state == GAP && sums_ready && !sums_given) begin
-          sums_ready <= 1'b0;
-          sums_given <= 1'b1;
-          sums_valid <= 1'b1;
-          at_limit   <= iter == max_iter_captured;
-        end
+      // Sums that arrive before the sweep is seen done wait in the registers
+      sums_valid <= give_now;
+      if (give_now) begin
+        sums_ready <= 1'b0;
+        sums_given <= 1'b1;
+        at_limit   <= iter == max_iter_captured;
+      end else if (arriving) begin
+        sums_ready <= 1'b1;
+      end
 
-        if (decided) begin
-          sums_given <= 1'b0;
-        end
+      if (decided) begin
+        sums_given <= 1'b0;
       end
     end
   end

@@ -1,0 +1,52 @@
+# -----------------------------------------------------------------------------
+# Makefile
+# Unit tests of the cluster top and its spine units
+# -----------------------------------------------------------------------------
+
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
+HERE      := $(ROOT)/tests/unit/top
+BUILD     := $(ROOT)/build/unit_top
+VERILATOR ?= verilator
+JOBS      ?= 4
+SEED      ?= 1
+
+MACROS := $(ROOT)/macros/ICGx1_ASAP7_75t_R.sv
+
+SPINE_RTL := $(ROOT)/rtl/cgt_sync.sv $(ROOT)/rtl/cgt_clock_gate.sv \
+             $(ROOT)/rtl/cgt_reset_sync.sv $(ROOT)/rtl/cgt_spine_stage.sv \
+             $(ROOT)/rtl/cgt_reg_port.sv $(ROOT)/rtl/cgt_noc_lane.sv \
+             $(ROOT)/rtl/cgt_noc_port.sv $(ROOT)/rtl/cgt_fp_lzc.sv \
+             $(ROOT)/rtl/cgt_fp_round.sv $(ROOT)/rtl/cgt_fp_add.sv \
+             $(ROOT)/rtl/cgt_fma.sv $(ROOT)/rtl/cgt_recip_seed.sv \
+             $(ROOT)/rtl/cgt_scalar_unit.sv $(ROOT)/rtl/cgt_collector.sv \
+             $(ROOT)/rtl/cgt_sequencer.sv
+
+VFLAGS := --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -Wno-fatal --build-jobs $(JOBS)
+
+.PHONY: test lint reg_port spine clean
+
+test: lint reg_port spine
+
+lint:
+	for top in cgt_reg_port cgt_noc_port cgt_collector cgt_sequencer; do \
+	  $(VERILATOR) --lint-only -Wall --top-module $$top $(MACROS) $(SPINE_RTL) || exit 1; \
+	done
+
+reg_port: $(BUILD)/reg_port/tb_reg_port
+	$< +seed=$(SEED)
+
+spine: $(BUILD)/spine/tb_spine
+	$< +seed=$(SEED) +test=all
+
+$(BUILD)/reg_port/tb_reg_port: $(SPINE_RTL) $(HERE)/tb_reg_port.sv
+	mkdir -p $(BUILD)/reg_port
+	$(VERILATOR) $(VFLAGS) --top-module tb_reg_port --Mdir $(BUILD)/reg_port -o tb_reg_port \
+	  $(MACROS) $(SPINE_RTL) $(HERE)/tb_reg_port.sv
+
+$(BUILD)/spine/tb_spine: $(SPINE_RTL) $(HERE)/tb_spine.sv $(HERE)/tb_tile_model.sv
+	mkdir -p $(BUILD)/spine
+	$(VERILATOR) $(VFLAGS) --top-module tb_spine --Mdir $(BUILD)/spine -o tb_spine \
+	  $(MACROS) $(SPINE_RTL) $(HERE)/tb_tile_model.sv $(HERE)/tb_spine.sv
+
+clean:
+	rm -rf $(BUILD)
