@@ -13,9 +13,20 @@ set_thread_count $::env(THREADS)
 # Libraries
 # =============================================================================
 
-read_liberty -dont_use $dont_use_cells {*}$corner_files(SS)
+# A level above the tile also reads the hardened blocks' slow views and
+# abstracts, so their instances stay cells with timing.
+set block_libs {}
+set block_lefs {}
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+  set block_libs $::env(SYNTH_BLOCK_LIBS)
+}
+if {[info exists ::env(SYNTH_BLOCK_LEFS)]} {
+  set block_lefs $::env(SYNTH_BLOCK_LEFS)
+}
+
+read_liberty -dont_use $dont_use_cells {*}$corner_files(SS) {*}$block_libs
 read_lef -tech $tech_lef
-read_lef -library {*}$cell_lefs {*}$macro_lefs
+read_lef -library {*}$cell_lefs {*}$macro_lefs {*}$block_lefs
 
 # =============================================================================
 # Design
