@@ -13,20 +13,9 @@ set_thread_count $::env(THREADS)
 # Libraries
 # =============================================================================
 
-# A level above the tile also reads the hardened blocks' slow views and
-# abstracts, so their instances stay cells with timing.
-set block_libs {}
-set block_lefs {}
-if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
-  set block_libs $::env(SYNTH_BLOCK_LIBS)
-}
-if {[info exists ::env(SYNTH_BLOCK_LEFS)]} {
-  set block_lefs $::env(SYNTH_BLOCK_LEFS)
-}
-
-read_liberty -dont_use $dont_use_cells {*}$corner_files(SS) {*}$block_libs
+read_liberty -dont_use $dont_use_cells {*}$corner_files(SS)
 read_lef -tech $tech_lef
-read_lef -library {*}$cell_lefs {*}$macro_lefs {*}$block_lefs
+read_lef -library {*}$cell_lefs {*}$macro_lefs
 
 # =============================================================================
 # Design

@@ -8,8 +8,7 @@
 # =============================================================================
 
 # Inputs come from the environment: DESIGN_TOP, RTL_FILES, SYNTH_SDC,
-# SYNTH_DIR, SDC_HELPER_DIR, FLOW_LIB and THREADS, and at the cluster top
-# SYNTH_BLOCK_LIBS and SYNTH_BLOCK_LEFS for the hardened tile.
+# SYNTH_DIR, SDC_HELPER_DIR, FLOW_LIB and THREADS.
 SYNTH_RUN = gatesyn tools/synth.tcl
 
 # =============================================================================
