@@ -88,6 +88,22 @@ set cell_lefs [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_${tag}_1x_
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
 # =============================================================================
+# Hardened blocks
+# =============================================================================
+
+# A level above the tile names its blocks in BLOCK_VIEWS, as pairs of master
+# and folder. A folder holds the block's abstract (MASTER.lef) and one timing
+# view a corner (MASTER_SS.lib and so on), read after the kit's files.
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  foreach {master folder} $::env(BLOCK_VIEWS) {
+    lappend macro_lefs $folder/$master.lef
+    foreach corner $corners {
+      lappend corner_files($corner) $folder/${master}_$corner.lib
+    }
+  }
+}
+
+# =============================================================================
 # Layers
 # =============================================================================
 
