@@ -1,0 +1,76 @@
+# -----------------------------------------------------------------------------
+# checks.mk
+# The project's own checks beside sign-off
+# -----------------------------------------------------------------------------
+
+CHECKS := $(or $(BUILD),build)/checks
+
+# Stage whose netlists the scan and SLVT checks read
+CHECK_STAGE           ?= route
+CHECK_TILE_NETLIST    ?= $(or $(BUILD),build)/cgt_tile/$(CHECK_STAGE)/cgt_tile.v
+CHECK_CLUSTER_NETLIST ?= $(or $(BUILD),build)/cgt_cluster/$(CHECK_STAGE)/cgt_cluster.v
+
+MACRO_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv
+
+# Runs a harness and passes only on its exit code and its last line.
+# $(1) file list, $(2) top, $(3) plusargs, $(4) log, $(5) pass line
+define run_harness
+	@echo "  $(notdir $(4:.log=))"
+	@$(SIM_RUN) -f $(1) --top $(2) $(3) > $(4) 2>&1 || ($(call first_errors,$(4)); exit 1)
+	@tail -1 $(4) | grep -qx '$(5)' || ($(call first_errors,$(4)); exit 1)
+endef
+
+first_errors = grep -m 10 -A 1 ERROR $(1); tail -1 $(1); echo "failed, see $(1)"
+
+# =============================================================================
+# Four-state reset simulation
+# =============================================================================
+
+RESET_RTL_DIR ?= rtl
+RESET_RTL      = $(wildcard $(RESET_RTL_DIR)/*_pkg.sv) \
+                 $(filter-out %_pkg.sv,$(wildcard $(RESET_RTL_DIR)/*.sv))
+
+reset-sim:
+	@mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(abspath $(wildcard macros/*.sv) $(RESET_RTL) scripts/reset_sim/reset_harness.sv) \
+	  > $(CHECKS)/reset/files.f
+	$(call run_harness,$(CHECKS)/reset/files.f,reset_harness,+inputs=defined,$(CHECKS)/reset/defined.log,RESET SIM PASS)
+	$(call run_harness,$(CHECKS)/reset/files.f,reset_harness,+inputs=unknown,$(CHECKS)/reset/unknown.log,RESET SIM PASS)
+	@echo "reset-sim passed: no control output unknown, with data inputs defined and unknown"
+
+# =============================================================================
+# SLVT share
+# =============================================================================
+
+slvt-share:
+	python3 scripts/slvt_share.py $(CHECK_TILE_NETLIST)
+	python3 scripts/slvt_share.py $(CHECK_CLUSTER_NETLIST) $(CHECK_TILE_NETLIST)
+
+# =============================================================================
+# Static drop of both levels
+# =============================================================================
+
+IR_REPORTS ?= $(or $(BUILD),build)/signoff/cgt_tile/report.json \
+              $(or $(BUILD),build)/signoff/cgt_cluster/report.json
+
+ir-sum:
+	python3 scripts/ir_sum.py $(IR_REPORTS)
+
+# =============================================================================
+# Scan shift simulation
+# =============================================================================
+
+SCAN_TILE_ARGS    := --top cgt_tile --clock clk --enable scan_en
+SCAN_CLUSTER_ARGS := --top cgt_cluster --clock clk --clock reg_clk --enable scan_en --enable scan_mode
+
+scan-sim:
+	python3 scripts/scan_sim/scan_chains.py $(CHECK_TILE_NETLIST) $(SCAN_TILE_ARGS) \
+	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(CHECKS)/scan/cgt_tile
+	$(call run_harness,$(CHECKS)/scan/cgt_tile/files.f,scan_harness,,$(CHECKS)/scan/cgt_tile/shift.log,SCAN SHIFT PASS)
+	@grep '^chain' $(CHECKS)/scan/cgt_tile/shift.log
+	python3 scripts/scan_sim/scan_chains.py $(CHECK_CLUSTER_NETLIST) $(CHECK_TILE_NETLIST) $(SCAN_CLUSTER_ARGS) \
+	  $(addprefix --macro-model ,$(MACRO_MODELS)) --out $(CHECKS)/scan/cgt_cluster
+	$(call run_harness,$(CHECKS)/scan/cgt_cluster/files.f,scan_harness,,$(CHECKS)/scan/cgt_cluster/shift.log,SCAN SHIFT PASS)
+	@grep '^chain' $(CHECKS)/scan/cgt_cluster/shift.log
+
+.PHONY: reset-sim slvt-share ir-sum scan-sim
