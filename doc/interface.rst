@@ -36,7 +36,7 @@ noc_in_data                  in    256   clk      530 ps  four 64-bit lanes
 noc_out_valid                out   1     clk      530 ps  unload beat offered
 noc_out_ready                in    1     clk      530 ps  unload beat accepted
 noc_out_data                 out   256   clk      530 ps  four 64-bit lanes
-halo_w_tx_up                 out   1     clk      640 ps  this cluster's core is out of reset
+halo_w_tx_up                 out   1     clk      640 ps  core out of reset, link not a boundary
 halo_w_tx_valid              out   1     clk      640 ps  flit sent west
 halo_w_tx_row                out   1     clk      640 ps  tile row of the flit (0 south)
 halo_w_tx_data               out   64    clk      640 ps  two points
@@ -214,8 +214,10 @@ level (halo_*_rx_up) is low, a link clears its credit counter and its link
 buffers, the edge tiles' rings on that side are emptied, and no credit is
 granted. A running solve then ends with STATUS.LINK_LOST.
 
-A link set as a boundary by CTRL sends no flits, grants no credits and
-ignores what it receives. Its up level is still driven.
+A link set as a boundary by CTRL sends no flits, grants no credits, ignores
+what it receives and drives its up level low, so that the partner clears its
+own side of the link. Both ends of a link must therefore be boundaries, or
+neither.
 
 5 Reduction link
 ================

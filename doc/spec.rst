@@ -308,8 +308,12 @@ takes the points in the same order.
 Each link between two tile ports is credit based. A sender holds a credit
 counter that starts at zero, sends a point only with a credit, and takes one
 credit for each pulse of its tx_credit input. After reset each receiver
-grants its ring size in credits, one a cycle, and then returns one credit for
-each point that the stencil has taken from the ring.
+grants its ring size in credits, one a cycle, starting 9 cycles after its
+reset is released, and then returns one credit for each point that the
+stencil has taken from the ring or that a drain has discarded. The four
+rings share the SRAM's one write port, so a receiver holds back a grant
+while two points that it granted have not yet been written to its ring. A
+point can be read in the cycle after its write lands.
 
 A port whose bit in ctrl_boundary is set is a boundary. It reads +0 for
 every point, drops what it would send, grants no credits and needs none. The
@@ -328,9 +332,19 @@ and every point it had to send has left its ports. The sequencer reports
 done only when every tile is drained and both cluster links have sent their
 last flit.
 
+The owed count of a ring is the points one sweep sends to it less those
+taken since the last front started, and it is zero when no front has
+started since the previous drain. A read front that waits for its scalars
+takes at most three points ahead from a ring, so it never takes a whole
+sweep's points.
+
 When a cluster link reports its partner down (section 6.3), the edge tiles'
 rings on that side are emptied, their send credits on that side are cleared
-and their owed count on that side is zero.
+and their owed count on that side is zero. A side whose link was down at any
+time during a solve reads +0 and drops its sends until the solve is drained,
+even if the partner comes back, because the partner will not resend what it
+lost. Points that arrive on that side meanwhile are kept for the next
+solve.
 
 4.5 Tile ports
 --------------

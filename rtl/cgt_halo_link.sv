@@ -44,7 +44,7 @@ module cgt_halo_link (
     if (!port_rst_n) begin
       link_tx_up <= 1'b0;
     end else begin
-      link_tx_up <= 1'b1;
+      link_tx_up <= !boundary;
     end
   end
 
@@ -139,24 +139,9 @@ module cgt_halo_link (
     end
   end
 
-  // The partner cannot see this side's boundary bit. The counter is cleared
-  // when the bit rises and keeps counting while it is set, so a partner whose
-  // own bit falls first and grants early loses no credit.
-  logic boundary_last;
-  logic boundary_rise;
-
+  // A boundary drives its up level low, so both ends clear their counters
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      boundary_last <= 1'b0;
-    end else begin
-      boundary_last <= boundary;
-    end
-  end
-
-  assign boundary_rise = boundary && !boundary_last;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !partner_up || boundary_rise) begin
+    if (!rst_n || !partner_up || boundary) begin
       link_credits <= '0;
     end else begin
       link_credits <= link_credits + 3'(tx_credit) - 3'(send);

@@ -93,6 +93,8 @@ module tb_cgt_halo_link;
   int cover_lost_in_reset = 0;
   int cover_full_buffer   = 0;
   int boundary_cycles [2] = '{0, 0};
+  logic [1:0] boundary_before = 2'b00;
+  logic [1:0] boundary_before2 = 2'b00;
 
   // ===========================================================================
   // Link credits on the wire, delayed at random
@@ -281,8 +283,11 @@ module tb_cgt_halo_link;
                         tile_rx_valid[side], link_down[side], partner_up[side], idle[side]})) begin
           fail($sformatf("link %0d control output unknown", side));
         end
-        if (!tx_up[side]) begin
+        if (!tx_up[side] && !boundary[side] && !boundary_before[side] && !boundary_before2[side]) begin
           fail($sformatf("link %0d up level low out of reset", side));
+        end
+        if (tx_up[side] && boundary[side] && boundary_before[side] && boundary_before2[side]) begin
+          fail($sformatf("boundary link %0d drives its up level high", side));
         end
       end
       if (port_rst_n[side] === 1'b0 && rst_n[side] === 1'b0) begin
@@ -320,6 +325,8 @@ module tb_cgt_halo_link;
   always @(posedge clk) begin
     for (int side = 0; side < 2; side++) begin
       boundary_cycles[side] = boundary[side] ? boundary_cycles[side] + 1 : 0;
+      boundary_before2[side] = boundary_before[side];
+      boundary_before[side] = boundary[side];
     end
   end
 
