@@ -318,8 +318,8 @@ module cgt_halo_port #(
   // Protocol checks
   // ===========================================================================
 
-  assert property (@(posedge clk) disable iff (!rst_n) arrive_push |-> arrive_count != 2'd2);
-  assert property (@(posedge clk) disable iff (!rst_n) ring_take |-> ring_avail);
-  assert property (@(posedge clk) disable iff (!rst_n) ring_count <= RING_SIZE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrive_push |-> arrive_count != 2'd2);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ring_take |-> ring_avail);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ring_count <= RING_SIZE);
 
 endmodule

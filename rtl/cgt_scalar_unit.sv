@@ -469,20 +469,20 @@ module cgt_scalar_unit (
   // ===========================================================================
 
   sums_not_while_deciding : assert property (
-    @(posedge clk) disable iff (!rst_n) !(sums_valid && running && deciding)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(sums_valid && running && deciding)
   );
 
   sums_not_with_start : assert property (
-    @(posedge clk) disable iff (!rst_n) !(sums_valid && solve_start)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(sums_valid && solve_start)
   );
 
   result_on_time : assert property (
-    @(posedge clk) disable iff (!rst_n) result_due |-> fma_valid
+    @(posedge clk) disable iff (rst_n !== 1'b1) result_due |-> fma_valid
   );
 
   // An issue straight from sums_valid relies on the idle program counter
   idle_program : assert property (
-    @(posedge clk) disable iff (!rst_n) !running |-> pc == (first_sweep ? PC_FIRST : PC_NEXT)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !running |-> pc == (first_sweep ? PC_FIRST : PC_NEXT)
   );
 
 endmodule
