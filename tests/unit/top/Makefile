@@ -7,6 +7,7 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE      := $(ROOT)/tests/unit/top
 BUILD     := $(ROOT)/build/unit_top
 VERILATOR ?= verilator
+PYTHON    ?= python3
 JOBS      ?= 4
 SEED      ?= 1
 
@@ -21,11 +22,14 @@ SPINE_RTL := $(ROOT)/rtl/cgt_sync.sv $(ROOT)/rtl/cgt_clock_gate.sv \
              $(ROOT)/rtl/cgt_scalar_unit.sv $(ROOT)/rtl/cgt_collector.sv \
              $(ROOT)/rtl/cgt_sequencer.sv
 
+CLUSTER_RTL := $(ROOT)/macros/fakeram_256x64.sv $(ROOT)/macros/fakeregfile_64x64.sv \
+               $(ROOT)/rtl/cgt_tile_pkg.sv $(filter-out %/cgt_tile_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
+
 VFLAGS := --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -Wno-fatal --build-jobs $(JOBS)
 
-.PHONY: test lint reg_port spine clean
+.PHONY: test lint reg_port spine cluster clean
 
-test: lint reg_port spine
+test: lint reg_port spine cluster
 
 lint:
 	for top in cgt_reg_port cgt_noc_port cgt_collector cgt_sequencer; do \
@@ -37,6 +41,17 @@ reg_port: $(BUILD)/reg_port/tb_reg_port
 
 spine: $(BUILD)/spine/tb_spine
 	$< +seed=$(SEED) +test=all
+
+cluster: $(BUILD)/cluster/tb_cluster $(BUILD)/cluster/vectors/regs.hex
+	$< +vectors=$(BUILD)/cluster/vectors
+
+$(BUILD)/cluster/vectors/regs.hex: $(HERE)/gen_smoke.py $(wildcard $(ROOT)/model/*.py)
+	$(PYTHON) $< --out $(BUILD)/cluster/vectors
+
+$(BUILD)/cluster/tb_cluster: $(CLUSTER_RTL) $(HERE)/tb_cluster.sv
+	mkdir -p $(BUILD)/cluster
+	$(VERILATOR) $(VFLAGS) --top-module tb_cluster --Mdir $(BUILD)/cluster -o tb_cluster \
+	  $(MACROS) $(CLUSTER_RTL) $(HERE)/tb_cluster.sv
 
 $(BUILD)/reg_port/tb_reg_port: $(SPINE_RTL) $(HERE)/tb_reg_port.sv
 	mkdir -p $(BUILD)/reg_port
