@@ -123,6 +123,9 @@ proc report_stage {directory stage corners} {
 # Each check returns a list of problems, empty when it passes.
 
 proc check_endpoints {file} {
+  # Timing is brought up to date first, so that messages of the update go to
+  # the log and the file holds only what check_setup finds.
+  worst_slack -max
   check_setup -verbose -unconstrained_endpoints -no_clock -loops \
     -generated_clocks > $file
   set problems {}
