@@ -77,7 +77,14 @@ module cgt_stencil
     // Neighbours beyond the tile edge come from the halo registers
     assign above  = row_first ? (point ? halo_odd : halo_even) : above_word[32*point +: 32];
     assign below  = row_last ? (point ? halo_odd : halo_even) : below_word[32*point +: 32];
-    assign center = slot_c[issue_slot[adder]][point];
+    always_comb begin
+      center = '0;
+      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+        if (issue_slot[adder] == SLOT_WIDTH'(slot)) begin
+          center = slot_c[slot][point];
+        end
+      end
+    end
 
     always_comb begin
       if (point) begin
@@ -200,9 +207,18 @@ module cgt_stencil
     assign slot_complete[slot] = &slot_done[slot];
   end
 
-  assign head_q         = {slot_q[head_slot][1], slot_q[head_slot][0]};
-  assign head_c         = {slot_c[head_slot][1], slot_c[head_slot][0]};
-  assign head_nonfinite = slot_nonfinite[head_slot];
+  always_comb begin
+    head_q         = '0;
+    head_c         = '0;
+    head_nonfinite = 1'b0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (head_slot == SLOT_WIDTH'(slot)) begin
+        head_q         = {slot_q[slot][1], slot_q[slot][0]};
+        head_c         = {slot_c[slot][1], slot_c[slot][0]};
+        head_nonfinite = slot_nonfinite[slot];
+      end
+    end
+  end
 
   // ===========================================================================
   // Lane merge results, on the first adder

@@ -81,6 +81,7 @@ module cgt_sweep_ctrl
 );
 
   localparam int PERIOD       = word_period(FMA_PIPES);
+  localparam int ADDERS       = stencil_adders(FMA_PIPES);
   localparam int PHASE_WIDTH  = $clog2(PERIOD);
   localparam int FRONT_USED   = stencil_offset(FMA_PIPES, ADD_Q, 1) / PERIOD + 1;
   localparam int UPDATE_LAST  = update_last_offset(FMA_PIPES);
@@ -183,6 +184,9 @@ module cgt_sweep_ctrl
   logic [2:0] step_slot [2];
 
   logic [FRONT_STAGES-1:0]   front_valid;
+  logic [FRONT_STAGES-1:0]   front_valid_next;
+  logic [2:0]                front_slot_next [FRONT_STAGES];
+  logic [PHASE_WIDTH-1:0]    front_phase_next;
   logic [7:0]                front_word [FRONT_STAGES];
   logic [2:0]                front_slot [FRONT_STAGES];
   logic [PHASE_WIDTH-1:0]    front_phase;
@@ -259,29 +263,39 @@ module cgt_sweep_ctrl
   // Stencil stages of the front
   assign front_advance = |front_valid ? front_phase == LAST_PHASE : 1'b1;
 
+  always_comb begin
+    front_valid_next = front_valid;
+    front_slot_next  = front_slot;
+    if (front_advance) begin
+      front_valid_next   = {front_valid[FRONT_STAGES-2:0], front_enter};
+      front_slot_next[0] = step_slot[1];
+      for (int stage = 1; stage < FRONT_STAGES; stage++) begin
+        front_slot_next[stage] = front_slot[stage-1];
+      end
+    end
+    if (front_enter || front_phase == LAST_PHASE) begin
+      front_phase_next = '0;
+    end else begin
+      front_phase_next = front_phase + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       front_valid <= '0;
       front_phase <= '0;
     end else begin
-      if (front_advance) begin
-        front_valid <= {front_valid[FRONT_STAGES-2:0], front_enter};
-      end
-      if (front_enter || front_phase == LAST_PHASE) begin
-        front_phase <= '0;
-      end else begin
-        front_phase <= front_phase + 1'b1;
-      end
+      front_valid <= front_valid_next;
+      front_phase <= front_phase_next;
     end
   end
 
   always_ff @(posedge clk) begin
+    front_slot <= front_slot_next;
     if (front_advance) begin
       front_word[0] <= step_word[1];
-      front_slot[0] <= step_slot[1];
       for (int stage = 1; stage < FRONT_STAGES; stage++) begin
         front_word[stage] <= front_word[stage-1];
-        front_slot[stage] <= front_slot[stage-1];
       end
     end
   end
@@ -304,22 +318,30 @@ module cgt_sweep_ctrl
   logic merge_g;
   logic merge_d;
 
+  // Operations are decoded a cycle ahead from the next front state, so the
+  // operand selects start at flops
+  logic [ADDERS-1:0]      add_valid_next;
+  logic [ADDERS-1:0][2:0] add_op_next;
+  logic [ADDERS-1:0]      add_point_next;
+  logic [ADDERS-1:0][2:0] add_slot_next;
+
   always_comb begin
-    add_valid = '0;
-    add_op    = '0;
-    add_point = '0;
-    add_slot  = '0;
+    add_valid_next = '0;
+    add_op_next    = '0;
+    add_point_next = '0;
+    add_slot_next  = '0;
     if (kind != KIND_HALO) begin
       for (int op = ADD_T1; op <= ADD_Q; op++) begin
         for (int point = 0; point < 2; point++) begin
           for (int stage = 0; stage < FRONT_USED; stage++) begin
             if (stencil_offset(FMA_PIPES, op, point) / PERIOD == stage
-                && front_valid[stage]
-                && front_phase == PHASE_WIDTH'(stencil_offset(FMA_PIPES, op, point) % PERIOD)) begin
-              add_valid[stencil_adder(FMA_PIPES, point)] = 1'b1;
-              add_op[stencil_adder(FMA_PIPES, point)]    = 3'(op);
-              add_point[stencil_adder(FMA_PIPES, point)] = 1'(point);
-              add_slot[stencil_adder(FMA_PIPES, point)]  = front_slot[stage];
+                && front_valid_next[stage]
+                && front_phase_next
+                   == PHASE_WIDTH'(stencil_offset(FMA_PIPES, op, point) % PERIOD)) begin
+              add_valid_next[stencil_adder(FMA_PIPES, point)] = 1'b1;
+              add_op_next[stencil_adder(FMA_PIPES, point)]    = 3'(op);
+              add_point_next[stencil_adder(FMA_PIPES, point)] = 1'(point);
+              add_slot_next[stencil_adder(FMA_PIPES, point)]  = front_slot_next[stage];
             end
           end
         end
@@ -327,11 +349,25 @@ module cgt_sweep_ctrl
     end
     // The front has finished the sweep before the lanes merge
     if (merge_g || merge_d) begin
-      add_valid[0] = 1'b1;
-      add_op[0]    = merge_g ? 3'(ADD_MERGE_G) : 3'(ADD_MERGE_D);
-      add_point[0] = 1'b0;
-      add_slot[0]  = '0;
+      add_valid_next[0] = 1'b1;
+      add_op_next[0]    = merge_g ? 3'(ADD_MERGE_G) : 3'(ADD_MERGE_D);
+      add_point_next[0] = 1'b0;
+      add_slot_next[0]  = '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid <= '0;
+    end else begin
+      add_valid <= add_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_op    <= add_op_next;
+    add_point <= add_point_next;
+    add_slot  <= add_slot_next;
   end
 
   // ===========================================================================
@@ -339,6 +375,7 @@ module cgt_sweep_ctrl
   // ===========================================================================
 
   logic       pop;
+  logic       pop_complete;
   logic       retire;
   logic [2:0] pop_slot;
   logic [8:0] captured;
@@ -373,6 +410,8 @@ module cgt_sweep_ctrl
   // ===========================================================================
 
   logic [UPDATE_USED-1:0] update_valid;
+  logic [UPDATE_USED-1:0] update_valid_next;
+  logic [PHASE_WIDTH-1:0] update_phase_next;
   logic [7:0]             update_stage_word [UPDATE_USED];
   logic [2:0]             update_stage_slot [UPDATE_USED];
   logic [PHASE_WIDTH-1:0] update_phase;
@@ -392,9 +431,18 @@ module cgt_sweep_ctrl
 
   // The first ITERATE word waits for the scalars and then issues within two
   // cycles of the scalar register write
+  always_comb begin
+    pop_complete = 1'b0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (pop_slot == 3'(slot)) begin
+        pop_complete = slot_complete[slot];
+      end
+    end
+  end
+
   assign pop = active && !begin_sweep && !stopping && !stop
             && update_word < 9'(WORDS) && captured > update_word
-            && slot_complete[pop_slot] && scalars_ok && send_space && update_advance;
+            && pop_complete && scalars_ok && send_space && update_advance;
 
   assign send_reserve = pop;
   assign retire       = update_valid[0] && update_phase == LAST_PHASE;
@@ -403,6 +451,9 @@ module cgt_sweep_ctrl
   assign word_start   = update_valid[0] && update_phase == '0;
   assign halo_push    = kind == KIND_HALO && word_start;
 
+  assign update_valid_next = update_advance ? {update_valid[UPDATE_USED-2:0], pop} : update_valid;
+  assign update_phase_next = update_advance ? '0 : update_phase + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= '0;
@@ -410,14 +461,8 @@ module cgt_sweep_ctrl
       update_word  <= 9'd0;
       first_pop    <= 1'b1;
     end else begin
-      if (update_advance) begin
-        update_valid <= {update_valid[UPDATE_USED-2:0], pop};
-      end
-      if (update_advance) begin
-        update_phase <= '0;
-      end else begin
-        update_phase <= update_phase + 1'b1;
-      end
+      update_valid <= update_valid_next;
+      update_phase <= update_phase_next;
       if (begin_sweep) begin
         update_word <= 9'd0;
         first_pop   <= 1'b1;
@@ -486,23 +531,42 @@ module cgt_sweep_ctrl
     endcase
   endfunction
 
+  // Decoded a cycle ahead, as for the stencil
+  logic [FMA_PIPES-1:0]      fma_valid_next;
+  logic [FMA_PIPES-1:0][2:0] fma_op_next;
+  logic [FMA_PIPES-1:0]      fma_point_next;
+
   always_comb begin
-    fma_valid = '0;
-    fma_op    = '0;
-    fma_point = '0;
+    fma_valid_next = '0;
+    fma_op_next    = '0;
+    fma_point_next = '0;
     for (int op = 0; op < UPDATE_OPS; op++) begin
       for (int point = 0; point < 2; point++) begin
         for (int stage = 0; stage < UPDATE_USED; stage++) begin
           if (update_offset(FMA_PIPES, op, point) / PERIOD == stage
-              && update_valid[stage] && op_enabled(kind, op)
-              && update_phase == PHASE_WIDTH'(update_offset(FMA_PIPES, op, point) % PERIOD)) begin
-            fma_valid[update_pipe(FMA_PIPES, op, point)] = 1'b1;
-            fma_op[update_pipe(FMA_PIPES, op, point)]    = 3'(op);
-            fma_point[update_pipe(FMA_PIPES, op, point)] = 1'(point);
+              && update_valid_next[stage] && op_enabled(kind, op)
+              && update_phase_next
+                 == PHASE_WIDTH'(update_offset(FMA_PIPES, op, point) % PERIOD)) begin
+            fma_valid_next[update_pipe(FMA_PIPES, op, point)] = 1'b1;
+            fma_op_next[update_pipe(FMA_PIPES, op, point)]    = 3'(op);
+            fma_point_next[update_pipe(FMA_PIPES, op, point)] = 1'(point);
           end
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fma_valid <= '0;
+    end else begin
+      fma_valid <= fma_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fma_op    <= fma_op_next;
+    fma_point <= fma_point_next;
   end
 
   // ===========================================================================

@@ -128,7 +128,11 @@ module cgt_tile_if (
   );
 
   always_ff @(posedge plane_out_clk) begin
-    plane_rdata <= plane_read_data[read_sel[1]];
+    for (int plane = 0; plane < 6; plane++) begin
+      if (read_sel[1] == 3'(plane)) begin
+        plane_rdata <= plane_read_data[plane];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
