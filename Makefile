@@ -222,6 +222,169 @@ tile-clean:
         tile-route tile-abstract tile-picture tile-clean
 
 # =============================================================================
+# cgt_cluster
+# =============================================================================
+
+CLUSTER       := $(BUILD)/cgt_cluster
+CLUSTER_JSON  := designs/cgt_cluster.json
+CLUSTER_RTL   ?= $(if $(wildcard $(CLUSTER_JSON)),$(shell python3 -c \
+  'import json; print(" ".join(json.load(open("$(CLUSTER_JSON)"))["files"]))'),$(wildcard rtl/*.sv))
+CLUSTER_FUNC  := constraints/cgt_cluster.func.sdc
+CLUSTER_SHIFT := constraints/cgt_cluster.shift.sdc
+CLUSTER_SETUP := flow/cgt_cluster/setup.tcl $(LAYOUT_FILES)
+
+# The tiles are hardened blocks, read as the tile's abstract and views.
+TILE_VIEWS    := $(TILE)/abstract
+TILE_VIEW_FILES := $(TILE_VIEWS)/cgt_tile.lef $(TILE_VIEWS)/cgt_tile_SS.lib \
+  $(TILE_VIEWS)/cgt_tile_TT.lib $(TILE_VIEWS)/cgt_tile_FF.lib
+CLUSTER_ENV   := BUILD_DIR=$(CLUSTER) BLOCK_VIEWS="cgt_tile $(TILE_VIEWS)"
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+$(CLUSTER)/synth/inputs.md5: $(CLUSTER_RTL) $(CLUSTER_FUNC) flow/cgt_cluster/synth_margin.sdc \
+    $(TILE_VIEW_FILES) tools/synth.tcl tools/tools.mk flow/lib/platform.tcl FORCE
+	$(write_stamp)
+
+$(CLUSTER)/synth/cgt_cluster.v: $(CLUSTER)/synth/inputs.md5
+	@rm -rf $(CLUSTER)/synth/stages
+	$(call logged,$(CLUSTER)/synth/synth.log,$(CLUSTER_ENV) DESIGN_TOP=cgt_cluster \
+	  RTL_FILES="$(CLUSTER_RTL)" SYNTH_SDC="$(CLUSTER_FUNC) flow/cgt_cluster/synth_margin.sdc" \
+	  SYNTH_DIR=$(CURDIR)/$(CLUSTER)/synth $(SYNTH_RUN))
+
+# -----------------------------------------------------------------------------
+# Floorplan, power grid and scan swap
+# -----------------------------------------------------------------------------
+
+$(CLUSTER)/floorplan/inputs.md5: $(CLUSTER)/synth/cgt_cluster.v flow/cgt_cluster/floorplan.tcl \
+    flow/cgt_cluster/pdn.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/floorplan/cgt_cluster.odb: $(CLUSTER)/floorplan/inputs.md5
+	$(call logged,$(CLUSTER)/floorplan/floorplan.log,$(CLUSTER_ENV) $(LAYOUT_RUN) flow/cgt_cluster/floorplan.tcl)
+
+# -----------------------------------------------------------------------------
+# Global placement and scan stitch
+# -----------------------------------------------------------------------------
+
+$(CLUSTER)/global/inputs.md5: $(CLUSTER)/floorplan/cgt_cluster.odb flow/cgt_cluster/place.tcl \
+    $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/global/cgt_cluster.odb: $(CLUSTER)/global/inputs.md5
+	$(call logged,$(CLUSTER)/global/global.log,$(CLUSTER_ENV) FLOW_STEP=global $(LAYOUT_RUN) flow/cgt_cluster/place.tcl)
+
+# -----------------------------------------------------------------------------
+# Repair and legal placement
+# -----------------------------------------------------------------------------
+
+$(CLUSTER)/place/inputs.md5: $(CLUSTER)/global/cgt_cluster.odb flow/cgt_cluster/place.tcl \
+    $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/place/cgt_cluster.odb: $(CLUSTER)/place/inputs.md5
+	$(call logged,$(CLUSTER)/place/place.log,$(CLUSTER_ENV) FLOW_STEP=detail $(LAYOUT_RUN) flow/cgt_cluster/place.tcl)
+
+# Placed timing at every corner, with the constraints as sign-off reads them
+$(CLUSTER)/place/corners/corners.rpt: $(CLUSTER)/place/cgt_cluster.odb $(FLOW_LIB_FILES) $(CLUSTER_FUNC)
+	$(call logged,$(CLUSTER)/place/corners/timing.log,$(CLUSTER_ENV) REPORT_CORNERS="SS TT FF" \
+	  REPORT_DATABASE=$(CLUSTER)/place/cgt_cluster.odb REPORT_SDC=$(CLUSTER_FUNC) REPORT_STAGE=place \
+	  REPORT_DIR=$(CLUSTER)/place/corners $(LAYOUT_RUN) flow/lib/timing.tcl)
+	@cat $@
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+# From the placement until the clock tree is built; CLUSTER_ROUTE_FROM=cts after.
+CLUSTER_ROUTE_FROM ?= place
+
+$(CLUSTER)/groute/inputs.md5: $(CLUSTER)/$(CLUSTER_ROUTE_FROM)/cgt_cluster.odb \
+    flow/cgt_cluster/route.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/groute/cgt_cluster.odb: $(CLUSTER)/groute/inputs.md5
+	$(call logged,$(CLUSTER)/groute/groute.log,$(CLUSTER_ENV) FLOW_STEP=global \
+	  ROUTE_FROM=$(CLUSTER_ROUTE_FROM) $(LAYOUT_RUN) flow/cgt_cluster/route.tcl)
+	@grep -A12 'Final congestion report' $(CLUSTER)/groute/groute.log
+
+# -----------------------------------------------------------------------------
+# Clock tree and detailed route
+# -----------------------------------------------------------------------------
+
+$(CLUSTER)/cts/inputs.md5: $(CLUSTER)/place/cgt_cluster.odb flow/cgt_cluster/cts.tcl \
+    $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/cts/cgt_cluster.odb: $(CLUSTER)/cts/inputs.md5
+	$(call logged,$(CLUSTER)/cts/cts.log,$(CLUSTER_ENV) $(LAYOUT_RUN) flow/cgt_cluster/cts.tcl)
+
+$(CLUSTER)/route/inputs.md5: $(CLUSTER)/groute/cgt_cluster.odb flow/cgt_cluster/route.tcl \
+    $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/route/cgt_cluster.odb: $(CLUSTER)/route/inputs.md5
+	$(call logged,$(CLUSTER)/route/route.log,$(CLUSTER_ENV) FLOW_STEP=detail $(LAYOUT_RUN) flow/cgt_cluster/route.tcl)
+
+# -----------------------------------------------------------------------------
+# Checks of every landing
+# -----------------------------------------------------------------------------
+
+# Constraints of both modes as sign-off reads them, tiles and supplies
+$(CLUSTER)/global/checks_%.rpt: $(CLUSTER)/global/cgt_cluster.odb constraints/cgt_cluster.%.sdc \
+    $(FLOW_LIB_FILES)
+	$(call logged,$(CLUSTER)/global/checks_$*.log,$(CLUSTER_ENV) CHECK_REPORT=$@ CHECK_DATABASE=$< \
+	  CHECK_SDC=constraints/cgt_cluster.$*.sdc CHECK_LEGAL=0 $(LAYOUT_RUN) flow/lib/check.tcl)
+
+# Floorplan targets held to the placed DEF and the flow's settings
+$(CLUSTER)/global/cluster_check.rpt: $(CLUSTER)/global/cgt_cluster.odb scripts/check_cluster.py \
+    flow/cgt_cluster/setup.tcl
+	python3 scripts/check_cluster.py --def $(CLUSTER)/global/cgt_cluster.def \
+	  --tile-lef $(TILE_VIEWS)/cgt_tile.lef --lef $(KIT_LEFS) --settings flow/cgt_cluster/setup.tcl \
+	  --report $@
+
+ci-cluster: $(CLUSTER)/global/checks_func.rpt $(CLUSTER)/global/checks_shift.rpt \
+    $(CLUSTER)/global/cluster_check.rpt
+	@echo "ci-cluster passed: $(CLUSTER)/global/cgt_cluster.def is the placed DEF for sign-off's early run"
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The M7 straps cover the spine, so the picture shows M1 and the cells. Cells
+# are drawn only at about 0.2 um a pixel, and the picture is then reduced.
+CLUSTER_PICTURE_HIDE := Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 \
+  Layers/V1 Layers/V2 Layers/V3 Layers/V4 Layers/V5 Layers/V6 Nets/Power Nets/Ground
+
+$(PICTURES)/cgt_cluster_placed.png: $(CLUSTER)/place/cgt_cluster.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	$(CLUSTER_ENV) PICTURE_DEF=$(CLUSTER)/place/cgt_cluster.def PICTURE_PNG=$(CURDIR)/$(CLUSTER)/place/picture.png \
+	  PICTURE_WIDTH=2800 PICTURE_HIDE="$(CLUSTER_PICTURE_HIDE)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(CLUSTER)/place/picture.log 2>&1
+	convert $(CLUSTER)/place/picture.png -resize 1000x -colors 64 $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+cluster-synth:     $(CLUSTER)/synth/cgt_cluster.v
+cluster-floorplan: $(CLUSTER)/floorplan/cgt_cluster.odb
+cluster-global:    $(CLUSTER)/global/cgt_cluster.odb
+cluster-place:     $(CLUSTER)/place/cgt_cluster.odb
+cluster-report:    $(CLUSTER)/place/corners/corners.rpt
+cluster-groute:    $(CLUSTER)/groute/cgt_cluster.odb
+cluster-cts:       $(CLUSTER)/cts/cgt_cluster.odb
+cluster-route:     $(CLUSTER)/route/cgt_cluster.odb
+cluster-picture:   $(PICTURES)/cgt_cluster_placed.png
+
+cluster-clean:
+	rm -rf $(CLUSTER)
+
+.PHONY: ci-cluster cluster-synth cluster-floorplan cluster-global cluster-place cluster-report \
+        cluster-groute cluster-cts cluster-route cluster-picture cluster-clean
+
+# =============================================================================
 # Help
 # =============================================================================
 
@@ -237,5 +400,16 @@ help:
 	@echo "  tile-abstract   LEF and Liberty at SS, TT and FF for the cluster"
 	@echo "  tile-picture    $(PICTURES)/cgt_tile_placed.png"
 	@echo "  ci-tile         checks of every landing, through global placement"
+	@echo "cgt_cluster:"
+	@echo "  cluster-synth      synthesis at SS, tiles as hardened blocks  $(CLUSTER)/synth"
+	@echo "  cluster-floorplan  outline, tiles, keep-outs, pins, grid, scan swap"
+	@echo "  cluster-global     global placement and scan stitch"
+	@echo "  cluster-place      repair and legal placement"
+	@echo "  cluster-report     placed timing at SS, TT and FF"
+	@echo "  cluster-groute     global route and congestion report"
+	@echo "  cluster-cts        clock tree (first version)"
+	@echo "  cluster-route      detailed route (first version)"
+	@echo "  cluster-picture    $(PICTURES)/cgt_cluster_placed.png"
+	@echo "  ci-cluster         checks of every landing, through global placement"
 
 .PHONY: help

@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# route.tcl
+# Global and detailed routing of the top
+# -----------------------------------------------------------------------------
+
+source flow/cgt_cluster/setup.tcl
+
+# FLOW_STEP global routes globally from ROUTE_FROM (place until the tree is
+# built, cts after it), and detail goes on from there.
+set step $::env(FLOW_STEP)
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+if {$step eq "global"} {
+  set stage_dir $build_dir/groute
+  file mkdir $stage_dir
+  set route_from $::env(ROUTE_FROM)
+  open_stage $flow_corners $build_dir/$route_from/$top.odb $func_sdc $free_inputs
+  free_reg_clk_enable
+  if {$route_from eq "place"} {
+    virtual_tree
+  }
+  source_hooks groute
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+
+  global_route -congestion_report_file $stage_dir/congestion.rpt -verbose \
+    -guide_file $stage_dir/$top.guide
+  estimate_parasitics -global_routing
+
+  save_stage $stage_dir $top
+  report_stage $stage_dir groute $flow_corners
+  exit
+}
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+set stage_dir $build_dir/route
+open_stage $flow_corners $build_dir/groute/$top.odb $func_sdc $free_inputs
+free_reg_clk_enable
+source_hooks route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_routing_layer-$max_routing_layer
+
+global_route -guide_file $stage_dir/$top.guide
+detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $min_routing_layer \
+  -top_routing_layer $max_routing_layer
+
+filler_placement $fill_cells
+global_connect
+
+save_stage $stage_dir $top
+report_stage $stage_dir route $flow_corners

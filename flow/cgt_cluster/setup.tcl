@@ -1,0 +1,111 @@
+# -----------------------------------------------------------------------------
+# setup.tcl
+# Settings of the cgt_cluster flow
+# -----------------------------------------------------------------------------
+
+source flow/lib/design.tcl
+source flow/lib/save.tcl
+source flow/lib/report.tcl
+source flow/scan/swap.tcl
+source flow/scan/stitch.tcl
+
+set_thread_count $::env(THREADS)
+
+# =============================================================================
+# Design
+# =============================================================================
+
+set top       cgt_cluster
+set build_dir $::env(BUILD_DIR)
+set func_sdc  constraints/cgt_cluster.func.sdc
+set shift_sdc constraints/cgt_cluster.shift.sdc
+
+set flow_corners   {SS FF}
+set report_corners {SS TT FF}
+
+# =============================================================================
+# Tiles
+# =============================================================================
+
+# The tile is a hardened block, whose views the build names in BLOCK_VIEWS.
+set tile_master cgt_tile
+
+# The clock tree will balance the top's registers to the tile's clock pin plus
+# the tile's own insertion, which the tile's slow view gives as its clock tree
+# arc (0 until the tile's tree is built). Until the top's tree exists, each
+# tile's clock pin is set that much earlier than the top's registers and ports.
+proc virtual_tree {} {
+  set view [lsearch -inline $::corner_files(SS) */$::tile_master\_SS.lib]
+  set in [open $view]
+  set text [read $in]
+  close $in
+  set insertion 0.0
+  set pattern {max_clock_tree_path;[^\}]*?values\s*\(\s*"([^"]*)"}
+  foreach {all values} [regexp -all -inline $pattern $text] {
+    foreach value [split $values ", "] {
+      if {$value ne ""} {
+        set insertion [expr {max($insertion, $value)}]
+      }
+    }
+  }
+  if {$insertion > 0} {
+    set_clock_latency [expr {-$insertion}] [get_pins u_tile_*/clk]
+  }
+  puts [format "virtual tree: tile insertion %.1f ps" $insertion]
+}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Two rows of four tiles about a spine, south row R0 and north row MX.
+set die_width       572.0
+set die_height      276.0
+set tile_columns    4
+set south_margin    4.32
+set spine_height    49.68
+set max_channel     12.0
+set tap_distance    25
+set stage_band      8.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+# M7 straps cross the tiles' M6 supply pins. The chip's M8 straps are taken to
+# cross them every 50 um, where the top is fed.
+set strap_width     0.544
+set strap_pitch     5.4
+set feed_pitch      50.0
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+# Chains 0 to 15 run through the tiles, 16 and 17 through the top's clk flops
+# and 18 through its reg_clk flops.
+set core_chains     {16 17}
+set reg_chains      {18}
+
+# Held at 0 in func and 1 in shift by the constraints, free in the flow.
+set free_inputs     {scan_en 250}
+
+# The free scan_en is timed against clk, which has no common period with
+# reg_clk, so its paths into the reg_clk flops are left out of the flow. They
+# still get their share of the buffer tree.
+proc free_reg_clk_enable {} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set placement_density 0.55
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set min_routing_layer M2
+set max_routing_layer M7
