@@ -87,10 +87,19 @@ module cgt_noc_port #(
     end
   end
 
+  // The row steers the lanes' queue clock gates, so it has a known value
+  // from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row <= 1'b0;
+    end else if (load_start || unload_start) begin
+      row <= xfer_row;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_start || unload_start) begin
       plane      <= xfer_plane;
-      row        <= xfer_row;
       address    <= xfer_first;
       remaining  <= {1'b0, xfer_count} + 9'd1;
       words_left <= {1'b0, xfer_count} + 9'd1;

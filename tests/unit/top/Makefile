@@ -42,10 +42,10 @@ reg_port: $(BUILD)/reg_port/tb_reg_port
 spine: $(BUILD)/spine/tb_spine
 	$< +seed=$(SEED) +test=all
 
-cluster: $(BUILD)/cluster/tb_cluster $(BUILD)/cluster/vectors/regs.hex
+cluster: $(BUILD)/cluster/tb_cluster $(BUILD)/cluster/vectors/solve1_regs.hex
 	$< +vectors=$(BUILD)/cluster/vectors
 
-$(BUILD)/cluster/vectors/regs.hex: $(HERE)/gen_smoke.py $(wildcard $(ROOT)/model/*.py)
+$(BUILD)/cluster/vectors/solve1_regs.hex: $(HERE)/gen_smoke.py $(wildcard $(ROOT)/model/*.py)
 	$(PYTHON) $< --out $(BUILD)/cluster/vectors
 
 $(BUILD)/cluster/tb_cluster: $(CLUSTER_RTL) $(HERE)/tb_cluster.sv

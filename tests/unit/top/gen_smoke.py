@@ -31,7 +31,7 @@ def main():
     model = cluster.Cluster()
     loads = {"r": make_cases.smooth_field(1.1), "x": make_cases.constant_field(fp32.POSITIVE_ZERO)}
     for plane, values in loads.items():
-        make_cases.write_hex(out / f"load_{plane}.hex", make_cases.load_field(model, plane, values), 16)
+        make_cases.write_hex(out / f"solve1_load_{plane}.hex", make_cases.load_field(model, plane, values), 16)
 
     record = model.solve(CTRL, fp32.POSITIVE_ZERO, MAX_ITER)
     registers = model.registers()
@@ -47,10 +47,10 @@ def main():
         registers["BETA"],
         len(record.sums),
     ]
-    make_cases.write_hex(out / "regs.hex", regs, 8)
-    make_cases.write_hex(out / "sums.hex", [(d << 32) | g for g, d in record.sums], 16)
+    make_cases.write_hex(out / "solve1_regs.hex", regs, 8)
+    make_cases.write_hex(out / "solve1_sums.hex", [(d << 32) | g for g, d in record.sums], 16)
     for plane in tile.PLANES:
-        make_cases.write_hex(out / f"plane_{plane}.hex", make_cases.model_words(model, plane), 16)
+        make_cases.write_hex(out / f"solve1_plane_{plane}.hex", make_cases.model_words(model, plane), 16)
 
 
 if __name__ == "__main__":

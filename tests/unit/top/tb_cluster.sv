@@ -142,21 +142,32 @@ module tb_cluster;
   // Expected values
   // ===========================================================================
 
-  logic [63:0] load_x [2048];
-  logic [63:0] load_r [2048];
+  logic [63:0] load_words [2][2048];
+  logic        load_present [2];
   logic [63:0] expected_plane [6][2048];
   logic [31:0] regs [10];
-  logic [63:0] sums [16];
+  logic [63:0] sums [64];
 
-  task automatic read_vectors();
-    string names [6] = '{"x", "r", "p", "w", "s", "z"};
+  // Planes x and r are loaded where the case gives them
+  task automatic read_vectors(input string prefix);
+    string       names [6] = '{"x", "r", "p", "w", "s", "z"};
     logic [63:0] plane [2048];
-    $readmemh({vectors, "/load_x.hex"}, load_x);
-    $readmemh({vectors, "/load_r.hex"}, load_r);
-    $readmemh({vectors, "/regs.hex"}, regs);
-    $readmemh({vectors, "/sums.hex"}, sums);
+    int          file;
+    for (int p = 0; p < 2; p++) begin
+      file = $fopen({vectors, "/", prefix, "load_", names[p], ".hex"}, "r");
+      load_present[p] = file != 0;
+      if (file != 0) begin
+        $fclose(file);
+        $readmemh({vectors, "/", prefix, "load_", names[p], ".hex"}, plane);
+        for (int i = 0; i < 2048; i++) begin
+          load_words[p][i] = plane[i];
+        end
+      end
+    end
+    $readmemh({vectors, "/", prefix, "regs.hex"}, regs);
+    $readmemh({vectors, "/", prefix, "sums.hex"}, sums);
     for (int p = 0; p < 6; p++) begin
-      $readmemh({vectors, "/plane_", names[p], ".hex"}, plane);
+      $readmemh({vectors, "/", prefix, "plane_", names[p], ".hex"}, plane);
       for (int i = 0; i < 2048; i++) begin
         expected_plane[p][i] = plane[i];
       end
@@ -217,7 +228,7 @@ module tb_cluster;
 
   // Handshakes are sampled at the falling edge and complete on the next
   // rising edge
-  task automatic load_plane(input int plane, input logic [63:0] words [2048]);
+  task automatic load_plane(input int plane);
     for (int row = 0; row < 2; row++) begin
       write_register(ADDR_XFER, {8'h00, 8'd255, 8'd0, 3'd0, 1'(row), 1'b0, 3'(plane)});
       fork
@@ -231,7 +242,7 @@ module tb_cluster;
           end
           noc_in_valid = 1'b1;
           for (int c = 0; c < 4; c++) begin
-            noc_in_data[64*c +: 64] = words[256 * (4 * row + c) + beat];
+            noc_in_data[64*c +: 64] = load_words[plane][256 * (4 * row + c) + beat];
           end
           @(negedge clk);
           while (!noc_in_ready) begin
@@ -277,7 +288,7 @@ module tb_cluster;
   // Reduction link
   // ===========================================================================
 
-  // In LOOPBACK the answers are ignored, but the network still gives them
+  // The global sums are the cluster's own, as for a chip of one cluster
   int          flits = 0;
   logic [63:0] reply_queue [$];
   longint      reply_time [$];
@@ -289,7 +300,7 @@ module tb_cluster;
         errors++;
       end
       flits++;
-      reply_queue.push_back(64'hffff_ffff_ffff_ffff);
+      reply_queue.push_back(red_tx_data);
       reply_time.push_back(cycle + longint'(REPLY_DELAY));
     end
   end
@@ -347,58 +358,83 @@ module tb_cluster;
   logic [31:0] value;
   longint      deadline;
 
+  int solves;
+
   initial begin
     if (!$value$plusargs("vectors=%s", vectors)) begin
-      vectors = "build/unit_top/smoke/vectors";
+      vectors = "build/unit_top/cluster/vectors";
     end
-    read_vectors();
+    if (!$value$plusargs("solves=%d", solves)) begin
+      solves = 1;
+    end
     #(50_000);
     rst_n = 1'b1;
     #(3_333);
     reg_rst_n = 1'b1;
     repeat (20) @(posedge clk);
 
-    load_plane(0, load_x);
-    load_plane(1, load_r);
-    $display("%0d loads done", cycle);
-
-    write_register(ADDR_CTRL, regs[0]);
-    write_register(ADDR_TOL, regs[1]);
-    write_register(ADDR_MAX_ITER, regs[2]);
-    write_register(ADDR_CMD, CMD_START);
-    deadline = cycle + longint'(SOLVE_LIMIT);
-    do begin
-      read_register(ADDR_STATUS, value);
-    end while (!value[8] && cycle < deadline);
-    $display("%0d solve done, STATUS %h", cycle, value);
-
-    if (value[13:8] !== regs[3][13:8]) begin
-      $error("STATUS %h, expected bits 13:8 of %h", value, regs[3]);
+    // Control outputs are known once reset has passed, in a four-state run
+    if ($isunknown({noc_in_ready, noc_out_valid, halo_w_tx_up, halo_w_tx_valid, halo_w_rx_credit,
+                    halo_e_tx_up, halo_e_tx_valid, halo_e_rx_credit, red_tx_valid, reg_ack, reg_irq,
+                    scan_out})) begin
+      $error("a control output is unknown after reset");
       errors++;
     end
-    check_register(ADDR_ITER, regs[4], "ITER");
-    check_register(ADDR_RESULT_G, regs[5], "RESULT_G");
-    check_register(ADDR_RESULT_D, regs[6], "RESULT_D");
-    check_register(ADDR_ALPHA, regs[7], "ALPHA");
-    check_register(ADDR_BETA, regs[8], "BETA");
-    if (flits != int'(regs[9])) begin
-      $error("%0d flits on red_tx, expected %0d", flits, regs[9]);
-      errors++;
-    end
-    read_register(ADDR_PERF_SWEEP, value);
-    $display("PERF_SWEEP %0d", value);
-    check_register(ADDR_PERF_SWEEP, 32'd2048, "PERF_SWEEP");
-    read_register(ADDR_PERF_REDUCTION, value);
-    $display("PERF_REDUCTION %0d", value);
-    check_register(ADDR_PERF_REDUCTION, 32'(worst_reduction), "PERF_REDUCTION");
-    read_register(ADDR_PERF_ITERATION, value);
-    $display("PERF_ITERATION %0d", value);
-    check_register(ADDR_PERF_ITERATION, 32'(worst_iteration), "PERF_ITERATION");
 
-    for (int p = 0; p < 6; p++) begin
-      unload_plane(p);
+    for (int number = 1; number <= solves; number++) begin
+      read_vectors($sformatf("solve%0d_", number));
+      flits = 0;
+      for (int p = 0; p < 2; p++) begin
+        if (load_present[p]) begin
+          load_plane(p);
+        end
+      end
+      $display("%0d loads of solve %0d done", cycle, number);
+
+      write_register(ADDR_STATUS, 32'h0000_7f00);
+      write_register(ADDR_CTRL, regs[0]);
+      write_register(ADDR_TOL, regs[1]);
+      write_register(ADDR_MAX_ITER, regs[2]);
+      write_register(ADDR_CMD, CMD_START);
+      deadline = cycle + longint'(SOLVE_LIMIT) * longint'(regs[2] + 4);
+      do begin
+        read_register(ADDR_STATUS, value);
+      end while (!value[8] && cycle < deadline);
+      $display("%0d solve %0d done, STATUS %h", cycle, number, value);
+
+      if (value[13:8] !== regs[3][13:8]) begin
+        $error("STATUS %h, expected bits 13:8 of %h", value, regs[3]);
+        errors++;
+      end
+      check_register(ADDR_ITER, regs[4], "ITER");
+      check_register(ADDR_RESULT_G, regs[5], "RESULT_G");
+      check_register(ADDR_RESULT_D, regs[6], "RESULT_D");
+      check_register(ADDR_ALPHA, regs[7], "ALPHA");
+      check_register(ADDR_BETA, regs[8], "BETA");
+      if (flits != int'(regs[9])) begin
+        $error("%0d flits on red_tx, expected %0d", flits, regs[9]);
+        errors++;
+      end
+      read_register(ADDR_PERF_SWEEP, value);
+      $display("PERF_SWEEP %0d", value);
+      if (regs[4] != 0) begin
+        check_register(ADDR_PERF_SWEEP, 32'd2048, "PERF_SWEEP");
+      end
+      read_register(ADDR_PERF_REDUCTION, value);
+      $display("PERF_REDUCTION %0d", value);
+      check_register(ADDR_PERF_REDUCTION, 32'(worst_reduction), "PERF_REDUCTION");
+      read_register(ADDR_PERF_ITERATION, value);
+      $display("PERF_ITERATION %0d", value);
+      check_register(ADDR_PERF_ITERATION, 32'(worst_iteration), "PERF_ITERATION");
+      worst_reduction      = 0;
+      worst_iteration      = 0;
+      last_scalar_register = 0;
+
+      for (int p = 0; p < 6; p++) begin
+        unload_plane(p);
+      end
+      $display("%0d unloads of solve %0d done", cycle, number);
     end
-    $display("%0d unloads done", cycle);
 
     if (errors == 0) begin
       $display("TEST PASS tb_cluster");
