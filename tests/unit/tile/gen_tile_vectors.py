@@ -21,6 +21,10 @@ WORDS = 256
 SCALARS_FIRST = 1
 ABANDON = 2
 
+# Written through the plane port before the second solve, to set the
+# non-finite status: plane, point, value
+RELOADS = {7: [("r", 200, fp32.INFINITY)]}
+
 
 # =============================================================================
 # Operands
@@ -73,7 +77,11 @@ def build(seed, loop):
     records = []
     sent = None
     nonfinite = False
-    for kind, halo_plane, scalars, flags in plan:
+    for index, (kind, halo_plane, scalars, flags) in enumerate(plan):
+        if index in RELOADS:
+            planes = {name: list(values) for name, values in planes.items()}
+            for name, point, value in RELOADS[index]:
+                planes[name][point] = value
         alpha = random_scalar(rng) if scalars else 0
         beta = random_scalar(rng) if scalars else 0
         if kind == tile.HALO:
@@ -138,6 +146,17 @@ def main():
         write_hex(out / f"sent_{index}.hex",
                   sent["west"] + sent["east"] + sent["spine"] + sent["far"], 8)
     write_hex(out / "sweeps.hex", sweeps, 8)
+
+    # One write a point: sweep, plane word address, low and high halves
+    reloads = []
+    for index, changes in RELOADS.items():
+        before = records[index - 1]["planes"]
+        for name, point, value in changes:
+            word = point // 2
+            pair = [before[name][2 * word], before[name][2 * word + 1]]
+            pair[point % 2] = value
+            reloads += [index, tile.PLANES.index(name) * WORDS + word, pair[0], pair[1]]
+    write_hex(out / "reloads.hex", reloads + [0xFFFFFFFF], 8)
     print(f"{len(records)} sweeps written to {out}")
 
 

@@ -147,6 +147,7 @@ module tb_cgt_tile;
   logic [63:0] planes_expected [PLANE_WORDS];
   logic [31:0] sent_expected [96];
   logic [31:0] sweeps [SWEEPS * 8];
+  logic [31:0] reloads [16];
   int          errors = 0;
 
   task automatic report(string message);
@@ -222,9 +223,11 @@ module tb_cgt_tile;
     plane_valid = 1'b0;
   endtask
 
-  task automatic load_planes();
+  task automatic load_planes(bit at_once);
     for (int index = 0; index < PLANE_WORDS; index++) begin
-      @(negedge clk);
+      if (index > 0 || !at_once) begin
+        @(negedge clk);
+      end
       plane_valid = 1'b1;
       plane_we    = 1'b1;
       plane_sel   = 3'(index / WORDS);
@@ -329,6 +332,14 @@ module tb_cgt_tile;
     int          flags;
     bit          abandoned;
 
+    // Host writes between solves
+    for (int entry = 0; reloads[4*entry] != 32'hffff_ffff; entry++) begin
+      if (int'(reloads[4*entry]) == sweep) begin
+        plane_access(1'b1, int'(reloads[4*entry + 1]) / WORDS, int'(reloads[4*entry + 1]) % WORDS,
+                     {reloads[4*entry + 3], reloads[4*entry + 2]});
+      end
+    end
+
     kind       = int'(sweeps[8*sweep]);
     halo_plane = int'(sweeps[8*sweep + 1]);
     alpha      = sweeps[8*sweep + 2];
@@ -407,6 +418,77 @@ module tb_cgt_tile;
   endtask
 
   // ===========================================================================
+  // Stop between sweeps
+  // ===========================================================================
+
+  // Looped, the rings still hold the points of the last sweep, and the drain
+  // must discard them
+  task automatic stop_while_idle();
+    int waited;
+    @(negedge clk);
+    ctrl_stop = 1'b1;
+    @(negedge clk);
+    ctrl_stop = 1'b0;
+    repeat (2) @(negedge clk);
+    if (!ctrl_busy || ctrl_drained) begin
+      report("no drain after a stop between sweeps");
+    end
+    waited = 0;
+    while (ctrl_busy && waited < TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    if (!ctrl_drained) begin
+      report("not drained after a stop between sweeps");
+    end
+    if (loop && dut.u_halo.read_avail != 4'b1000) begin
+      report($sformatf("rings hold points after the drain: %b", dut.u_halo.read_avail));
+    end
+  endtask
+
+  // ===========================================================================
+  // Reset
+  // ===========================================================================
+
+  task automatic reset_in_traffic();
+    pulse_start(KIND_ITERATE, 0);
+    pulse_scalars(32'h3f00_0000, 32'h3e80_0000);
+    repeat (700) @(negedge clk);
+
+    // Asserted between edges; handshake outputs are low from the next edge
+    #2;
+    rst_n = 1'b0;
+    for (int edge_count = 0; edge_count < 6; edge_count++) begin
+      @(posedge clk);
+      #1;
+      if (plane_rvalid || psum_valid || ctrl_sweep_done || ctrl_busy || west_tx_valid
+          || east_tx_valid || spine_tx_valid || far_tx_valid || west_rx_credit
+          || east_rx_credit || spine_rx_credit || far_rx_credit) begin
+        report("a handshake output is high in reset");
+      end
+      if (edge_count == 2) begin
+        ctrl_start = 1'b1;
+        ctrl_kind  = 2'(KIND_HALO);
+      end else begin
+        ctrl_start = 1'b0;
+      end
+    end
+
+    // The first cycle after the release takes a plane write
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int side = 0; side < 4; side++) begin
+      sent[side].delete();
+    end
+    read_issue.delete();
+    load_planes(1'b1);
+    if (ctrl_busy) begin
+      report("a start given in reset was taken");
+    end
+  endtask
+
+  // ===========================================================================
   // Test
   // ===========================================================================
 
@@ -416,12 +498,13 @@ module tb_cgt_tile;
     end
     $readmemh({vectors, "/planes_initial.hex"}, planes_initial);
     $readmemh({vectors, "/sweeps.hex"}, sweeps);
+    $readmemh({vectors, "/reloads.hex"}, reloads);
 
     repeat (6) @(negedge clk);
     rst_n = 1'b1;
     repeat (20) @(negedge clk);
 
-    load_planes();
+    load_planes(1'b0);
 
     // Planes 6 and 7 hold nothing
     plane_access(1'b1, 6, 3, 64'h1234);
@@ -430,6 +513,13 @@ module tb_cgt_tile;
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
       run_sweep(sweep);
     end
+
+    // The tile starts afresh after a reset in mid-sweep
+    reset_in_traffic();
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      run_sweep(sweep);
+    end
+    stop_while_idle();
 
     if (errors == 0) begin
       $display("1 passed, 0 failed");
