@@ -154,8 +154,8 @@ module cgt_sequencer (
   // ===========================================================================
 
   // Loaded from the registers while idle and held through a solve
-  logic       x0_zero;
-  logic       loopback;
+  logic        x0_zero;
+  logic        loopback;
   logic [15:0] max_iter_captured;
 
   always_ff @(posedge clk) begin
@@ -183,7 +183,6 @@ module cgt_sequencer (
 
   logic [7:0] done_flags;
   logic       all_done;
-  logic [1:0] kind;
   logic       link_lost;
   logic       link_lost_now;
   logic [3:0] outcome;
@@ -206,7 +205,6 @@ module cgt_sequencer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state           <= IDLE;
-      kind            <= KIND_HALO;
       tile_start      <= 1'b0;
       tile_kind       <= KIND_HALO;
       tile_halo_plane <= 1'b0;
@@ -236,7 +234,6 @@ module cgt_sequencer (
           end
           if (begin_run) begin
             state           <= SWEEP;
-            kind            <= KIND_HALO;
             tile_start      <= 1'b1;
             tile_kind       <= KIND_HALO;
             tile_halo_plane <= ctrl_x0_zero;
@@ -250,26 +247,23 @@ module cgt_sequencer (
         SWEEP: begin
           if (all_done) begin
             done_flags <= 8'd0;
-            if (kind == KIND_ITERATE) begin
+            if (tile_kind == KIND_ITERATE) begin
               iter <= iter + 16'd1;
             end
-            if ((kind == KIND_HALO || kind == KIND_RESIDUAL) && link_lost_now) begin
+            if ((tile_kind == KIND_HALO || tile_kind == KIND_RESIDUAL) && link_lost_now) begin
               state     <= DRAIN;
               tile_stop <= 1'b1;
               outcome   <= OUTCOME_LINK_LOST;
               settle    <= 4'd0;
-            end else if (kind == KIND_HALO) begin
-              kind       <= x0_zero ? KIND_INIT : KIND_RESIDUAL;
+            end else if (tile_kind == KIND_HALO) begin
               tile_start <= 1'b1;
               tile_kind  <= x0_zero ? KIND_INIT : KIND_RESIDUAL;
-            end else if (kind == KIND_RESIDUAL) begin
-              kind       <= KIND_INIT;
+            end else if (tile_kind == KIND_RESIDUAL) begin
               tile_start <= 1'b1;
               tile_kind  <= KIND_INIT;
             end else begin
               // The next front runs during the gap, unless a link is gone
               state      <= GAP;
-              kind       <= KIND_ITERATE;
               tile_start <= !link_lost_now;
               tile_kind  <= KIND_ITERATE;
             end
@@ -465,7 +459,7 @@ module cgt_sequencer (
       end
 
       // Worst tile sweep time, one tile a cycle after an ITERATE sweep
-      if (all_done && kind == KIND_ITERATE) begin
+      if (all_done && tile_kind == KIND_ITERATE) begin
         scan_active <= 1'b1;
         scan_index  <= 3'd0;
       end else if (scan_active) begin
