@@ -101,7 +101,6 @@ module cgt_sweep_ctrl
 
   logic       active;
   logic       draining;
-  logic       stopping;
   logic       halo_plane;
   logic       begin_sweep;
   logic       begin_fetch;
@@ -121,7 +120,6 @@ module cgt_sweep_ctrl
     if (!rst_n) begin
       active      <= 1'b0;
       draining    <= 1'b0;
-      stopping    <= 1'b0;
       kind        <= KIND_HALO;
       halo_plane  <= 1'b0;
       begin_sweep <= 1'b0;
@@ -138,10 +136,8 @@ module cgt_sweep_ctrl
       end
       if (stop) begin
         draining <= 1'b1;
-        stopping <= 1'b1;
       end else if (drain_done) begin
         draining <= 1'b0;
-        stopping <= 1'b0;
       end
     end
   end
@@ -187,7 +183,7 @@ module cgt_sweep_ctrl
   logic [FRONT_STAGES-1:0]   front_valid_next;
   logic [2:0]                front_slot_next [FRONT_STAGES];
   logic [PHASE_WIDTH-1:0]    front_phase_next;
-  logic [7:0]                front_word [FRONT_STAGES];
+  logic [7:0]                front_word;
   logic [2:0]                front_slot [FRONT_STAGES];
   logic [PHASE_WIDTH-1:0]    front_phase;
   logic                      front_enter;
@@ -203,7 +199,7 @@ module cgt_sweep_ctrl
   assign front_aligned = |front_valid ? front_phase == ADMIT_PHASE
                                       : !step_word_valid[0] && !step_word_valid[1];
 
-  assign step_go = front_on && !stopping && !stop
+  assign step_go = front_on && !draining && !stop
                 && (!step_is_word
                     || (queue_count < 3'(QUEUE_DEPTH) && halo_ok && front_aligned
                         && !step_word_valid[0] && !step_word_valid[1]));
@@ -245,7 +241,7 @@ module cgt_sweep_ctrl
   assign front_enter   = step_word_valid[1];
 
   // Halo prefetch, one word ahead of the admitted word
-  assign fetch_hold  = stopping || stop || !reads_halo;
+  assign fetch_hold  = draining || stop || !reads_halo;
   assign fetch_start = begin_fetch
                     || (step_go && step_is_word && reads_halo && admit_word != 8'(WORDS - 1));
   assign fetch_word  = begin_fetch ? 8'd0 : admit_word + 8'd1;
@@ -293,17 +289,15 @@ module cgt_sweep_ctrl
   always_ff @(posedge clk) begin
     front_slot <= front_slot_next;
     if (front_advance) begin
-      front_word[0] <= step_word[1];
-      for (int stage = 1; stage < FRONT_STAGES; stage++) begin
-        front_word[stage] <= front_word[stage-1];
-      end
+      front_word <= step_word[1];
     end
   end
 
-  assign row_first    = front_word[0][7:3] == 5'd0;
-  assign row_last     = front_word[0][7:3] == 5'd31;
-  assign column_first = front_word[0][2:0] == 3'd0;
-  assign column_last  = front_word[0][2:0] == 3'd7;
+  // Position of the word in its first stage, for the halo selects
+  assign row_first    = front_word[7:3] == 5'd0;
+  assign row_last     = front_word[7:3] == 5'd31;
+  assign column_first = front_word[2:0] == 3'd0;
+  assign column_last  = front_word[2:0] == 3'd7;
 
   // The center word goes into the queue on the first cycle of the word
   assign capture      = front_valid[0] && front_phase == '0;
@@ -314,7 +308,6 @@ module cgt_sweep_ctrl
   // Stencil slot schedule
   // ===========================================================================
 
-  logic merge_pending;
   logic merge_g;
   logic merge_d;
 
@@ -440,7 +433,7 @@ module cgt_sweep_ctrl
     end
   end
 
-  assign pop = active && !begin_sweep && !stopping && !stop
+  assign pop = active && !begin_sweep && !draining && !stop
             && update_word < 9'(WORDS) && captured > update_word
             && pop_complete && scalars_ok && send_space && update_advance;
 
@@ -666,33 +659,31 @@ module cgt_sweep_ctrl
   logic words_done;
 
   assign words_done = update_word == 9'(WORDS) && results_in && write_pending == '0;
-  assign merge_g    = merge_pending && merge_wait && words_done;
+  // The lanes merge on the first adder once the last word's sums are in
+  assign merge_g    = merge_wait && words_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      merge_pending <= 1'b0;
-      merge_wait    <= 1'b0;
-      merge_d       <= 1'b0;
-      psum_done     <= 1'b0;
+      merge_wait <= 1'b0;
+      merge_d    <= 1'b0;
+      psum_done  <= 1'b0;
     end else begin
       merge_d <= merge_g;
       if (begin_sweep) begin
-        merge_pending <= has_sums;
-        merge_wait    <= has_sums;
-        psum_done     <= 1'b0;
+        merge_wait <= has_sums;
+        psum_done  <= 1'b0;
       end else begin
         if (merge_g) begin
           merge_wait <= 1'b0;
         end
         if (psum_ready) begin
-          merge_pending <= 1'b0;
-          psum_done     <= 1'b1;
+          psum_done <= 1'b1;
         end
       end
     end
   end
 
-  assign finish = active && !stopping && words_done && send_empty
+  assign finish = active && !draining && words_done && send_empty
                && (!has_sums || psum_done) && !begin_sweep;
 
   always_ff @(posedge clk) begin

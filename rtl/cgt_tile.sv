@@ -476,6 +476,7 @@ module cgt_tile
     .FMA_PIPES (FMA_PIPES)
   ) u_update (
     .clk             (clk),
+    .rst_n           (core_rst_n),
     .kind            (kind),
     .alpha           (alpha),
     .beta            (beta),

@@ -83,11 +83,12 @@ module cgt_tile_if (
     .gated_clk   (plane_in_clk)
   );
 
+  // A request is taken only in a cycle that also clocks its address and data
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       plane_valid_q <= 1'b0;
     end else begin
-      plane_valid_q <= plane_valid;
+      plane_valid_q <= plane_valid && !busy;
     end
   end
 
@@ -100,7 +101,7 @@ module cgt_tile_if (
 
   // Requests during a sweep or drain, and planes 6 and 7, do nothing
   for (genvar plane = 0; plane < 6; plane++) begin : g_port_access
-    assign port_access[plane] = plane_valid_q && !busy && plane_sel_q == 3'(plane);
+    assign port_access[plane] = plane_valid_q && plane_sel_q == 3'(plane);
   end
 
   assign port_write = plane_we_q;

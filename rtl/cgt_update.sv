@@ -9,6 +9,10 @@ module cgt_update
   parameter int FMA_PIPES = 2
 ) (
   input  logic                                     clk,
+  // Operand select and result registers hold no state that needs a reset
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                                     rst_n,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]                               kind,
   input  logic [31:0]                              alpha,
   input  logic [31:0]                              beta,
