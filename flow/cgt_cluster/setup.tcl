@@ -72,11 +72,14 @@ set stage_band      8.0
 # Power grid
 # =============================================================================
 
-# M7 straps cross the tiles' M6 supply pins. The chip's M8 straps are taken to
-# cross them every 50 um, where the top is fed.
-set strap_width     0.544
+# M7 straps cross the tiles' M6 supply pins and carry the tiles' current from
+# the chip's M8 straps, taken to cross them every 50 um. The spine's M5 and M6
+# straps are twice as dense as the tile's, because its cells lie in clusters.
+set strap_width     1.0
 set strap_pitch     5.4
 set feed_pitch      50.0
+set m5_pitch        1.44
+set m6_pitch        2.16
 
 # =============================================================================
 # Scan
