@@ -226,7 +226,7 @@ tile-clean:
 # =============================================================================
 
 CLUSTER       := $(BUILD)/cgt_cluster
-CLUSTER_JSON  := designs/cgt_cluster.json
+CLUSTER_JSON  := design.json
 CLUSTER_RTL   ?= $(if $(wildcard $(CLUSTER_JSON)),$(shell python3 -c \
   'import json; print(" ".join(json.load(open("$(CLUSTER_JSON)"))["files"]))'),$(wildcard rtl/*.sv))
 CLUSTER_FUNC  := constraints/cgt_cluster.func.sdc
@@ -320,7 +320,7 @@ $(CLUSTER)/cts/inputs.md5: $(CLUSTER)/place/cgt_cluster.odb flow/cgt_cluster/cts
 $(CLUSTER)/cts/cgt_cluster.odb: $(CLUSTER)/cts/inputs.md5
 	$(call logged,$(CLUSTER)/cts/cts.log,$(CLUSTER_ENV) $(LAYOUT_RUN) flow/cgt_cluster/cts.tcl)
 
-$(CLUSTER)/route/inputs.md5: $(CLUSTER)/groute/cgt_cluster.odb flow/cgt_cluster/route.tcl \
+$(CLUSTER)/route/inputs.md5: $(CLUSTER)/cts/cgt_cluster.odb flow/cgt_cluster/route.tcl \
     $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
 	$(write_stamp)
 

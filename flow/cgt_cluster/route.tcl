@@ -6,7 +6,8 @@
 source flow/cgt_cluster/setup.tcl
 
 # FLOW_STEP global routes globally from ROUTE_FROM (place until the tree is
-# built, cts after it), and detail goes on from there.
+# built, cts after it) and reports congestion. detail routes the clock tree's
+# database, with a repair round on global routes first.
 set step $::env(FLOW_STEP)
 
 # =============================================================================
@@ -40,18 +41,28 @@ if {$step eq "global"} {
 # =============================================================================
 
 set stage_dir $build_dir/route
-open_stage $flow_corners $build_dir/groute/$top.odb $func_sdc $free_inputs
+set ::clock_tree_built 1
+open_stage $flow_corners $build_dir/cts/$top.odb $func_sdc $free_inputs
 free_reg_clk_enable
 source_hooks route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
+file mkdir $stage_dir
 
-global_route -guide_file $stage_dir/$top.guide
-detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer
+global_route -congestion_report_file $stage_dir/congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
 
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $stage_dir/drc.rpt
 filler_placement $fill_cells
 global_connect
+check_placement
 
 save_stage $stage_dir $top
+estimate_parasitics -global_routing
 report_stage $stage_dir route $flow_corners
