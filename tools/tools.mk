@@ -36,7 +36,7 @@ equiv_reference = gatesyn ref --top $(1) -o $(2) \
 # Job file of the check, written into the check's own folder.
 # $(1) job file, $(2) top, $(3) reference, $(4) netlist, $(5) Liberty files,
 # $(6) synthesis stages folder, $(7) constant inputs as name:value,
-# $(8) wall-clock budget in seconds.
+# $(8) wall-clock budget in seconds, $(9) reset as name:value.
 define equiv_job
 	printf '%s\n' \
 	  "input_paths:" \
@@ -50,6 +50,8 @@ define equiv_job
 	  "coarse_cells: true" \
 	  "clock: [clk]" \
 	  "constants: {$(subst :,: ,$(subst $(eval) ,$(comma) ,$(strip $(7))))}" \
+	  "reset: {$(subst :,: ,$(9))}" \
+	  "reset_cycles: 4" \
 	  "hints: ['$(6)']" \
 	  "budget_wall_s: $(8)" \
 	  "threads: $(THREADS)" \
