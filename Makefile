@@ -159,7 +159,7 @@ $(TILE)/equiv/report.json: $(TILE)/global/cgt_tile.odb $(TILE)/synth/cgt_tile.v 
 	  EQUIV_REMOVE_PORTS="scan_out*" EQUIV_NETLIST=$(TILE)/equiv/in/netlist.v \
 	  $(LAYOUT_RUN) flow/lib/equiv_netlist.tcl)
 	$(call logged,$(TILE)/equiv/reference.log,$(call equiv_reference,cgt_tile,$(TILE)/equiv/in/ref.v,scan_out,$(TILE_EQUIV_LIB),$(TILE_RTL)))
-	@$(call equiv_job,$(TILE)/equiv/job.yaml,cgt_tile,in/ref.v,in/netlist.v,$(TILE_EQUIV_LIB),in/stages,scan_en:0,900)
+	@$(call equiv_job,$(TILE)/equiv/job.yaml,cgt_tile,in/ref.v,in/netlist.v,$(TILE_EQUIV_LIB),in/stages,scan_en:0,900,rst_n:0)
 	$(call logged,$(CURDIR)/$(TILE)/equiv/equiv.log,cd $(TILE_EQUIV) && $(EQUIV_RUN) --config job.yaml)
 
 # Floorplan and scan targets held to the placed DEF and the flow's settings
@@ -197,8 +197,10 @@ $(TILE)/abstract/cgt_tile.lef: $(TILE)/abstract/cgt_tile_SS.lib
 
 $(PICTURES)/cgt_tile_placed.png: $(TILE)/place/cgt_tile.odb flow/lib/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(TILE)/place/cgt_tile.def PICTURE_PNG=$(CURDIR)/$@ PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl > $(TILE)/place/picture.log 2>&1
+	$(call logged,$(TILE)/place/picture.log,PICTURE_DEF=$(TILE)/place/cgt_tile.def \
+	  PICTURE_PNG=$(CURDIR)/$(TILE)/place/cgt_tile_placed.png PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl)
+	convert $(TILE)/place/cgt_tile_placed.png -colors 32 PNG8:$@
 
 # -----------------------------------------------------------------------------
 # Targets

@@ -99,16 +99,23 @@ class Design:
             match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
             if not match or "USE POWER" in entry or "USE GROUND" in entry:
                 continue
-            layer = re.search(r"LAYER\s+(\S+)", entry)
+            layer = re.search(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+"
+                              r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             place = re.search(r"(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
             direction = re.search(r"DIRECTION\s+(\S+)", entry)
-            self.pins[match.group(1)] = {
+            pin = {
                 "net": match.group(2),
                 "layer": layer.group(1) if layer else None,
                 "x": int(place.group(2)) / self.units if place else None,
                 "y": int(place.group(3)) / self.units if place else None,
                 "direction": direction.group(1) if direction else None,
+                "box": None,
             }
+            if layer and place:
+                shape = [int(value) / self.units for value in layer.groups()[1:]]
+                pin["box"] = [pin["x"] + shape[0], pin["y"] + shape[1],
+                              pin["x"] + shape[2], pin["y"] + shape[3]]
+            self.pins[match.group(1)] = pin
         for entry in re.finditer(r"LAYER\s+(\S+)", re.search(r"^PINS.*?^END PINS", text,
                                                              re.S | re.M).group(0)):
             self.special_layers.add(entry.group(1))
@@ -246,21 +253,24 @@ def check_keepouts(design, sizes, channels, problems):
 
 
 def pin_side(design, pin):
-    x, y = pin["x"], pin["y"]
-    if y >= design.die[3] - 0.001:
+    box = pin["box"]
+    if box[0] < design.die[0] - 0.001 or box[1] < design.die[1] - 0.001 \
+            or box[2] > design.die[2] + 0.001 or box[3] > design.die[3] + 0.001:
+        return "outside"
+    if box[3] >= design.die[3] - 0.001:
         return "top"
-    if y <= design.die[1] + 0.001:
+    if box[1] <= design.die[1] + 0.001:
         return "bottom"
-    if x <= design.die[0] + 0.001:
+    if box[0] <= design.die[0] + 0.001:
         return "left"
-    if x >= design.die[2] - 0.001:
+    if box[2] >= design.die[2] - 0.001:
         return "right"
     return "inside"
 
 
 def check_pins(design, problems):
     for name, pin in design.pins.items():
-        if pin["x"] is None:
+        if pin["box"] is None:
             problems.append(f"pin {name} is not placed")
             continue
         side = pin_side(design, pin)

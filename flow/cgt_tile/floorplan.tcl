@@ -130,7 +130,7 @@ proc on_track {value offset pitch} {
 }
 
 proc place_port {name layer x y} {
-  place_pin -pin_name $name -layer $layer \
+  place_pin -pin_name $name -layer $layer -force_to_die_boundary \
     -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
