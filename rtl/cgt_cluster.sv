@@ -89,7 +89,7 @@ module cgt_cluster (
     .rst_n       (reg_rst_n_internal)
   );
 
-  // One stage a column to every tile; the tile delays it once more inside
+  // One stage a column to every tile, which delays it once more inside
   cgt_spine_stage #(.WIDTH(1)) u_spine_reset_0 (.clk(clk), .stage_in(core_port_rst_n), .stage_out(tile_rst_n[0]));
   cgt_spine_stage #(.WIDTH(1)) u_spine_reset_1 (.clk(clk), .stage_in(core_port_rst_n), .stage_out(tile_rst_n[1]));
   cgt_spine_stage #(.WIDTH(1)) u_spine_reset_2 (.clk(clk), .stage_in(core_port_rst_n), .stage_out(tile_rst_n[2]));
@@ -349,7 +349,7 @@ module cgt_cluster (
     .stage_out ({column_start[3], column_kind[3], column_halo_plane[3], column_stop[3], column_boundary_east, column_link_down_east})
   );
 
-  // Boundary bits west, east, spine, far; the far edge is the domain boundary
+  // Boundary bits west, east, spine and far, the far edge being the domain boundary
   assign tile_boundary[0] = {1'b1, 1'b0, 1'b0, column_boundary_west};
   assign tile_boundary[1] = 4'b1000;
   assign tile_boundary[2] = 4'b1000;
@@ -613,7 +613,7 @@ module cgt_cluster (
   // Tiles
   // ===========================================================================
 
-  // Chains 2t and 2t + 1 run through tile t; the flow stitches chains 16 to
+  // Chains 2t and 2t + 1 run through tile t. The flow stitches chains 16 to
   // 18 through the top's own flops, so they are tied off here.
   logic [2:0] unused_scan_in;
 

@@ -145,7 +145,7 @@ module cgt_collector (
     end
   end
 
-  // Even slot on a, odd slot on b; select bit 2 picks the bank
+  // Even slot on a and odd slot on b, with select bit 2 picking the bank
   assign operand_a = bank[select[2]][{select[1:0], 1'b0}];
   assign operand_b = bank[select[2]][{select[1:0], 1'b1}];
 

@@ -101,7 +101,7 @@ module cgt_reg_port (
 
   // The access is held in reg_clk flops from the edge where the request
   // level rises. The core reads them without synchronisers, because they do
-  // not change until the next request; the constraints bound that delay.
+  // not change until the next request. The constraints bound that delay.
   always_ff @(posedge reg_clk) begin
     if (reg_req && !request_level) begin
       request_we    <= reg_we;
@@ -262,7 +262,7 @@ module cgt_reg_port (
     end
   end
 
-  // Sticky STATUS bits 14:8; a bit being set wins over its clear
+  // Sticky STATUS bits 14:8, where a bit being set wins over its clear
   assign sticky_clear = (write_status ? request_wdata[14:8] : 7'd0) | {1'b0, {6{status_clear}}};
 
   always_ff @(posedge clk) begin

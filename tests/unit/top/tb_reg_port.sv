@@ -156,7 +156,7 @@ module tb_reg_port;
   // Host driver
   // ===========================================================================
 
-  // Drives the four-phase handshake; a reset of the port ends the access
+  // Four-phase handshake, ended early by a reset of the port
   task automatic access(input logic write, input logic [15:0] address, input logic [31:0] data,
                         output logic [31:0] read_data, output logic completed);
     int cycles;
