@@ -308,8 +308,10 @@ module cgt_sweep_ctrl
   // Stencil slot schedule
   // ===========================================================================
 
-  logic merge_g;
-  logic merge_d;
+  logic       merge_g;
+  logic       merge_d;
+  logic       last_popped;
+  logic [5:0] since_last;
 
   // Operations are decoded a cycle ahead from the next front state, so the
   // operand selects start at flops
@@ -654,31 +656,39 @@ module cgt_sweep_ctrl
   // End of the sweep
   // ===========================================================================
 
-  logic merge_wait;
   logic psum_done;
   logic words_done;
 
   assign words_done = update_word == 9'(WORDS) && results_in && write_pending == '0;
-  // The lanes merge on the first adder once the last word's sums are in
-  assign merge_g    = merge_wait && words_done;
+
+  // Each sum merges on the first adder in the cycle its last lane result
+  // reaches the lane register, counted from the last word's first cycle
+  localparam int G_READY = update_offset(FMA_PIPES, OP_G, 1) + 8;
+  localparam int D_READY = update_offset(FMA_PIPES, OP_D, 1) + 8;
+
+  assign merge_g = has_sums && last_popped && !draining && since_last == 6'(G_READY - 1);
+  assign merge_d = has_sums && last_popped && !draining && since_last == 6'(D_READY - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      merge_wait <= 1'b0;
-      merge_d    <= 1'b0;
-      psum_done  <= 1'b0;
+      last_popped <= 1'b0;
+      since_last  <= 6'd0;
+      psum_done   <= 1'b0;
     end else begin
-      merge_d <= merge_g;
       if (begin_sweep) begin
-        merge_wait <= has_sums;
-        psum_done  <= 1'b0;
-      end else begin
-        if (merge_g) begin
-          merge_wait <= 1'b0;
-        end
-        if (psum_ready) begin
-          psum_done <= 1'b1;
-        end
+        last_popped <= 1'b0;
+      end else if (pop && update_word == 9'(WORDS - 1)) begin
+        last_popped <= 1'b1;
+      end
+      if (pop) begin
+        since_last <= 6'd0;
+      end else if (since_last != 6'd63) begin
+        since_last <= since_last + 6'd1;
+      end
+      if (begin_sweep) begin
+        psum_done <= 1'b0;
+      end else if (psum_ready) begin
+        psum_done <= 1'b1;
       end
     end
   end

@@ -167,6 +167,8 @@ module tb_cgt_tile;
   logic [31:0] psum_g_seen;
   logic [31:0] psum_d_seen;
   int          scalar_cycle = -1;
+  int          last_issue = 0;
+  int          psum_delay = 0;
   int          first_issue = -1;
   int          read_issue [$];
   logic [63:0] read_data [$];
@@ -178,7 +180,11 @@ module tb_cgt_tile;
         sent[side].push_back(dut.send_data[32*side +: 32]);
       end
     end
+    if (dut.u_sweep.word_start) begin
+      last_issue = cycle;
+    end
     if (psum_valid) begin
+      psum_delay = cycle - last_issue;
       psum_count++;
       psum_g_seen = psum_g;
       psum_d_seen = psum_d;
@@ -399,7 +405,8 @@ module tb_cgt_tile;
                        nonfinite));
     end
     if (kind == KIND_ITERATE && !abandoned) begin
-      $display("sweep %0d: ITERATE in %0d cycles", sweep, ctrl_sweep_cycles);
+      $display("sweep %0d: ITERATE in %0d cycles, psum_valid %0d cycles after the last issue",
+               sweep, ctrl_sweep_cycles, psum_delay);
       if (ctrl_sweep_cycles != 16'(SWEEP_CYCLES)) begin
         report($sformatf("sweep %0d: %0d cycles, expected %0d", sweep, ctrl_sweep_cycles,
                          SWEEP_CYCLES));
