@@ -240,8 +240,17 @@ module cgt_sweep_ctrl
   assign fetch_advance = step_word_valid[1];
   assign front_enter   = step_word_valid[1];
 
-  // Halo prefetch, one word ahead of the admitted word
-  assign fetch_hold  = draining || stop || !reads_halo;
+  // Halo prefetch, one word ahead of the admitted word. A take in the cycle
+  // of the stop still precedes the drain pulse, so the hold can be a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_hold <= 1'b1;
+    end else begin
+      fetch_hold <= stop || (draining && !drain_done)
+                 || (accept_start ? start_kind == KIND_HALO : !reads_halo);
+    end
+  end
+
   assign fetch_start = begin_fetch
                     || (step_go && step_is_word && reads_halo && admit_word != 8'(WORDS - 1));
   assign fetch_word  = begin_fetch ? 8'd0 : admit_word + 8'd1;
