@@ -117,9 +117,9 @@ def check_tiles(design, tiles, size, problems, figures):
                 problems.append(f"u_tile_{index} is off its row's y")
             if column and tile[1] <= rows[row][column - 1][1]:
                 problems.append(f"u_tile_{index} is not east of u_tile_{index - 1}")
-        for column in range(TILE_COLUMNS):
-            if abs(rows[1][column][1] - rows[0][column][1]) > 0.001:
-                problems.append(f"u_tile_{column} and u_tile_{column + TILE_COLUMNS} are not in one column")
+    for column in range(TILE_COLUMNS):
+        if abs(rows[1][column][1] - rows[0][column][1]) > 0.001:
+            problems.append(f"u_tile_{column} and u_tile_{column + TILE_COLUMNS} are not in one column")
 
     spine_low = rows[0][0][2] + size[1]
     spine_high = rows[1][0][2]
