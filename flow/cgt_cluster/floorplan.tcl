@@ -194,9 +194,12 @@ proc place_port {name layer x y} {
 }
 
 # Clock and core reset at the north-west corner, above the west margin, so
-# that the clock runs down the margin to the spine.
-place_port clk   M7 [on_track [to_dbu 0.5] $offset_m7 $track_m7] $die_top
-place_port rst_n M7 [on_track [to_dbu 1.5] $offset_m7 $track_m7] $die_top
+# that the clock runs down the margin to the spine. The grid puts one strap of
+# each net into the margin, to reach the tiles' edge pin shapes, so clk takes
+# the second M7 track from the corner, west of both, and rst_n the gap east of
+# them.
+place_port clk   M7 [on_track [to_dbu 0.05] $offset_m7 $track_m7] $die_top
+place_port rst_n M7 [on_track [to_dbu 3.55] $offset_m7 $track_m7] $die_top
 
 # West and east links at the spine's height. Each west pin has its partner on
 # the east edge at the same y, so chained clusters connect straight.

@@ -16,10 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Spine and channel grid
 # =============================================================================
 
-# The spine has the tile's own rails and M5 and M6 straps. M7 straps run over
-# the whole core, tiles included, and are the top's supply pins, where the
-# chip's M8 straps land. The first M7 strap stands east of the west margin,
-# which keeps the clock's track down that margin free.
+# The spine has rails and M5 and M6 straps like the tile's, at twice their
+# density. M7 straps run over the whole core, tiles included, and are the top's
+# supply pins, where the chip's M8 straps land. The first M7 strap of the
+# pattern stands east of the west margin, which the clock runs down.
 set strap_offset [expr {$west_margin + 1.0}]
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 
