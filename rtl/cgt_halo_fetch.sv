@@ -60,7 +60,9 @@ module cgt_halo_fetch (
   assign ready     = need == 3'b000;
 
   // A word at a tile edge column needs its west or east point, and a word of
-  // row 0 or row 31 needs the spine or far points of both its columns
+  // row 0 or row 31 needs the spine or far points of both its columns.
+  // A hold drops the points still needed, because a stop counts them as owed
+  // and a leftover need would take the first point of the next sweep.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       need      <= 3'b000;
@@ -72,6 +74,8 @@ module cgt_halo_fetch (
       need[NEED_ODD]  <= word[7:3] == 5'd0 || word[7:3] == 5'd31;
       side_ring       <= word[2:0] == 3'd0 ? RING_WEST : RING_EAST;
       row_ring        <= word[7:3] == 5'd0 ? RING_SPINE : RING_FAR;
+    end else if (hold_takes) begin
+      need <= 3'b000;
     end else if (take) begin
       need[take_target] <= 1'b0;
     end
