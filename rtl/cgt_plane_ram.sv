@@ -17,7 +17,7 @@ module cgt_plane_ram (
   logic        read_pending;
   logic [63:0] macro_data;
 
-  // The request lines come from flops; reset only masks the enable
+  // The request lines come from flops, and reset only masks the enable
   assign enable = access & rst_n;
 
   fakeram_256x64 u_macro (

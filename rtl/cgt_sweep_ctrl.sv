@@ -731,7 +731,7 @@ module cgt_sweep_ctrl
     end
   end
 
-  // Words already in the update finish; the front and the queue are dropped
+  // Words already in the update finish, and the front and queue are dropped
   assign drain_done = draining && settle == 5'(DRAIN_SETTLE) && results_in
                    && write_pending == '0 && send_empty && halo_drained;
 

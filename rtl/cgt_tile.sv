@@ -82,8 +82,8 @@ module cgt_tile
   // Reset
   // ===========================================================================
 
-  // rst_n resets the port registers; the logic behind them leaves reset one
-  // edge later, so no transfer completes on the edge that resets it
+  // rst_n resets the port registers, and the logic behind them leaves reset
+  // one edge later, so no transfer completes on the edge that resets it
   logic core_rst_n;
 
   always_ff @(posedge clk) begin

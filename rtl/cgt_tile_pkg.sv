@@ -47,7 +47,7 @@ package cgt_tile_pkg;
   localparam int ADD_MERGE_G = 4;
   localparam int ADD_MERGE_D = 5;
 
-  // FMA tag: op and point; adder tag: op, point and queue slot
+  // An FMA tag holds the op and point, an adder tag also the queue slot
   localparam int FMA_TAG_WIDTH = 4;
   localparam int ADD_TAG_WIDTH = 7;
 
@@ -209,7 +209,7 @@ package cgt_tile_pkg;
   localparam logic [31:0] FP_MINUS_ONE  = 32'hbf80_0000;
   localparam logic [31:0] FP_MINUS_ZERO = 32'h8000_0000;
 
-  // 4c raises the exponent by 2; a zero or subnormal stays, as the adder
+  // 4c raises the exponent by 2. A zero or subnormal stays, as the adder
   // flushes it, and a magnitude of 2^126 or more becomes infinite
   function automatic logic [31:0] times_four(logic [31:0] value);
     logic [7:0] exponent;

@@ -463,7 +463,7 @@ module tb_cgt_tile;
     pulse_scalars(32'h3f00_0000, 32'h3e80_0000);
     repeat (700) @(negedge clk);
 
-    // Asserted between edges; handshake outputs are low from the next edge
+    // Asserted between edges, with the handshake outputs low from the next edge
     #2;
     rst_n = 1'b0;
     for (int edge_count = 0; edge_count < 6; edge_count++) begin
