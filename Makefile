@@ -136,6 +136,15 @@ $(TILE)/route/inputs.md5: $(TILE)/cts/cgt_tile.odb flow/cgt_tile/route.tcl $(TIL
 $(TILE)/route/cgt_tile.odb: $(TILE)/route/inputs.md5
 	$(call logged,$(TILE)/route/route.log,$(TILE_ENV) $(LAYOUT_RUN) flow/cgt_tile/route.tcl)
 
+# Static drop at TT with the planned SRAM power, specification section 8.4
+TILE_MACRO_MW := fakeram_256x64 3.0 fakeregfile_64x64 2.0
+
+$(TILE)/route/ir/power.rpt: $(TILE)/route/cgt_tile.odb flow/lib/irdrop.tcl $(TILE_FUNC)
+	$(call logged,$(TILE)/route/ir/ir.log,IR_DIR=$(TILE)/route/ir IR_DATABASE=$< \
+	  IR_SDC=$(TILE_FUNC) IR_ACTIVITY=0.2 IR_MACRO_MW="$(TILE_MACRO_MW)" \
+	  $(LAYOUT_RUN) flow/lib/irdrop.tcl)
+	@grep -h "Net  \|Percentage drop" $(TILE)/route/ir/ir.log
+
 # -----------------------------------------------------------------------------
 # Checks of every landing
 # -----------------------------------------------------------------------------
@@ -213,6 +222,7 @@ tile-place:     $(TILE)/place/cgt_tile.odb
 tile-report:    $(TILE)/place/corners/corners.rpt
 tile-cts:       $(TILE)/cts/cgt_tile.odb
 tile-route:     $(TILE)/route/cgt_tile.odb
+tile-ir:        $(TILE)/route/ir/power.rpt
 tile-abstract:  $(TILE)/abstract/cgt_tile.lef $(TILE)/abstract/cgt_tile_SS.lib \
                 $(TILE)/abstract/cgt_tile_TT.lib $(TILE)/abstract/cgt_tile_FF.lib
 tile-picture:   $(PICTURES)/cgt_tile_placed.png
@@ -221,7 +231,7 @@ tile-clean:
 	rm -rf $(TILE)
 
 .PHONY: ci-tile tile-synth tile-floorplan tile-global tile-place tile-report tile-cts \
-        tile-route tile-abstract tile-picture tile-clean
+        tile-route tile-ir tile-abstract tile-picture tile-clean
 
 # =============================================================================
 # cgt_cluster
@@ -399,6 +409,7 @@ help:
 	@echo "  tile-report     placed timing at SS, TT and FF"
 	@echo "  tile-cts        clock tree and hold repair"
 	@echo "  tile-route      global and detailed routing"
+	@echo "  tile-ir         static drop of the routed tile at TT"
 	@echo "  tile-abstract   LEF and Liberty at SS, TT and FF for the cluster"
 	@echo "  tile-picture    $(PICTURES)/cgt_tile_placed.png"
 	@echo "  ci-tile         checks of every landing, through global placement"

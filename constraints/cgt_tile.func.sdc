@@ -64,8 +64,9 @@ set_load 10 $tile_outputs
 #
 # Spine ports end on a register in the column's part of the spine. The longest
 # wire runs half a tile width along the spine and across its 50 um, about
-# 120 um, or 120 ps buffered at SS. With 70 ps clock-to-output or 30 ps setup
-# of that register and the 30 ps skew, 250 ps serves both directions.
+# 120 um, under 100 ps at SS with one buffer. With up to 100 ps clock-to-output
+# or 40 ps setup at that register and the 30 ps skew, 250 ps serves both
+# directions.
 #
 # Halo ports end on the port register of another tile, which lies behind that
 # tile's own input budget. The two budgets of a link must therefore add up to

@@ -27,6 +27,8 @@ PLANE_ORIENTATIONS = ["FN", "N", "FN", "N", "FN", "N"]
 SPINE_PREFIXES = ("plane_", "ctrl_", "scalar_", "psum_", "halo_spine_", "scan_", "rst_n", "clk")
 CLOCK_CENTRE_TOLERANCE_UM = 1.0
 TRACK_UM = 0.048
+BACK_GAP_MAX_UM = 0.2
+WIDE_METAL_SPACING_UM = 0.072
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 PLANE_RAM = "fakeram_256x64"
@@ -225,8 +227,11 @@ def check_macros(design, sizes, settings, problems, figures):
         channels.append(channel)
     for right, left in zip(range(1, 5, 2), range(2, 6, 2)):
         gap = boxes[left][0] - boxes[right][2]
-        if gap > 0.1:
+        if gap > BACK_GAP_MAX_UM:
             problems.append(f"{planes[right]} and {planes[left]} stand {gap:.3f} um apart, not back to back")
+        elif 0 < gap < WIDE_METAL_SPACING_UM:
+            problems.append(f"{planes[right]} and {planes[left]} stand {gap:.3f} um apart, under the "
+                            f"{WIDE_METAL_SPACING_UM} um that M4 needs beside wide metal")
 
     halo = [name for name, entry in design.components.items() if entry[0] == HALO_RAM]
     if len(halo) != 1:

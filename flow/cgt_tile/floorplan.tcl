@@ -54,8 +54,11 @@ foreach plane {x r p w s z} {
   lappend planes [lindex $found 0]
 }
 
+# Neighbouring pairs stand back to back 0.08 um apart, beyond the 0.072 um
+# that M4 needs beside wide metal, because the SRAMs' obstructions are wide M4.
 set ram_width [[[lindex $planes 0] getMaster] getWidth]
 set channel   [to_dbu $pin_channel]
+set back_gap  [to_dbu 0.08]
 set x 0
 foreach {left right} $planes {
   $left setOrient MY
@@ -67,7 +70,7 @@ foreach {left right} $planes {
   $right setLocation $x 0
   $right setPlacementStatus FIRM
 
-  set x [snap_site [expr {$x + $ram_width}]]
+  set x [snap_site [expr {$x + $ram_width + $back_gap}]]
 }
 set ram_row_end [[[lindex $planes end] getBBox] xMax]
 set ram_height  [[[lindex $planes 0] getMaster] getHeight]

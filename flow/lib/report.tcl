@@ -12,7 +12,8 @@ proc area_um2 {master} {
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
-# Cells exclude taps, fill and macros, which are counted apart.
+# Cells exclude taps, fill and macros. Utilization counts cells, taps and
+# macros over the core, as sign-off does.
 proc design_figures {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -27,8 +28,10 @@ proc design_figures {} {
     set area [area_um2 $master]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getName] in $physical} {
+    } elseif {[string match TAPCELL* [$master getName]]} {
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getName] in $physical} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
