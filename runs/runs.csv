@@ -4,3 +4,8 @@ cluster-01,2026-12-21,95fac38,cgt_cluster,groute,0.000,0.000,-0.006,0,,27589,465
 cluster-02,2026-12-21,6c06233,cgt_cluster,place,0.000,0.000,-0.007,,,27752,4686.1,tile views before the tile's tree; SS slack +47.5 ps
 cluster-02,2026-12-21,6c06233,cgt_cluster,groute,0.000,0.000,-0.007,0,,27752,4686.1,no overflow; M4 the fullest at 18%
 cluster-02,2026-12-21,6c06233,cgt_cluster,cts,-0.007,-0.015,-0.213,,,34592,5313.4,first tree unusable; tile clock pins load 2.09 pF
+tile-01,2026-12-21,9ea7af0,cgt_tile,place,0.000,0.000,-0.010,,,16436,2740.6,stand-in netlist; halo SRAM outside the core and endcaps under a keep-out until fixed; SS slack +52 ps
+tile-02,2026-12-21,03d9cab,cgt_tile,global,0.000,0.000,-0.009,,,29804,4735.1,equivalence check inconclusive after 627 s without a reset; proved in 10 s from rst_n low
+tile-03,2026-12-21,1f1ce9a,cgt_tile,place,0.000,0.000,-0.008,,,29786,4724.9,first placement of the tile RTL; SS slack +75 ps; 64.1% utilization against the planned 54%
+tile-04,2026-12-21,1f1ce9a,cgt_tile,cts,0.000,0.000,0.005,,,31560,4900.5,first clock tree; 222 to 228 ps insertion at SS; 1486 hold buffers; SS slack +5 ps
+tile-05,2026-12-21,8a7a10c,cgt_tile,route,0.000,0.000,0.007,0,0,32273,4956.5,first routing; SRAM backs 0.08 um apart; M5 straps every 2.16 um; drop 0.76%; SS slack +42 ps
