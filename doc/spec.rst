@@ -279,9 +279,21 @@ front of the next sweep therefore runs during the scalar gap, and the first
 update issues within two cycles of the scalar registers being written. A
 ctrl_stop ends a front that waits for scalars.
 
-The sweep time is measured from the first update issue of a sweep to its last
-issue plus one issue interval. At FMA_PIPES = 2 it is 2,048 cycles when no
-halo point is late.
+The sweep engine issues a word (two points) every 16, 8 or 7 cycles at
+FMA_PIPES 1, 2 or 3. Three pipes cannot reach a word every 6 cycles, because
+the two points of a lane that follow each other are one word apart and a
+dependent FMA operation issues 7 cycles after the one it depends on. The
+sweep time is measured from the first word's issue to the last word's issue
+plus one word period. It is 4,096, 2,048 and 1,792 cycles at FMA_PIPES 1, 2
+and 3 when no halo point is late.
+
+The front reads the stencil plane (w for ITERATE, x for RESIDUAL, r for
+INIT, the sent plane for HALO) one row ahead. The other planes are read once
+a word while the word before it is updated. A word enters the update only
+when its sends have room, so a send never stalls the FMA pipes. A stop
+during a front abandons the sweep and writes nothing, and a stop during the
+updates lets the words already issued finish. An abandoned sweep gives no
+ctrl_sweep_done and no psum_valid.
 
 4.3 Halo rings and credits
 --------------------------
@@ -595,8 +607,9 @@ total                                           236
 The scalar unit's critical chain is 15 dependent FMA operations. Each
 issues 7 cycles after the one it depends on, because the FMA registers both
 its operands and its result, so the chain takes 105 cycles and the result
-register one more. An iteration therefore takes 2,284 cycles, against a
-bound of 2,304. The
-requirement of 2,048 cycles an iteration is met only at FMA_PIPES = 3, since
-every update of a sweep needs the scalars of the sweep before. The
-reduction round trip stays within one sweep.
+register one more. An iteration therefore takes about 2,284 cycles, against
+a bound of 2,304. The requirement of 2,048 cycles an iteration is not met at
+FMA_PIPES = 2, because every update of a sweep needs the scalars of the
+sweep before. FMA_PIPES = 3 would give about 2,030 cycles (a 1,792-cycle
+sweep) for about 6,800 more cells a tile. The reduction round trip stays
+within one sweep.
