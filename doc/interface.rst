@@ -235,18 +235,18 @@ table. A reset counts from its synchronised assertion, two edges of its own
 clock after the pin falls, to its synchronised release, two edges after the
 pin rises.
 
-============= ===================================== ===================================
-Port          While rst_n is asserted               While reg_rst_n is asserted
-============= ===================================== ===================================
-noc_in_ready  low                                   unchanged
-noc_out_valid low                                   unchanged
-halo tx_up    low                                   unchanged
-halo tx_valid low                                   unchanged
-halo rx_credit low; no credit is granted            unchanged
-red_tx_valid  low                                   unchanged
-reg_ack       low until the core leaves reset       low; reg_req is ignored
-reg_irq       low                                   low
-============= ===================================== ===================================
+============== =============================== ===========================
+Port           While rst_n is asserted         While reg_rst_n is asserted
+============== =============================== ===========================
+noc_in_ready   low                             unchanged
+noc_out_valid  low                             unchanged
+halo tx_up     low                             unchanged
+halo tx_valid  low                             unchanged
+halo rx_credit low; no credit is granted       unchanged
+red_tx_valid   low                             unchanged
+reg_ack        low until the core leaves reset low; reg_req is ignored
+reg_irq        low                             low
+============== =============================== ===========================
 
 A core reset aborts a running solve and a transfer in progress, and returns
 every register of the core to its reset value. A register access that is in

@@ -591,23 +591,23 @@ The iteration is the sweep plus the scalar gap. The gap is planned at
 FMA_PIPES = 2 with the testbench's stand-in for the chip reduction network,
 which answers after 64 cycles, as the following table shows.
 
-=============================================== ======
-Part                                            Cycles
-=============================================== ======
-tile drain after the last issue, lane merge     32
-partial-sum register to the collector           3
-collector tree and link register                26
-chip reduction network (testbench stand-in)     64
+================================================ ======
+Part                                             Cycles
+================================================ ======
+tile drain after the last issue, lane merge      34
+partial-sum register to the collector            3
+collector tree and link register                 25
+chip reduction network (testbench stand-in)      64
 scalar unit, one reciprocal on the critical path 106
-broadcast to the scalar registers               3
-restart of the update stream                    2
-total                                           236
-=============================================== ======
+broadcast to the scalar registers                3
+restart of the update stream                     2
+total                                            237
+================================================ ======
 
 The scalar unit's critical chain is 15 dependent FMA operations. Each
 issues 7 cycles after the one it depends on, because the FMA registers both
 its operands and its result, so the chain takes 105 cycles and the result
-register one more. An iteration therefore takes about 2,284 cycles, against
+register one more. An iteration therefore takes about 2,285 cycles, against
 a bound of 2,304. The requirement of 2,048 cycles an iteration is not met at
 FMA_PIPES = 2, because every update of a sweep needs the scalars of the
 sweep before. FMA_PIPES = 3 would give about 2,030 cycles (a 1,792-cycle
