@@ -10,7 +10,8 @@ VERILATOR ?= verilator
 SEEDS     ?= 1 2 3
 JOBS      ?= 4
 
-HALO_RTL := $(ROOT)/rtl/cgt_halo_ram.sv $(ROOT)/rtl/cgt_halo_port.sv $(ROOT)/rtl/cgt_halo.sv
+HALO_RTL := $(ROOT)/rtl/cgt_halo_ram.sv $(ROOT)/rtl/cgt_halo_port.sv $(ROOT)/rtl/cgt_halo.sv \
+            $(ROOT)/rtl/cgt_halo_fetch.sv
 LINK_RTL := $(ROOT)/rtl/cgt_halo_link.sv
 MACROS   := $(ROOT)/macros/fakeregfile_64x64.sv
 

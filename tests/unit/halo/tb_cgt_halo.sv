@@ -32,8 +32,8 @@ module tb_cgt_halo;
   logic [127:0] send_data;
   logic [3:0]   send_ready;
   logic [3:0]   read_avail;
-  logic         read_take = 1'b0;
-  logic [1:0]   read_ring = 2'd0;
+  logic         read_take;
+  logic [1:0]   read_ring;
   logic         read_valid;
   logic [31:0]  read_data;
   logic         front_start = 1'b0;
@@ -68,6 +68,42 @@ module tb_cgt_halo;
     .front_start    (front_start),
     .drain          (drain),
     .drained        (drained)
+  );
+
+  // The tile's halo fetch takes the points in the directed stop case
+  logic        use_fetch     = 1'b0;
+  logic        front_take    = 1'b0;
+  logic [1:0]  front_ring    = 2'd0;
+  logic        fetch_start   = 1'b0;
+  logic [7:0]  fetch_word    = 8'd0;
+  logic        fetch_hold    = 1'b1;
+  logic        fetch_advance = 1'b0;
+  logic        fetch_take;
+  logic [1:0]  fetch_ring;
+  logic        fetch_ready;
+  logic [31:0] fetch_side;
+  logic [31:0] fetch_even;
+  logic [31:0] fetch_odd;
+
+  assign read_take = use_fetch ? fetch_take : front_take;
+  assign read_ring = use_fetch ? fetch_ring : front_ring;
+
+  cgt_halo_fetch u_fetch (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (fetch_start),
+    .word       (fetch_word),
+    .hold_takes (fetch_hold),
+    .advance    (fetch_advance),
+    .read_avail (read_avail),
+    .read_take  (fetch_take),
+    .read_ring  (fetch_ring),
+    .read_valid (read_valid && use_fetch),
+    .read_data  (read_data),
+    .ready      (fetch_ready),
+    .side_point (fetch_side),
+    .even_point (fetch_even),
+    .odd_point  (fetch_odd)
   );
 
   // ===========================================================================
@@ -105,6 +141,7 @@ module tb_cgt_halo;
   int cover_boundary_reads = 0;
   int cover_discards       = 0;
   int cover_collisions     = 0;
+  int cover_pending_take   = 0;
 
   // ===========================================================================
   // Expected side state
@@ -242,7 +279,7 @@ module tb_cgt_halo;
   // Decide in the cycle, from the current read_avail
   always @(negedge clk) begin
     logic [3:0] wanted;
-    read_take = 1'b0;
+    front_take = 1'b0;
     if (rst_n && $urandom_range(99) < take_percent) begin
       for (int side = 0; side < 4; side++) begin
         wanted[side] = read_avail[side] && (take_free || take_goal[side] > 0);
@@ -252,8 +289,8 @@ module tb_cgt_halo;
         do begin
           side = $urandom_range(3);
         end while (!wanted[side]);
-        read_take = 1'b1;
-        read_ring = 2'(side);
+        front_take = 1'b1;
+        front_ring = 2'(side);
         if (!take_free) begin
           take_goal[side]--;
         end
@@ -498,18 +535,8 @@ module tb_cgt_halo;
     losses_running--;
   endtask
 
-  // One solve: a first sweep that reads no halo, full sweeps, then a front
-  // that is abandoned by the stop
-  task automatic run_solve(input int sweeps, input int stall, input bit slow_tail, input int next_sweeps,
-                           input bit early_next, input bit abandon = 1'b1);
-    int owed [4];
-    int abandoned [4];
-    int saved_percent [4];
-    int saved_send;
-    int waited;
-    bit any_owed;
-
-    // Points sent early for this solve count against its own
+  // Points sent early for this solve count against its own
+  task automatic allow_arrivals(input int sweeps);
     for (int side = 0; side < 4; side++) begin
       if (!side_input[side]) begin
         if (early_added[side] < SWEEP[side] * sweeps) begin
@@ -521,12 +548,98 @@ module tb_cgt_halo;
       end
       solve_taken[side] = 0;
     end
+  endtask
+
+  int slow_percent [4];
+
+  // Stop: each ring owes what the solve's sweeps sent less what it took
+  task automatic stop_solve(input int sweeps, input bit slow_tail);
+    int owed [4];
+    int saved_send;
+    int waited;
+    bit any_owed;
+
+    while (losses_running > 0) begin
+      @(negedge clk);
+    end
+    any_owed = 1'b0;
+    for (int side = 0; side < 4; side++) begin
+      if (zero_model[side] || lost_model[side]) begin
+        owed[side] = 0;
+      end else begin
+        owed[side] = SWEEP[side] * sweeps - solve_taken[side];
+      end
+      if (owed[side] > 0) begin
+        any_owed = 1'b1;
+      end
+    end
+    saved_send = send_percent;
+    send_percent = 0;
+    drain = 1'b1;
+    @(posedge clk);
+    #1;
+    drain = 1'b0;
+    for (int side = 0; side < 4; side++) begin
+      int from_ring;
+      from_ring = owed[side] < expect_ring[side].size() ? owed[side] : expect_ring[side].size();
+      repeat (from_ring) void'(expect_ring[side].pop_front());
+      skip_ring[side] = owed[side] - from_ring;
+      if (skip_ring[side] > 0) begin
+        cover_owed_arriving++;
+      end
+      cover_discards += owed[side];
+    end
+    if (any_owed && drained) begin
+      fail("drained high just after a drain with points owed");
+    end
+    if (slow_tail) begin
+      cycles(50);
+      for (int side = 0; side < 4; side++) begin
+        arrive_percent[side] = slow_percent[side];
+      end
+    end
+
+    waited = 0;
+    while (!(drained && send_valid == 4'b0000) && waited < TIMEOUT) begin
+      for (int side = 0; side < 4; side++) begin
+        if (skip_ring[side] > 0 && drained) begin
+          fail($sformatf("drained with %0d points of ring %0d still owed", skip_ring[side], side));
+        end
+      end
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == TIMEOUT) begin
+      fail("drained never rose");
+    end
+    for (int side = 0; side < 4; side++) begin
+      if (skip_ring[side] != 0) begin
+        fail($sformatf("ring %0d drained with %0d points not yet arrived", side, skip_ring[side]));
+      end
+      if (neighbour_up[side] && expect_edge[side].size() != 0) begin
+        fail($sformatf("side %0d drained with %0d points not sent", side, expect_edge[side].size()));
+      end
+      if (early_added[side] != 0 && expect_ring[side].size() != 0) begin
+        cover_next_kept++;
+      end
+    end
+    send_percent = saved_send;
+    cycles($urandom_range(30));
+  endtask
+
+  // One solve: a first sweep that reads no halo, full sweeps, then a front
+  // that is abandoned by the stop
+  task automatic run_solve(input int sweeps, input int stall, input bit slow_tail, input int next_sweeps,
+                           input bit early_next, input bit abandon = 1'b1);
+    int abandoned [4];
+
+    allow_arrivals(sweeps);
 
     for (int sweep = 0; sweep < sweeps; sweep++) begin
       // A slow neighbour still owes most of its last sweep at the stop
       if (slow_tail && sweep == sweeps - 1) begin
         for (int side = 0; side < 4; side++) begin
-          saved_percent[side] = arrive_percent[side];
+          slow_percent[side] = arrive_percent[side];
           arrive_percent[side] = 1;
         end
       end
@@ -564,72 +677,147 @@ module tb_cgt_halo;
       end
     end
 
-    // Stop
-    while (losses_running > 0) begin
-      @(negedge clk);
-    end
-    any_owed = 1'b0;
-    for (int side = 0; side < 4; side++) begin
-      if (zero_model[side] || lost_model[side]) begin
-        owed[side] = 0;
-      end else begin
-        owed[side] = SWEEP[side] * sweeps - solve_taken[side];
-      end
-      if (owed[side] > 0) begin
-        any_owed = 1'b1;
-      end
-    end
-    saved_send = send_percent;
-    send_percent = 0;
-    drain = 1'b1;
-    @(negedge clk);
-    drain = 1'b0;
-    for (int side = 0; side < 4; side++) begin
-      int from_ring;
-      from_ring = owed[side] < expect_ring[side].size() ? owed[side] : expect_ring[side].size();
-      repeat (from_ring) void'(expect_ring[side].pop_front());
-      skip_ring[side] = owed[side] - from_ring;
-      if (skip_ring[side] > 0) begin
-        cover_owed_arriving++;
-      end
-      cover_discards += owed[side];
-    end
-    if (any_owed && drained) begin
-      fail("drained high just after a drain with points owed");
-    end
-    if (slow_tail) begin
-      cycles(50);
-      for (int side = 0; side < 4; side++) begin
-        arrive_percent[side] = saved_percent[side];
-      end
-    end
+    stop_solve(sweeps, slow_tail);
+  endtask
 
-    waited = 0;
-    while (!(drained && send_valid == 4'b0000) && waited < TIMEOUT) begin
-      for (int side = 0; side < 4; side++) begin
-        if (skip_ring[side] > 0 && drained) begin
-          fail($sformatf("drained with %0d points of ring %0d still owed", skip_ring[side], side));
-        end
+  // ===========================================================================
+  // Directed stop through the tile's fetch
+  // ===========================================================================
+
+  logic [31:0] fetch_head [4];
+
+  task automatic wait_arrived();
+    int waited = 0;
+    for (int side = 0; side < 4; side++) begin
+      while (!zero_model[side] && expect_ring[side].size() < SWEEP[side] && waited < TIMEOUT) begin
+        @(negedge clk);
+        waited++;
       end
-      @(negedge clk);
-      waited++;
     end
     if (waited == TIMEOUT) begin
-      fail("drained never rose");
+      fail("a sweep's points never arrived");
     end
+  endtask
+
+  // The fetch is released in the cycle of the front start and started in the
+  // next, as the sweep engine does
+  task automatic start_fetch_front();
     for (int side = 0; side < 4; side++) begin
-      if (skip_ring[side] != 0) begin
-        fail($sformatf("ring %0d drained with %0d points not yet arrived", side, skip_ring[side]));
-      end
-      if (neighbour_up[side] && expect_edge[side].size() != 0) begin
-        fail($sformatf("side %0d drained with %0d points not sent", side, expect_edge[side].size()));
-      end
-      if (early_added[side] != 0 && expect_ring[side].size() != 0) begin
-        cover_next_kept++;
+      fetch_head[side] = zero_model[side] || expect_ring[side].size() == 0 ? 32'd0 : expect_ring[side][0];
+    end
+    front_start = 1'b1;
+    fetch_hold = 1'b0;
+    @(negedge clk);
+    front_start = 1'b0;
+    fetch_word = 8'd0;
+    fetch_start = 1'b1;
+    @(negedge clk);
+    fetch_start = 1'b0;
+  endtask
+
+  // Row k of a sweep holds point k of the west and east rings and points 2 j
+  // and 2 j + 1 of the spine or far ring for word j of rows 0 and 31
+  task automatic check_fetched(input int word);
+    int          column_pair;
+    int          row;
+    int          side_ring;
+    int          row_ring;
+    logic [31:0] expected;
+    column_pair = word % 8;
+    row = word / 8;
+    side_ring = column_pair == 0 ? 0 : 1;
+    row_ring = row == 0 ? 2 : 3;
+    if (column_pair == 0 || column_pair == 7) begin
+      expected = zero_model[side_ring] ? 32'd0 : fetch_head[side_ring] + 32'(row);
+      checks++;
+      if (fetch_side !== expected) begin
+        fail($sformatf("word %0d side point %h, expected %h", word, fetch_side, expected));
       end
     end
-    send_percent = saved_send;
-    cycles($urandom_range(30));
+    if (row == 0 || row == 31) begin
+      expected = zero_model[row_ring] ? 32'd0 : fetch_head[row_ring] + 32'(2 * column_pair);
+      checks += 2;
+      if (fetch_even !== expected) begin
+        fail($sformatf("word %0d even point %h, expected %h", word, fetch_even, expected));
+      end
+      expected = zero_model[row_ring] ? 32'd0 : expected + 32'd1;
+      if (fetch_odd !== expected) begin
+        fail($sformatf("word %0d odd point %h, expected %h", word, fetch_odd, expected));
+      end
+    end
+  endtask
+
+  task automatic fetch_sweep();
+    int waited;
+    start_fetch_front();
+    for (int word = 0; word < 256; word++) begin
+      if (word % 8 == 0 || word % 8 == 7 || word / 8 == 0 || word / 8 == 31) begin
+        if (word != 0) begin
+          fetch_word = 8'(word);
+          fetch_start = 1'b1;
+          @(negedge clk);
+          fetch_start = 1'b0;
+        end
+        waited = 0;
+        while (!fetch_ready && waited < TIMEOUT) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (waited == TIMEOUT) begin
+          fail($sformatf("fetch of word %0d stuck, avail %b", word, read_avail));
+          return;
+        end
+
+        // The last point returns two edges after its take
+        cycles(2);
+        fetch_advance = 1'b1;
+        @(negedge clk);
+        fetch_advance = 1'b0;
+        check_fetched(word);
+      end
+    end
+  endtask
+
+  // A solve whose stop comes right after a front start, with the fetch still
+  // owing some points of word 0 and the last takes still being read
+  task automatic fetch_solve(input int reading_sweeps, input int stop_takes);
+    int taken;
+    int waited;
+
+    use_fetch = 1'b1;
+    allow_arrivals(1 + reading_sweeps);
+    fetch_hold = 1'b1;
+    pulse_front_start();
+    wait_arrived();
+    for (int sweep = 0; sweep < reading_sweeps; sweep++) begin
+      fetch_sweep();
+      wait_arrived();
+    end
+
+    start_fetch_front();
+    taken = 0;
+    waited = 0;
+    while (taken < stop_takes && waited < TIMEOUT) begin
+      if (fetch_take) begin
+        taken++;
+      end
+      if (taken < stop_takes) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    if (waited == TIMEOUT) begin
+      fail("the fetch made no take after the front start");
+    end
+    @(posedge clk);
+    #1;
+    if (u_fetch.need != 3'b000) begin
+      cover_pending_take++;
+    end
+    fetch_hold = 1'b1;
+    stop_solve(1 + reading_sweeps, 1'b0);
+    fetch_hold = 1'b0;
+    cycles(4);
   endtask
 
   // ===========================================================================
@@ -726,6 +914,13 @@ module tb_cgt_halo;
     run_solve(3, 0, 1'b0, 2, 1'b1);
     run_solve(2, 0, 1'b1, 2, 1'b0);
 
+    // Stops right after a front start, with and without fetch takes pending
+    fetch_solve(1, 2);
+    fetch_solve(1, 1);
+    fetch_solve(2, 3);
+    use_fetch = 1'b0;
+    fetch_hold = 1'b1;
+
     cycles(20);
     $display("tb_cgt_halo: %0d points checked", checks);
     $display("cover: four arrivals %0d, fresh takes %0d, ring full %0d %0d %0d %0d",
@@ -735,9 +930,11 @@ module tb_cgt_halo;
              cover_link_down, cover_owed_arriving, cover_next_kept, cover_discards);
     $display("cover: reset in traffic %0d, zero reads %0d, write and read on one word %0d",
              cover_reset_traffic, cover_boundary_reads, cover_collisions);
+    $display("cover: stops with a fetch take pending %0d", cover_pending_take);
     if (cover_four_arrivals == 0 || cover_fresh_take == 0 || cover_link_down == 0
         || cover_owed_arriving == 0 || cover_next_kept == 0 || cover_reset_traffic == 0
-        || cover_boundary_reads == 0 || cover_collisions == 0 || cover_ring_full[0] == 0 || cover_ring_full[1] == 0
+        || cover_boundary_reads == 0 || cover_collisions == 0 || cover_pending_take == 0
+        || cover_ring_full[0] == 0 || cover_ring_full[1] == 0
         || cover_ring_full[2] == 0 || cover_ring_full[3] == 0) begin
       fail("a required case was not reached");
     end
