@@ -347,8 +347,12 @@ last flit.
 The owed count of a ring is the points one sweep sends to it less those
 taken since the last front started, and it is zero when no front has
 started since the previous drain. A read front that waits for its scalars
-takes at most three points ahead from a ring, so it never takes a whole
-sweep's points.
+admits at most five words and fetches the halo points of one more, so it
+takes at most 12 points from a spine or far ring and one from a west or east
+ring, and never a whole sweep's points. A stop cancels every halo take that
+the front has asked for but not made. Those points count as owed and are
+discarded by the drain, and no point is taken from a ring between the stop
+and the first halo fetch of the next sweep that reads halo points.
 
 When a cluster link reports its partner down (section 6.3), the edge tiles'
 rings on that side are emptied, their send credits on that side are cleared
