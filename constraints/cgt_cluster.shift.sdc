@@ -62,6 +62,8 @@ set_load 10 [all_outputs]
 # Port budgets
 # =============================================================================
 
+# Shift runs both clocks at 10 ns. The functional ports keep their budgets in
+# ps from the functional mode.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set reg_outside  [at_mean_arrival reg_clk]
