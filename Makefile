@@ -48,9 +48,11 @@ endef
 # Shared flow files
 # =============================================================================
 
+# Stages source the core of the library, and reports and checks the rest.
 FLOW_LIB_FILES := $(wildcard flow/lib/*.tcl)
+FLOW_CORE      := $(addprefix flow/lib/,platform.tcl design.tcl save.tcl report.tcl)
 SCAN_FILES     := $(wildcard flow/scan/*.tcl)
-LAYOUT_FILES   := $(FLOW_LIB_FILES) $(SCAN_FILES) $(wildcard tools/layout_hooks.tcl)
+LAYOUT_FILES   := $(FLOW_CORE) $(SCAN_FILES) $(wildcard tools/layout_hooks.tcl)
 
 # =============================================================================
 # cgt_tile
@@ -185,6 +187,7 @@ ci-tile: $(TILE)/global/checks_func.rpt $(TILE)/global/checks_shift.rpt \
 # Abstract for the cluster
 # -----------------------------------------------------------------------------
 
+# The views come from the placed tile until the routed one is the reference.
 TILE_ABSTRACT_FROM ?= place
 
 $(TILE)/abstract/cgt_tile.abstract.sdc: $(TILE_FUNC)
@@ -192,10 +195,11 @@ $(TILE)/abstract/cgt_tile.abstract.sdc: $(TILE_FUNC)
 	sed '/set_driving_cell/d' $< > $@
 
 $(TILE)/abstract/cgt_tile_%.lib: $(TILE)/$(TILE_ABSTRACT_FROM)/cgt_tile.odb \
-    $(TILE)/abstract/cgt_tile.abstract.sdc flow/lib/abstract.tcl
+    $(TILE)/abstract/cgt_tile.abstract.sdc flow/lib/abstract.tcl $(FLOW_CORE)
 	$(call logged,$(TILE)/abstract/abstract_$*.log,ABSTRACT_CORNER=$* ABSTRACT_TOP=cgt_tile \
 	  ABSTRACT_DATABASE=$< ABSTRACT_SDC=$(TILE)/abstract/cgt_tile.abstract.sdc \
 	  ABSTRACT_DIR=$(TILE)/abstract ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
+	  ABSTRACT_STAGE=$(TILE_ABSTRACT_FROM) \
 	  $(LAYOUT_RUN) flow/lib/abstract.tcl)
 
 $(TILE)/abstract/cgt_tile.lef: $(TILE)/abstract/cgt_tile_SS.lib

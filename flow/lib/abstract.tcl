@@ -12,8 +12,12 @@ set directory $::env(ABSTRACT_DIR)
 set top       $::env(ABSTRACT_TOP)
 file mkdir $directory
 
+# Behind a clock tree the view carries the tree's latency, and its port
+# budgets count from the tree's mean arrival.
+set stage $::env(ABSTRACT_STAGE)
+set ::clock_tree_built [expr {$stage in {cts route eco}}]
 open_stage $corner $::env(ABSTRACT_DATABASE) $::env(ABSTRACT_SDC)
-if {[info exists ::env(ABSTRACT_ROUTED)] && $::env(ABSTRACT_ROUTED)} {
+if {$stage in {route eco}} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
