@@ -53,6 +53,11 @@ set dont_use_cells {
   ICG*
 }
 
+# Flops come in the first flavour only, like the clock buffers they load.
+foreach tag [lrange $vt_tags 1 end] {
+  lappend dont_use_cells DFFHQN*_ASAP7_75t_$tag
+}
+
 # =============================================================================
 # Macros
 # =============================================================================
