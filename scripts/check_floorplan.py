@@ -165,7 +165,9 @@ def check_outline(design, settings, problems):
     height = design.die[3] - design.die[1]
     if abs(width - DIE_WIDTH_UM) > 0.01 or abs(height - DIE_HEIGHT_UM) > 0.01:
         problems.append(f"outline {width:.3f} x {height:.3f} um, planned {DIE_WIDTH_UM} x {DIE_HEIGHT_UM}")
-    for key, target in (("die_width", DIE_WIDTH_UM), ("die_height", DIE_HEIGHT_UM)):
+    for key, target in (("die_width", DIE_WIDTH_UM), ("die_height", DIE_HEIGHT_UM),
+                        ("target_util_pct", UTILIZATION_PCT), ("pin_channel", PIN_CHANNEL_UM),
+                        ("scan_chains", SCAN_CHAINS)):
         if abs(float(settings.get(key, "nan")) - target) > 0.01:
             problems.append(f"setting {key} is {settings.get(key)}, planned {target}")
 

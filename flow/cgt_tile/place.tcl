@@ -22,7 +22,12 @@ if {$step eq "global"} {
 
   global_placement -timing_driven -density 0.62
 
-  scan_stitch $scan_clock [find_ports {scan_in*}] [find_ports {scan_out*}]
+  set scan_inputs  [find_ports {scan_in*}]
+  set scan_outputs [find_ports {scan_out*}]
+  if {[llength $scan_inputs] != $scan_chains || [llength $scan_outputs] != $scan_chains} {
+    error "expected $scan_chains scan chains, found [llength $scan_inputs] inputs"
+  }
+  scan_stitch $scan_clock $scan_inputs $scan_outputs
   estimate_parasitics -placement
 
   save_stage $stage_dir $top
