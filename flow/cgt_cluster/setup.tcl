@@ -32,21 +32,25 @@ set tile_master cgt_tile
 
 # The clock tree will balance the top's registers to the tile's clock pin plus
 # the tile's own insertion, which the tile's slow view gives as its clock tree
-# arc (0 until the tile's tree is built). Until the top's tree exists, each
-# tile's clock pin is set that much earlier than the top's registers and ports.
+# arc (0 until the tile's tree is built). The arc's value at the sharpest edge
+# is taken, as the tree drives the pin with a short edge. Until the top's tree
+# exists, each tile's clock pin is set that much earlier than the top's
+# registers and ports.
 proc virtual_tree {} {
   set view [lsearch -inline $::corner_files(SS) */$::tile_master\_SS.lib]
   set in [open $view]
   set text [read $in]
   close $in
-  set insertion 0.0
+  set insertion ""
   set pattern {max_clock_tree_path;[^\}]*?values\s*\(\s*"([^"]*)"}
   foreach {all values} [regexp -all -inline $pattern $text] {
-    foreach value [split $values ", "] {
-      if {$value ne ""} {
-        set insertion [expr {max($insertion, $value)}]
-      }
+    set sharpest [lindex [split $values ", "] 0]
+    if {$insertion eq "" || $sharpest > $insertion} {
+      set insertion $sharpest
     }
+  }
+  if {$insertion eq ""} {
+    set insertion 0.0
   }
   if {$insertion > 0} {
     set_clock_latency [expr {-$insertion}] [get_pins u_tile_*/clk]
