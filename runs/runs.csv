@@ -9,3 +9,6 @@ tile-02,2026-12-21,03d9cab,cgt_tile,global,0.000,0.000,-0.009,,,29804,4735.1,equ
 tile-03,2026-12-21,1f1ce9a,cgt_tile,place,0.000,0.000,-0.008,,,29786,4724.9,first placement of the tile RTL; SS slack +75 ps; 64.1% utilization against the planned 54%
 tile-04,2026-12-21,1f1ce9a,cgt_tile,cts,0.000,0.000,0.005,,,31560,4900.5,first clock tree; 222 to 228 ps insertion at SS; 1486 hold buffers; SS slack +5 ps
 tile-05,2026-12-21,8a7a10c,cgt_tile,route,0.000,0.000,0.007,0,0,32273,4956.5,first routing; SRAM backs 0.08 um apart; M5 straps every 2.16 um; drop 0.76%; SS slack +42 ps
+cluster-03,2026-12-21,e17899f,cgt_cluster,place,0.000,0.000,-0.010,,,28195,4651.1,tile views behind its tree; virtual tree 231 ps; SS slack +76.9 ps
+cluster-03,2026-12-21,e17899f,cgt_cluster,groute,0.000,0.000,-0.010,0,,28195,4651.1,no overflow
+cluster-03,2026-12-21,e17899f,cgt_cluster,cts,0.000,0.000,0.006,,,31791,4964.9,first tree: 459 to 708 ps at the top's registers; 249 ps skew
