@@ -51,3 +51,28 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after placement"
+
+# =============================================================================
+# Ports outside the specification's budgets
+# =============================================================================
+
+# Scan ports are quiet in the functional mode but still timed there
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name   = ["clk", "reg_clk", "rst_n", "reg_rst_n", "scan_en", "scan_mode"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
