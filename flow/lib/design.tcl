@@ -32,6 +32,7 @@ proc read_libs {corners} {
     }
   }
   set_dont_use $::dont_use_cells
+  unset_dont_use $::hold_cells
 }
 
 proc set_kit_rc {} {

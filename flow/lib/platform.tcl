@@ -58,6 +58,10 @@ foreach tag [lrange $vt_tags 1 end] {
   lappend dont_use_cells DFFHQN*_ASAP7_75t_$tag
 }
 
+# The delay cells fall under *xp* but serve hold repair, one where several
+# buffers would be needed.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # =============================================================================
 # Macros
 # =============================================================================
