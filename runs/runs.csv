@@ -12,3 +12,4 @@ tile-05,2026-12-21,8a7a10c,cgt_tile,route,0.000,0.000,0.007,0,0,32273,4956.5,fir
 cluster-03,2026-12-21,e17899f,cgt_cluster,place,0.000,0.000,-0.010,,,28195,4651.1,tile views behind its tree; virtual tree 231 ps; SS slack +76.9 ps
 cluster-03,2026-12-21,e17899f,cgt_cluster,groute,0.000,0.000,-0.010,0,,28195,4651.1,no overflow
 cluster-03,2026-12-21,e17899f,cgt_cluster,cts,0.000,0.000,0.006,,,31791,4964.9,first tree: 459 to 708 ps at the top's registers; 249 ps skew
+tile-06,2026-12-21,c3fb8a8,cgt_tile,route,0.000,0.000,0.009,0,0,32365,4941.5,flops held to LVT; delay cells free for hold repair; 1520 hold buffers at the tree instead of 2794; SS slack +17 ps
