@@ -187,17 +187,24 @@ ci-tile: $(TILE)/global/checks_func.rpt $(TILE)/global/checks_shift.rpt \
 # Abstract for the cluster
 # -----------------------------------------------------------------------------
 
-# The views come from the placed tile until the routed one is the reference.
-TILE_ABSTRACT_FROM ?= place
+# The views come from the routed tile, so that they carry its clock tree:
+# from the placed one the clock pin loads every flop. Another stage can be
+# named, such as place for a first look.
+TILE_ABSTRACT_FROM ?= route
 
 $(TILE)/abstract/cgt_tile.abstract.sdc: $(TILE_FUNC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(TILE)/abstract/cgt_tile_%.lib: $(TILE)/$(TILE_ABSTRACT_FROM)/cgt_tile.odb \
-    $(TILE)/abstract/cgt_tile.abstract.sdc flow/lib/abstract.tcl $(FLOW_CORE)
+$(TILE)/abstract/inputs.md5: STAMP_SETTINGS += TILE_ABSTRACT_FROM=$(TILE_ABSTRACT_FROM)
+$(TILE)/abstract/inputs.md5: $(TILE)/$(TILE_ABSTRACT_FROM)/cgt_tile.odb \
+    $(TILE)/abstract/cgt_tile.abstract.sdc flow/lib/abstract.tcl $(FLOW_CORE) FORCE
+	$(write_stamp)
+
+$(TILE)/abstract/cgt_tile_%.lib: $(TILE)/abstract/inputs.md5
 	$(call logged,$(TILE)/abstract/abstract_$*.log,ABSTRACT_CORNER=$* ABSTRACT_TOP=cgt_tile \
-	  ABSTRACT_DATABASE=$< ABSTRACT_SDC=$(TILE)/abstract/cgt_tile.abstract.sdc \
+	  ABSTRACT_DATABASE=$(TILE)/$(TILE_ABSTRACT_FROM)/cgt_tile.odb \
+	  ABSTRACT_SDC=$(TILE)/abstract/cgt_tile.abstract.sdc \
 	  ABSTRACT_DIR=$(TILE)/abstract ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
 	  ABSTRACT_STAGE=$(TILE_ABSTRACT_FROM) \
 	  $(LAYOUT_RUN) flow/lib/abstract.tcl)
