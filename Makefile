@@ -138,6 +138,13 @@ $(TILE)/route/inputs.md5: $(TILE)/cts/cgt_tile.odb flow/cgt_tile/route.tcl $(TIL
 $(TILE)/route/cgt_tile.odb: $(TILE)/route/inputs.md5
 	$(call logged,$(TILE)/route/route.log,$(TILE_ENV) $(LAYOUT_RUN) flow/cgt_tile/route.tcl)
 
+$(TILE)/eco/inputs.md5: $(TILE)/route/cgt_tile.odb flow/cgt_tile/eco.tcl $(TILE_SETUP) \
+    $(TILE_FUNC) FORCE
+	$(write_stamp)
+
+$(TILE)/eco/cgt_tile.odb: $(TILE)/eco/inputs.md5
+	$(call logged,$(TILE)/eco/eco.log,$(TILE_ENV) $(LAYOUT_RUN) flow/cgt_tile/eco.tcl)
+
 # Static drop at TT with the planned SRAM power, specification section 8.4
 TILE_MACRO_MW := fakeram_256x64 3.0 fakeregfile_64x64 2.0
 
@@ -234,6 +241,7 @@ tile-report:    $(TILE)/place/corners/corners.rpt
 tile-cts:       $(TILE)/cts/cgt_tile.odb
 tile-route:     $(TILE)/route/cgt_tile.odb
 tile-ir:        $(TILE)/route/ir/power.rpt
+tile-eco:       $(TILE)/eco/cgt_tile.odb
 tile-abstract:  $(TILE)/abstract/cgt_tile.lef $(TILE)/abstract/cgt_tile_SS.lib \
                 $(TILE)/abstract/cgt_tile_TT.lib $(TILE)/abstract/cgt_tile_FF.lib
 tile-picture:   $(PICTURES)/cgt_tile_placed.png
@@ -242,7 +250,7 @@ tile-clean:
 	rm -rf $(TILE)
 
 .PHONY: ci-tile tile-synth tile-floorplan tile-global tile-place tile-report tile-cts \
-        tile-route tile-ir tile-abstract tile-picture tile-clean
+        tile-route tile-ir tile-eco tile-abstract tile-picture tile-clean
 
 # =============================================================================
 # cgt_cluster
@@ -421,6 +429,7 @@ help:
 	@echo "  tile-cts        clock tree and hold repair"
 	@echo "  tile-route      global and detailed routing"
 	@echo "  tile-ir         static drop of the routed tile at TT"
+	@echo "  tile-eco        a timing repair round on the routed tile"
 	@echo "  tile-abstract   LEF and Liberty at SS, TT and FF for the cluster"
 	@echo "  tile-picture    $(PICTURES)/cgt_tile_placed.png"
 	@echo "  ci-tile         checks of every landing, through global placement"
