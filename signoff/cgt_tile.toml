@@ -45,3 +45,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after placement"
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# The tile's own budget set, derived from the cluster floorplan in the
+# functional constraints. Spine ports end on a spine stage; a tile-to-tile
+# halo link is shared evenly by its two ends.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "halo_*"
+input_ns  = [0.0, 0.615]
+output_ns = [-0.03, 0.615]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
