@@ -67,9 +67,9 @@ DR-9    serious  An iteration at FMA_PIPES = 2 takes the  None within six planes
                                                           planned 96) and bounded at 2,304. The
                                                           README reports the figure against
                                                           2,048.
-DR-10   serious  Six SRAMs of 16.72 um in three facing    Tile 132 x 109 um with pin channels of   floorplan check in CI
-                 pairs need 124.3 um, wider than the      about 8 um.
-                 planned 125 um tile with any margin.
+DR-10   serious  Six SRAMs of 16.72 um in three facing    Pin channels of about 8 um. The tile is  floorplan check in CI
+                 pairs need 124.3 um, wider than the      142 x 119 um, because the placed
+                 planned 125 um tile with any margin.     netlist started at 63% in 132 x 109 um.
 DR-11   serious  In a 25 um spine about 706 nets cross    NoC lane c has its pins under column c   global route of the top, congestion
                  the middle against about 680 tracks.     and its registers in that column's part  map in the run record
                                                           of the spine. The spine is 50 um.

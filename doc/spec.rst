@@ -535,20 +535,33 @@ sharing a pin channel of 8 um kept free of cells::
 
    row width = 6 x 16.72 + 3 x 8 + 2 x 0.08 spacing  =  124.5 um
 
-The tile is 132 x 109 um, which gives 54% starting utilization for about
-25,000 cells and seven macros. The datapath fills the band between the SRAM
-row and the spine edge, with the FMA pipes in the middle, the line buffer
-and stencil beside the w plane and the halo SRAM near the spine edge. The
-spine-edge ports line that edge. West and east halo pins share their y
-positions, so the links between tiles run straight across the channels.
+Starting utilization counts the cell area of the netlist at the floorplan,
+after the scan flops have replaced the plain ones, with the taps and the
+seven macros, over the core. At FMA_PIPES = 2 the netlist holds about
+25,000 cells and 6,700 flops. At the planned 132 x 109 um it started at 63%,
+because the scan flops and the synthesised datapath are larger than the
+plan's estimate. The tile is therefore 142 x 119 um::
+
+   utilization = 63.0% x (132 x 109) / (142 x 119)  =  53.6%
+
+The extra width leaves a strip east of the SRAM row for the far-edge pins,
+and the extra height widens the datapath band. The datapath fills the band
+between the SRAM row and the spine edge, with the FMA pipes in the middle,
+the line buffer and stencil beside the w plane and the halo SRAM near the
+spine edge. The spine-edge ports line that edge. West and east halo pins
+share their y positions, so the links between tiles run straight across
+the channels.
 
 8.2 Cluster
 -----------
 
-The cluster is 572 x 276 um::
+The cluster is 612 x 296 um, close to 2:1::
 
-   width  = 4 x 132 + 3 x 12 (channels) + 2 x 4 (margins)  = 572 um
-   height = 2 x 109 + 50 (spine) + 2 x 4 (margins)          = 276 um
+   width  = 4 x 142 + 3 x 12 (channels) + 2 x 4 (margins)  = 612 um
+   height = 2 x 119 + 50 (spine) + 2 x 4 (margins)          = 296 um
+
+Channels and margins are rounded in the floorplan so that every tile origin
+lies on both the site grid and the 48 nm track grid.
 
 South tiles are placed R0 and north tiles MX, so every spine edge faces the
 spine. The spine holds, from west to east, the west halo link and the
