@@ -416,6 +416,36 @@ cluster-clean:
         cluster-groute cluster-cts cluster-route cluster-picture cluster-clean
 
 # =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF     := signoff
+CI_SIGNOFF  := $(BUILD)/signoff/ci
+CI_BENCH    ?= lock,design,bench
+
+# Reference model
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+# RTL, testbench and mutants of the cluster; the tile is tested where it stands
+ci-bench:
+	$(SIGNOFF) run signoff/cgt_cluster.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/cgt_cluster.bench
+	$(SIGNOFF) run signoff/cgt_tile.toml --only lock,design --out $(CI_SIGNOFF)/cgt_tile.design
+
+# Constraints and taps of both levels before routing. The tile is judged on the
+# DEF that CI places, the cluster on its synthesised netlist, which reads the
+# tile's views written from that placement.
+ci-early: ci-tile
+	$(SIGNOFF) run signoff/cgt_tile.toml --early $(TILE)/global/cgt_tile.def --out $(CI_SIGNOFF)/cgt_tile.early
+	$(MAKE) cluster-synth TILE_ABSTRACT_FROM=global
+	$(SIGNOFF) run signoff/cgt_cluster.toml --early $(CLUSTER)/synth/cgt_cluster.v --out $(CI_SIGNOFF)/cgt_cluster.early
+
+ci: ci-model ci-bench ci-tile ci-early
+	@echo "ci: model, bench, tile flow through global placement, equivalence, floorplan and early checks passed"
+
+.PHONY: ci ci-model ci-bench ci-early
+
+# =============================================================================
 # Help
 # =============================================================================
 
@@ -444,5 +474,7 @@ help:
 	@echo "  cluster-route      detailed route (first version)"
 	@echo "  cluster-picture    $(PICTURES)/cgt_cluster_placed.png"
 	@echo "  ci-cluster         checks of every landing, through global placement"
+	@echo "ci:"
+	@echo "  ci                 model tests, bench, tile flow, equivalence and early checks"
 
 .PHONY: help
