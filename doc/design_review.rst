@@ -58,8 +58,10 @@ DR-7    minor    At breakdown a is infinite, x turns to   A non-finite a or b is
                  NaN, and the solve overwrites x up to    The solve stops with BREAKDOWN and x
                  the iteration limit.                     keeps the last finite iterate.
 DR-8    serious  At FMA_PIPES = 3 a point issues every 3  The stencil has ceil(4 / cycles a        FIGURE sweep_cycles of the workload
-                 cycles, but four stencil adds on one     point) adders.                           at FMA_PIPES = 2; the other
-                 adder need 4.                                                                     settings are not yet simulated
+                 cycles, but four stencil adds on one     point) adders. Three pipes still issue   at FMA_PIPES = 2; the tile unit
+                 adder need 4.                            a word every 7 cycles, not 6, because    test at FMA_PIPES 1, 2 and 3
+                                                          of the lane dependence.                  (sweeps of 4,096, 2,048 and 1,792
+                                                                                                   cycles, bit-exact to the model)
 DR-9    serious  An iteration at FMA_PIPES = 2 takes the  None within six planes: every update     FIGURE iteration_cycles and
                  sweep plus the scalar gap, 2,274 cycles, needs the scalars of the sweep before.   reduction_cycles of the workload
                  against the 2,048 of the requirements.   The gap is budgeted at 236 cycles (the
