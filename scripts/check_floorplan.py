@@ -14,8 +14,8 @@ from collections import defaultdict
 # =============================================================================
 
 # Specification, sections 4.5, 7.1 and 8.1
-DIE_WIDTH_UM = 132.0
-DIE_HEIGHT_UM = 109.0
+DIE_WIDTH_UM = 142.0
+DIE_HEIGHT_UM = 119.0
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 5.0
 PIN_CHANNEL_UM = 8.0
@@ -205,7 +205,7 @@ def find_planes(design, problems):
 def check_macros(design, sizes, settings, problems, figures):
     planes = find_planes(design, problems)
     if not planes:
-        return []
+        return [], None
     boxes = [macro_box(design, sizes, name) for name in planes]
     for index, name in enumerate(planes):
         orient = design.components[name][3]
@@ -242,7 +242,7 @@ def check_macros(design, sizes, settings, problems, figures):
         box = macro_box(design, sizes, halo[0])
         if design.die[3] - box[3] > 1.0:
             problems.append(f"{halo[0]} is {design.die[3] - box[3]:.2f} um from the spine edge")
-    return channels
+    return channels, boxes[-1][2]
 
 
 def check_keepouts(design, sizes, channels, problems):
@@ -275,7 +275,7 @@ def pin_side(design, pin):
     return "inside"
 
 
-def check_pins(design, problems):
+def check_pins(design, row_end, problems):
     for name, pin in design.pins.items():
         if pin["box"] is None:
             problems.append(f"pin {name} is not placed")
@@ -294,6 +294,8 @@ def check_pins(design, problems):
             continue
         if side != expected:
             problems.append(f"pin {name} is on the {side} edge, planned {expected}")
+        elif expected == "bottom" and row_end is not None and pin["box"][0] < row_end:
+            problems.append(f"pin {name} at x {pin['x']:.3f} is not in the strip east of the SRAM row")
         layer = "M5" if expected in ("top", "bottom") else "M4"
         if pin["layer"] != layer:
             problems.append(f"pin {name} is on {pin['layer']}, planned {layer}")
@@ -432,9 +434,9 @@ def main():
 
     check_outline(design, settings, problems)
     check_utilization(design, sizes, problems, figures)
-    channels = check_macros(design, sizes, settings, problems, figures)
+    channels, row_end = check_macros(design, sizes, settings, problems, figures)
     check_keepouts(design, sizes, channels, problems)
-    check_pins(design, problems)
+    check_pins(design, row_end, problems)
     check_chains(design, problems, figures)
     check_layers(design, settings, problems)
 

@@ -106,7 +106,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # Keep-outs
 # =============================================================================
 
-# Pin channels and the strip east of the SRAM row hold no cells.
+# Pin channels hold no cells. The strip east of the SRAM row is wider than a
+# tapped row piece needs, so it takes the far port's registers beside their
+# pins.
 proc hard_blockage {x1 y1 x2 y2} {
   set blockage [odb::dbBlockage_create $::block $x1 $y1 $x2 $y2]
   return $blockage
@@ -117,7 +119,6 @@ foreach {left right} $planes {
   set channel_right [[$right getBBox] xMin]
   hard_blockage $channel_left 0 $channel_right $ram_height
 }
-hard_blockage $ram_row_end 0 [to_dbu $die_width] $ram_height
 
 # =============================================================================
 # Pins

@@ -28,6 +28,10 @@ if {$step eq "global"} {
     error "expected $scan_chains scan chains, found [llength $scan_inputs] inputs"
   }
   scan_stitch $scan_clock $scan_inputs $scan_outputs
+
+  # The placer's timing buffers can land on the edge of a pin channel, so the
+  # cells are made legal before the checks of every landing read the stage.
+  detailed_placement
   estimate_parasitics -placement
 
   save_stage $stage_dir $top
