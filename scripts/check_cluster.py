@@ -16,8 +16,11 @@ from check_floorplan import Design, overlaps, read_lef_sizes, read_settings
 
 # Specification, sections 8.2 and 8.3, and the interface specification,
 # section 1
+DIE_WIDTH_UM = 612.0
+DIE_HEIGHT_UM = 296.0
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.2
+SITE_UM = (0.054, 0.27)
 TILE_MASTER = "cgt_tile"
 TILE_COLUMNS = 4
 SOUTH_ORIENT = "N"
@@ -26,6 +29,7 @@ TOP_ROUTING_LAYER = "M7"
 EDGE_LAYERS = {"top": "M7", "bottom": "M7", "left": "M4", "right": "M4"}
 LANE_BITS = 64
 TRACK_UM = 0.048
+TRACK_OFFSET_UM = 0.012
 SCAN_CHAINS = 19
 TILE_SCAN_CHAINS = 2
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -79,6 +83,8 @@ def check_outline(design, settings, problems, figures):
     width = design.die[2] - design.die[0]
     height = design.die[3] - design.die[1]
     figures["outline_um"] = f"{width:.3f} x {height:.3f}"
+    if abs(width - DIE_WIDTH_UM) > 0.01 or abs(height - DIE_HEIGHT_UM) > 0.01:
+        problems.append(f"outline {width:.3f} x {height:.3f} um, planned {DIE_WIDTH_UM} x {DIE_HEIGHT_UM}")
     if abs(width / height - ASPECT_RATIO) > ASPECT_TOLERANCE:
         problems.append(f"outline {width:.3f} x {height:.3f} um is not about {ASPECT_RATIO:.0f}:1")
     for key, value in (("die_width", width), ("die_height", height)):
@@ -120,6 +126,18 @@ def check_tiles(design, tiles, size, problems, figures):
     for column in range(TILE_COLUMNS):
         if abs(rows[1][column][1] - rows[0][column][1]) > 0.001:
             problems.append(f"u_tile_{column} and u_tile_{column + TILE_COLUMNS} are not in one column")
+
+    # Origins on the site grid and the 48 nm track grid. A mirrored tile of
+    # 119 um cannot have both its origin and its pins on that grid, so the
+    # north row's y follows its pins, which check_pin_tracks holds.
+    for index, tile in tiles.items():
+        checked = [(tile[1], SITE_UM[0], "x")]
+        if tile[3] == SOUTH_ORIENT:
+            checked.append((tile[2], SITE_UM[1], "y"))
+        for value, site, axis in checked:
+            for step in (site, TRACK_UM):
+                if abs(value / step - round(value / step)) > 0.001:
+                    problems.append(f"u_tile_{index} origin {axis} {value:.3f} is off the {step} um grid")
 
     spine_low = rows[0][0][2] + size[1]
     spine_high = rows[1][0][2]
@@ -264,8 +282,26 @@ def check_links(tile_pins, rows, size, problems):
                 problems.append(f"{near} at x {x_near:.3f} and {far} at x {x_far:.3f} across the spine")
 
 
+def check_pin_tracks(tile_pins, rows, size, problems):
+    # Every tile pin centre lies on a top track of its layer: M4 runs east to
+    # west and M5 north to south, both at 48 nm from 12 nm.
+    for row in rows:
+        for tile in row:
+            off = 0
+            for name, pin in tile_pins.items():
+                layer, x, y = placed_pin(tile, size, pin)
+                across = {"M4": y, "M5": x}.get(layer)
+                if across is None:
+                    continue
+                steps = (across - TRACK_OFFSET_UM) / TRACK_UM
+                if abs(steps - round(steps)) > 0.01:
+                    off += 1
+            if off:
+                problems.append(f"{off} pins of the tile at x {tile[1]:.3f}, y {tile[2]:.3f} are off the top's tracks")
+
+
 def is_repeater(design, inst):
-    return design.components.get(inst, ("",))[0].startswith(("BUF", "INV"))
+    return design.components.get(inst, ("",))[0].startswith(("BUF", "INV", "HB"))
 
 
 def forward(design, net_of_pin, net, depth=32):
@@ -396,6 +432,7 @@ def main():
         check_channels(design, sizes, settings, rows, size, problems, figures)
         check_pins(design, rows, size, spine_low, spine_high, problems)
         check_links(tile_pins, rows, size, problems)
+        check_pin_tracks(tile_pins, rows, size, problems)
         spine_utilization(design, sizes, spine_low, spine_high, figures)
     check_chains(design, problems, figures)
     check_layers(design, settings, problems)

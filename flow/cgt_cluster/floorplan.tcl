@@ -59,22 +59,32 @@ set tile_height [to_um [[[lindex $tiles 0] getMaster] getHeight]]
 # Outline
 # =============================================================================
 
-# Tile origins lie on both the site grid and the M5 tracks of the tiles'
-# spine-edge pins. The channel is the widest on that grid, and the columns are
-# centred. The core starts at the south margin and ends just above the north
-# row, so the rows, the grid's straps and the tiles share one frame, and the
-# north and south pins lie outside the straps.
-set track_dbu [to_dbu 0.048]
-set grid_dbu  [$site getWidth]
-while {$grid_dbu % $track_dbu} {
-  incr grid_dbu [$site getWidth]
+# Tile origins lie on both the site grid and the 48 nm grid of the tiles' M4
+# and M5 pin tracks, so on 0.432 um in x and 2.16 um in y. The channel is the
+# widest on that grid, the columns are centred, and the spine is the nearest
+# on it to its planned height. The core starts at the south margin and ends
+# just above the north row, so the rows, the grid's straps and the tiles share
+# one frame, and the north and south pins lie outside the straps.
+#
+# A mirrored tile of 119 um cannot have both its origin and its M4 pins on
+# that grid. place_macro keeps the pins on their tracks, which sets the north
+# row 16 nm above the grid line.
+proc common_grid {step} {
+  set track [to_dbu 0.048]
+  set grid $step
+  while {$grid % $track} {
+    incr grid $step
+  }
+  to_um $grid
 }
-set x_grid       [to_um $grid_dbu]
+
+set x_grid       [common_grid [$site getWidth]]
+set y_grid       [common_grid [$site getHeight]]
 set column_pitch [floor_to [expr {$tile_width + $max_channel}] $x_grid]
 set west_margin  [expr {round(($die_width - ($tile_columns - 1) * $column_pitch
   - $tile_width) / 2 / $x_grid) * $x_grid}]
-set south_y      $south_margin
-set north_y      [ceil_to [expr {$south_y + $tile_height + $spine_height}] $row_height]
+set south_y      [expr {round($south_margin / $y_grid) * $y_grid}]
+set north_y      [expr {round(($south_y + $tile_height + $spine_height) / $y_grid) * $y_grid}]
 set core_top     [ceil_to [expr {$north_y + $tile_height + 0.05}] $row_height]
 if {$core_top > $die_height} {
   error "tiles and spine need [format %.2f $core_top] um of height"

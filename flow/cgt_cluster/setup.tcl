@@ -63,11 +63,11 @@ proc virtual_tree {} {
 # =============================================================================
 
 # Two rows of four tiles about a spine, south row R0 and north row MX.
-set die_width       572.0
-set die_height      276.0
+set die_width       612.0
+set die_height      296.0
 set tile_columns    4
 set south_margin    4.32
-set spine_height    49.68
+set spine_height    50.0
 set max_channel     12.0
 set tap_distance    25
 set stage_band      8.0
