@@ -203,7 +203,7 @@ $(TILE)/abstract/cgt_tile.abstract.sdc: $(TILE_FUNC)
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(TILE)/abstract/inputs.md5: STAMP_SETTINGS += TILE_ABSTRACT_FROM=$(TILE_ABSTRACT_FROM)
+$(TILE)/abstract/inputs.md5: private STAMP_SETTINGS += TILE_ABSTRACT_FROM=$(TILE_ABSTRACT_FROM)
 $(TILE)/abstract/inputs.md5: $(TILE)/$(TILE_ABSTRACT_FROM)/cgt_tile.odb \
     $(TILE)/abstract/cgt_tile.abstract.sdc flow/lib/abstract.tcl $(FLOW_CORE) FORCE
 	$(write_stamp)
