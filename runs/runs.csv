@@ -13,3 +13,8 @@ cluster-03,2026-12-21,e17899f,cgt_cluster,place,0.000,0.000,-0.010,,,28195,4651.
 cluster-03,2026-12-21,e17899f,cgt_cluster,groute,0.000,0.000,-0.010,0,,28195,4651.1,no overflow
 cluster-03,2026-12-21,e17899f,cgt_cluster,cts,0.000,0.000,0.006,,,31791,4964.9,first tree: 459 to 708 ps at the top's registers; 249 ps skew
 tile-06,2026-12-21,c3fb8a8,cgt_tile,route,0.000,0.000,0.009,0,0,32365,4941.5,flops held to LVT; delay cells free for hold repair; 1520 hold buffers at the tree instead of 2794; SS slack +17 ps
+tile-07,2026-12-21,fce1aea,cgt_tile,place,0.000,0.000,-0.013,,,29898,4740.7,142 x 119 um; 53.7% at the floorplan; strip east of the SRAM row open to cells; SS slack +57 ps
+tile-07,2026-12-21,fce1aea,cgt_tile,cts,0.000,0.000,0.006,,,31677,4894.7,insertion 217 to 228 ps at SS; 1518 hold buffers
+tile-07,2026-12-21,fce1aea,cgt_tile,route,0.000,0.000,0.009,0,0,32649,4951.9,56.0% routed; SS slack +38 ps
+cluster-04,2026-12-21,88d802a,cgt_cluster,place,0.000,0.000,-0.201,,,29339,4733.2,612 x 296 um; channels 11.792 um; spine 49.5 um; SS slack +37 ps
+cluster-04,2026-12-21,88d802a,cgt_cluster,groute,0.000,0.000,-0.202,0,,29339,4733.2,no overflow; M4 the fullest at 17.5%
