@@ -81,6 +81,7 @@
       "+test=general_x0",
       "+test=converge",
       "+test=breakdown",
+      "+test=special_values",
       "+test=neighbours",
       "+test=link_reset",
       "+test=core_reset",

@@ -230,9 +230,12 @@ def write_case(case):
     for number, solve in enumerate(case.solves, start=1):
         prefix = f"solve{number}_"
 
-        # Loads
+        # Loads, and their mask so that a reader opens only the files that exist
+        loaded = 0
         for plane, values in solve.loads.items():
             write_hex(directory / f"{prefix}load_{plane}.hex", load_field(model, plane, values), 16)
+            loaded |= 1 << tile.PLANES.index(plane)
+        write_hex(directory / f"{prefix}loads.hex", [loaded], 2)
 
         # Solve and expected results
         record = model.solve(solve.ctrl, solve.tolerance, solve.max_iter)
@@ -275,6 +278,7 @@ def write_table(rows):
         "Test cases written by model/make_cases.py. Do not edit.",
         "",
         "Every case directory holds, for solve N:",
+        "  solveN_loads.hex    mask of the planes loaded before the solve (bit 0 x ... bit 5 z)",
         "  solveN_load_P.hex   plane P loaded before the solve, index tile*256 + word",
         "  solveN_regs.hex     CTRL, TOL, MAX_ITER, STATUS bits 13:8, ITER, RESULT_G,",
         "                      RESULT_D, ALPHA, BETA, number of sums",
