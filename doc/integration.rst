@@ -50,7 +50,7 @@ insertion delay and the input hold margins lengthened by it.
 rst_n and reg_rst_n may be asserted and released at any time. Each clock must
 run for at least four of its cycles while its reset is asserted, because
 both the assertion and the release are synchronised. The handshake outputs
-are low from the second edge after the pin falls. In scan mode (scan_mode
+are low after the third edge of their clock after the pin falls. In scan mode (scan_mode
 high) both synchronisers are bypassed, so that the tester controls reset
 directly.
 

@@ -74,7 +74,7 @@ read. The host then lowers reg_req, and the cluster lowers reg_ack. The host
 may raise reg_req again in the cycle after it sees reg_ack low. Address bits
 1:0 are ignored.
 
-An access takes about eight reg_clk cycles from reg_req to reg_ack, because
+An access takes about five reg_clk cycles from reg_req to reg_ack, because
 it crosses to clk and back through two-flop synchronisers.
 
 2.2 Registers
@@ -231,9 +231,11 @@ is awaited is ignored.
 ========
 
 What a reset of one domain does at the ports is shown in the following
-table. A reset counts from its synchronised assertion, two edges of its own
-clock after the pin falls, to its synchronised release, two edges after the
-pin rises.
+table. The first rising edge of the domain's clock after the pin falls
+captures it, the second asserts the synchronised reset, and the handshake
+outputs are low after the third. No transfer completes from the fourth edge
+on, where the logic behind them is reset. The outputs stay low until the
+third edge after the pin rises.
 
 ============== =============================== ===========================
 Port           While rst_n is asserted         While reg_rst_n is asserted

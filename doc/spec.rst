@@ -514,8 +514,9 @@ rst_n resets the core domain and reg_rst_n the register port domain. Both
 are active low and may change at any time. Each domain synchronises both the
 assertion and the release of its reset in two flops. The handshake outputs
 of a domain (ready, valid, credit, up and reg_ack) are driven low from flops
-at the first edge after the synchronised reset asserts, and the logic behind
-them is reset one edge later. No transfer can therefore complete on the edge
+at the first edge after the synchronised reset asserts, which is the third
+edge after the pin falls, and the logic behind them is reset one edge
+later. No transfer can therefore complete on the edge
 that resets the logic behind it, and no port changes inside the setup window
 of an outside register. Each clock must run while its reset is asserted,
 for at least four of its cycles.
