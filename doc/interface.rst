@@ -81,8 +81,9 @@ it crosses to clk and back through two-flop synchronisers.
 -------------
 
 The registers are listed in the following table. Unlisted addresses read as
-0 and ignore writes, and are acknowledged like the others. RW1C bits are
-cleared by writing 1.
+0 and ignore writes, and are acknowledged like the others. Bits that a
+register does not list read as 0 and ignore writes, and writes to read-only
+registers have no effect. RW1C bits are cleared by writing 1.
 
 ====== =============== ====== ============ ===================================
 Offset Name            Access Reset        Function
@@ -164,7 +165,9 @@ the converged and limit tests, non-finite values of a breakdown included.
 They keep their values otherwise, across solves and through START. ITER is 0
 after a breakdown at the first decision and after a start with a link down.
 
-The three PERF registers count clk cycles. PERF_SWEEP is the worst over the
+ITER and the three PERF registers are 16 bits wide and read with bits 31:16
+at 0. The PERF registers saturate at 65,535 and are cleared by START. They
+count clk cycles. PERF_SWEEP is the worst over the
 tiles and the ITERATE sweeps of the last solve, from a tile's first update
 issue of a sweep to its last issue plus one issue interval. PERF_REDUCTION
 is the worst time from the last tile's partial-sum register to the last
@@ -180,7 +183,7 @@ A load or unload is set up in XFER and started by CMD. Lane c of a beat
 row, for beat k. A word holds two points, the even point in bits 31:0.
 
 During a load, noc_in_ready is high until COUNT + 1 beats have been
-accepted. During an unload, noc_out_valid rises when the first word is
+accepted. A transfer ends at the edge that accepts its last beat or word. During an unload, noc_out_valid rises when the first word is
 ready, and each word stays on noc_out_data until noc_out_ready accepts it.
 noc_out_valid may fall between words while the cluster reads ahead, but
 never while a word waits. At every other time noc_in_ready and noc_out_valid
@@ -212,7 +215,9 @@ returns one credit for each flit that leaves its link buffer.
 halo_*_tx_up is high while the core is out of reset. While the partner's
 level (halo_*_rx_up) is low, a link clears its credit counter and its link
 buffers, the edge tiles' rings on that side are emptied, and no credit is
-granted. A running solve then ends with STATUS.LINK_LOST.
+granted. A running solve then ends with STATUS.LINK_LOST at its next decision point:
+the end of a HALO or RESIDUAL sweep, or the decision of an INIT or ITERATE
+sweep, whose outcome LINK_LOST replaces.
 
 A link set as a boundary by CTRL sends no flits, grants no credits, ignores
 what it receives and drives its up level low, so that the partner clears its
@@ -279,7 +284,9 @@ START during a load or unload                   held (START_PENDING) until the l
                                                 accepted, then the solve starts
 START with LOAD or UNLOAD in one write          the transfer runs first, then the solve
 LOAD or UNLOAD during a solve or transfer       refused, CMD_ERROR
-LOAD and UNLOAD in one write                    both refused, CMD_ERROR
+LOAD and UNLOAD in one write                    both refused, CMD_ERROR; a START in the same
+                                                write is judged alone
+START while a start is pending                  refused, CMD_ERROR
 LOAD or UNLOAD with PLANE 6 or 7                refused, CMD_ERROR
 load beat offered during a solve                not accepted (noc_in_ready low)
 credit and flit in the same cycle on a link     both take effect; the counter is unchanged
