@@ -66,3 +66,9 @@ comma := ,
 # =============================================================================
 
 SIM_RUN = poppy sim
+
+# Run options: $(1) threads, $(2) seed
+# --build-threads is given beside --threads, because the build otherwise takes
+# several cores whatever --threads says. The seed must reach every process,
+# because a testbench's $urandom(seed) seeds only the process that calls it.
+sim_options = --threads $(1) --build-threads $(1) --seed $(2)
