@@ -12,13 +12,16 @@ COUNT     ?= 200000
 SEED      ?= 1
 JOBS      ?= 4
 
+include $(ROOT)/tools/tools.mk
+
 RTL := $(ROOT)/rtl/cgt_fp_lzc.sv $(ROOT)/rtl/cgt_fp_round.sv \
        $(ROOT)/rtl/cgt_fma.sv $(ROOT)/rtl/cgt_fp_add.sv
 
 .PHONY: test lint vectors clean
 
-test: lint $(BUILD)/fma.vec $(BUILD)/obj/tb_cgt_fp
-	cd $(BUILD) && ./obj/tb_cgt_fp +fma_vectors=$(BUILD)/fma.vec +add_vectors=$(BUILD)/add.vec
+test: lint $(BUILD)/fma.vec
+	cd $(BUILD) && $(SIM_RUN) $(call sim_options,$(JOBS),$(SEED)) -F $(HERE)/files.f --top tb_cgt_fp \
+	  +fma_vectors=$(BUILD)/fma.vec +add_vectors=$(BUILD)/add.vec
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module cgt_fma $(RTL)
@@ -28,10 +31,6 @@ vectors: $(BUILD)/fma.vec
 
 $(BUILD)/fma.vec: $(HERE)/gen_fp_vectors.py
 	$(PYTHON) $< --out $(BUILD) --count $(COUNT) --seed $(SEED)
-
-$(BUILD)/obj/tb_cgt_fp: $(RTL) $(HERE)/tb_cgt_fp.sv $(HERE)/files.f
-	$(VERILATOR) --binary --timing -Wno-fatal --top-module tb_cgt_fp \
-	  --Mdir $(BUILD)/obj -o tb_cgt_fp --build-jobs $(JOBS) -F $(HERE)/files.f
 
 clean:
 	rm -rf $(BUILD)

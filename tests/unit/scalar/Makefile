@@ -12,13 +12,16 @@ SOLVES    ?= 3000
 SEED      ?= 1
 JOBS      ?= 4
 
+include $(ROOT)/tools/tools.mk
+
 RTL := $(ROOT)/rtl/cgt_fp_lzc.sv $(ROOT)/rtl/cgt_fp_round.sv $(ROOT)/rtl/cgt_fma.sv \
        $(ROOT)/rtl/cgt_recip_seed.sv $(ROOT)/rtl/cgt_scalar_unit.sv
 
 .PHONY: test lint vectors clean
 
-test: lint $(BUILD)/scalar.vec $(BUILD)/obj/tb_cgt_scalar_unit
-	$(BUILD)/obj/tb_cgt_scalar_unit +vectors=$(BUILD)/scalar.vec +seeds=$(BUILD)/seed.vec
+test: lint $(BUILD)/scalar.vec
+	$(SIM_RUN) $(call sim_options,$(JOBS),$(SEED)) --top tb_cgt_scalar_unit \
+	  $(RTL) $(HERE)/tb_cgt_scalar_unit.sv +vectors=$(BUILD)/scalar.vec +seeds=$(BUILD)/seed.vec
 
 lint:
 	$(VERILATOR) --lint-only -Wall --top-module cgt_scalar_unit $(RTL)
@@ -27,10 +30,6 @@ vectors: $(BUILD)/scalar.vec
 
 $(BUILD)/scalar.vec: $(HERE)/gen_scalar_vectors.py $(ROOT)/model/fp32.py $(ROOT)/model/scalar.py
 	$(PYTHON) $< --out $(BUILD) --solves $(SOLVES) --seed $(SEED)
-
-$(BUILD)/obj/tb_cgt_scalar_unit: $(RTL) $(HERE)/tb_cgt_scalar_unit.sv
-	$(VERILATOR) --binary --timing --assert -Wno-fatal --top-module tb_cgt_scalar_unit \
-	  --Mdir $(BUILD)/obj -o tb_cgt_scalar_unit --build-jobs $(JOBS) $(RTL) $(HERE)/tb_cgt_scalar_unit.sv
 
 clean:
 	rm -rf $(BUILD)

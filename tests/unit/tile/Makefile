@@ -12,18 +12,19 @@ SEED      ?= 1
 JOBS      ?= 4
 PIPES     ?= 1 2 3
 
-SOURCES := $(shell sed 's|^|$(HERE)/|' $(HERE)/files.f)
+include $(ROOT)/tools/tools.mk
 
 .PHONY: test lint vectors clean
 
 # Each FMA_PIPES setting runs with every side a boundary and with the tile
 # looped onto its own west, east and spine ports
-test: lint vectors $(foreach pipes,$(PIPES),$(BUILD)/obj_$(pipes)/tb_cgt_tile)
+test: lint vectors
 	@for pipes in $(PIPES); do \
 	  for mode in boundary loop; do \
 	    echo "FMA_PIPES $$pipes, $$mode"; \
-	    $(BUILD)/obj_$$pipes/tb_cgt_tile +vectors=$(BUILD)/$$mode \
-	      $$( [ $$mode = loop ] && echo +loop ) | grep -v '^- ' | tee $(BUILD)/$${pipes}_$${mode}.log; \
+	    $(SIM_RUN) $(call sim_options,$(JOBS),$(SEED)) -F $(HERE)/files.f $(HERE)/tb_cgt_tile.sv \
+	      --top tb_cgt_tile -GFMA_PIPES=$$pipes +vectors=$(BUILD)/$$mode \
+	      $$( [ $$mode = loop ] && echo +loop ) | tee $(BUILD)/$${pipes}_$${mode}.log; \
 	    tail -1 $(BUILD)/$${pipes}_$${mode}.log | grep -q '^1 passed, 0 failed' || exit 1; \
 	  done; \
 	done
@@ -40,11 +41,6 @@ $(BUILD)/boundary/sweeps.hex: $(HERE)/gen_tile_vectors.py $(ROOT)/model/tile.py 
 
 $(BUILD)/loop/sweeps.hex: $(HERE)/gen_tile_vectors.py $(ROOT)/model/tile.py $(ROOT)/model/fp32.py
 	$(PYTHON) $< --out $(BUILD)/loop --seed $(SEED) --loop
-
-$(BUILD)/obj_%/tb_cgt_tile: $(SOURCES) $(HERE)/tb_cgt_tile.sv $(HERE)/files.f
-	$(VERILATOR) --binary --timing -Wno-fatal --top-module tb_cgt_tile -GFMA_PIPES=$* \
-	  --Mdir $(BUILD)/obj_$* -o tb_cgt_tile --build-jobs $(JOBS) \
-	  -F $(HERE)/files.f $(HERE)/tb_cgt_tile.sv
 
 clean:
 	rm -rf $(BUILD)

@@ -11,6 +11,8 @@ PYTHON    ?= python3
 JOBS      ?= 4
 SEED      ?= 1
 
+include $(ROOT)/tools/tools.mk
+
 MACROS := $(ROOT)/macros/ICGx1_ASAP7_75t_R.sv
 
 SPINE_RTL := $(ROOT)/rtl/cgt_sync.sv $(ROOT)/rtl/cgt_clock_gate.sv \
@@ -25,7 +27,7 @@ SPINE_RTL := $(ROOT)/rtl/cgt_sync.sv $(ROOT)/rtl/cgt_clock_gate.sv \
 CLUSTER_RTL := $(ROOT)/macros/fakeram_256x64.sv $(ROOT)/macros/fakeregfile_64x64.sv \
                $(ROOT)/rtl/cgt_tile_pkg.sv $(filter-out %/cgt_tile_pkg.sv,$(wildcard $(ROOT)/rtl/*.sv))
 
-VFLAGS := --binary --timing --timescale 1ps/1ps --no-sched-zero-delay -Wno-fatal --build-jobs $(JOBS)
+RUN_FLAGS := $(call sim_options,$(JOBS),$(SEED)) --timescale 1ps/1ps
 
 .PHONY: test lint reg_port spine cluster clean
 
@@ -36,32 +38,19 @@ lint:
 	  $(VERILATOR) --lint-only -Wall --top-module $$top $(MACROS) $(SPINE_RTL) || exit 1; \
 	done
 
-reg_port: $(BUILD)/reg_port/tb_reg_port
-	$< +seed=$(SEED)
+reg_port:
+	$(SIM_RUN) $(RUN_FLAGS) --top tb_reg_port $(MACROS) $(SPINE_RTL) $(HERE)/tb_reg_port.sv +seed=$(SEED)
 
-spine: $(BUILD)/spine/tb_spine
-	$< +seed=$(SEED) +test=all
+spine:
+	$(SIM_RUN) $(RUN_FLAGS) --top tb_spine $(MACROS) $(SPINE_RTL) $(HERE)/tb_tile_model.sv $(HERE)/tb_spine.sv \
+	  +seed=$(SEED) +test=all
 
-cluster: $(BUILD)/cluster/tb_cluster $(BUILD)/cluster/vectors/solve1_regs.hex
-	$< +vectors=$(BUILD)/cluster/vectors
+cluster: $(BUILD)/cluster/vectors/solve1_regs.hex
+	$(SIM_RUN) $(RUN_FLAGS) --top tb_cluster $(MACROS) $(CLUSTER_RTL) $(HERE)/tb_cluster.sv \
+	  +vectors=$(BUILD)/cluster/vectors
 
 $(BUILD)/cluster/vectors/solve1_regs.hex: $(HERE)/gen_smoke.py $(wildcard $(ROOT)/model/*.py)
 	$(PYTHON) $< --out $(BUILD)/cluster/vectors
-
-$(BUILD)/cluster/tb_cluster: $(CLUSTER_RTL) $(HERE)/tb_cluster.sv
-	mkdir -p $(BUILD)/cluster
-	$(VERILATOR) $(VFLAGS) --top-module tb_cluster --Mdir $(BUILD)/cluster -o tb_cluster \
-	  $(MACROS) $(CLUSTER_RTL) $(HERE)/tb_cluster.sv
-
-$(BUILD)/reg_port/tb_reg_port: $(SPINE_RTL) $(HERE)/tb_reg_port.sv
-	mkdir -p $(BUILD)/reg_port
-	$(VERILATOR) $(VFLAGS) --top-module tb_reg_port --Mdir $(BUILD)/reg_port -o tb_reg_port \
-	  $(MACROS) $(SPINE_RTL) $(HERE)/tb_reg_port.sv
-
-$(BUILD)/spine/tb_spine: $(SPINE_RTL) $(HERE)/tb_spine.sv $(HERE)/tb_tile_model.sv
-	mkdir -p $(BUILD)/spine
-	$(VERILATOR) $(VFLAGS) --top-module tb_spine --Mdir $(BUILD)/spine -o tb_spine \
-	  $(MACROS) $(SPINE_RTL) $(HERE)/tb_tile_model.sv $(HERE)/tb_spine.sv
 
 clean:
 	rm -rf $(BUILD)
