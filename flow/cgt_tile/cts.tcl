@@ -48,8 +48,13 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
 # SRAM clock pins on the register tree
 # =============================================================================
 
-proc nearest_leaf_net {inst root_net} {
-  set box [$inst getBBox]
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The leaf net of the register tree whose first flop lies nearest a pin.
+proc nearest_leaf_net {pin} {
+  lassign [centre [$pin getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
   foreach net [[ord::get_db_block] getNets] {
@@ -60,8 +65,8 @@ proc nearest_leaf_net {inst root_net} {
       if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
-      set flop [[$iterm getInst] getBBox]
-      set distance [expr {abs([$flop xMin] - [$box xMin]) + abs([$flop yMin] - [$box yMax])}]
+      lassign [centre [[$iterm getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
@@ -69,15 +74,41 @@ proc nearest_leaf_net {inst root_net} {
       break
     }
   }
-  if {$best eq ""} {
-    return $root_net
-  }
   return $best
 }
 
-foreach {iterm net} $sram_clock_pins {
-  $iterm connect [nearest_leaf_net [$iterm getInst] $net]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
 }
+
+# Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
+# leaf and driven from the same net, so that it is clocked with the flops
+# around it. On that leaf itself its load delayed those flops by up to 30 ps.
+set index 0
+foreach {iterm net} $sram_clock_pins {
+  set leaf [nearest_leaf_net $iterm]
+  set driver [expr {$leaf eq "" ? "" : [driver_of $leaf]}]
+  if {$driver eq ""} {
+    $iterm connect $net
+    continue
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] clk_sram_$index]
+  lassign [centre [$iterm getBBox]] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  set twin_net [odb::dbNet_create $block clk_sram_$index]
+  $twin_net setSigType CLOCK
+  [$twin findITerm Y] connect $twin_net
+  $iterm connect $twin_net
+  incr index
+}
+global_connect
 
 # =============================================================================
 # Timing repair behind the tree
@@ -98,4 +129,4 @@ estimate_parasitics -placement
 
 save_stage $stage_dir $top
 report_stage $stage_dir cts $flow_corners
-report_clock_latency -clocks clk > $stage_dir/latency.rpt
+write_clock_report $stage_dir/clocks.rpt clk

@@ -17,12 +17,15 @@ file mkdir $stage_dir
 # Global route and repair
 # =============================================================================
 
+# Slew is repaired with 10% to spare, because extracted wires come out a few
+# ps slower at the ports than the global routes foretell.
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 # =============================================================================
@@ -38,3 +41,4 @@ check_placement
 save_stage $stage_dir $top
 estimate_parasitics -global_routing
 report_stage $stage_dir route $flow_corners
+write_clock_report $stage_dir/clocks.rpt clk
