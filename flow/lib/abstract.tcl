@@ -23,7 +23,52 @@ if {$stage in {route eco}} {
   estimate_parasitics -placement
 }
 
+# The bottom row's cells reach 23 nm below the outline, so the obstructions
+# of every layer do too, and a pin on the edge then lies behind a strip of
+# obstruction that the level above cannot cross. Only the rails on M1 and M2
+# lie there, so the other layers' obstructions are clipped to the outline.
+proc clip_obstructions {lef} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set bounds [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr {double($value) / $dbu}
+  }]
+  set in [open $lef]
+  set lines [split [read $in] \n]
+  close $in
+  set inside 0
+  set clipped 0
+  set result {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set inside 1
+    } elseif {$inside && [lindex $words 0] eq "END"} {
+      set inside 0
+    } elseif {$inside && [lindex $words 0] eq "LAYER"} {
+      set clipped [expr {[lindex $words 1] ni {M1 M2} && [string match M* [lindex $words 1]]}]
+    } elseif {$inside && $clipped && [lindex $words 0] eq "RECT"} {
+      lassign [lrange $words 1 4] x1 y1 x2 y2
+      lassign $bounds left bottom right top
+      set line [format "     RECT  %g %g %g %g ;" [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] \
+        [expr {min($x2, $right)}] [expr {min($y2, $top)}]]
+    }
+    lappend result $line
+  }
+  set out [open $lef w]
+  puts -nonewline $out [join $result \n]
+  close $out
+}
+
 write_timing_model -library_name ${top}_$corner $directory/${top}_$corner.lib
+
+# The slow corner's insertion at every register serves the level above,
+# which adds it to the arrival at the block's clock pin.
+if {$corner eq "SS"} {
+  source [file join [file dirname [info script]] report.tcl]
+  write_clock_report $directory/$top.clocks.rpt clk
+}
 if {$::env(ABSTRACT_LEF)} {
   write_abstract_lef -bloat_occupied_layers $directory/$top.lef
+  clip_obstructions $directory/$top.lef
 }

@@ -96,6 +96,84 @@ proc report_timing_files {directory corners} {
 }
 
 # =============================================================================
+# Clock insertion
+# =============================================================================
+
+# Late arrival of a clock at every register clock pin, in ps, with the
+# constraints' derates, as a list of pin and value. Hardened blocks count
+# apart, by their clock pins.
+proc clock_arrivals {clock} {
+  set registers {}
+  set blocks {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend blocks [get_full_name $pin] $arrival
+    } else {
+      lappend registers [get_full_name $pin] $arrival
+    }
+  }
+  list $registers $blocks
+}
+
+proc value_range {pairs} {
+  set values [lsort -real [dict values $pairs]]
+  list [llength $values] [lindex $values 0] [lindex $values end]
+}
+
+# Insertion of a clock at the level's own registers and at each block pin.
+# A block's own registers follow from its pin and the range that its own
+# report gives (BLOCK.clocks.rpt in its views folder), so the last line holds
+# every flop of both levels.
+proc write_clock_report {file clock {block_reports {}}} {
+  lassign [clock_arrivals $clock] registers blocks
+  set out [open $file w]
+  puts $out [format "%-24s %6s %9s %9s" group count min_ps max_ps]
+  lassign [value_range $registers] count low high
+  puts $out [format "%-24s %6d %9.1f %9.1f" registers $count $low $high]
+  set all_low $low
+  set all_high $high
+  dict for {pin arrival} $blocks {
+    set master [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getMaster]
+    set line [format "%-24s %6d %9.1f %9.1f" $pin 1 $arrival $arrival]
+    if {[dict exists $block_reports [$master getName]]} {
+      lassign [dict get $block_reports [$master getName]] inner_count inner_low inner_high
+      set all_low [expr {min($all_low, $arrival + $inner_low)}]
+      set all_high [expr {max($all_high, $arrival + $inner_high)}]
+      append line [format "   own registers %9.1f %9.1f" [expr {$arrival + $inner_low}] \
+        [expr {$arrival + $inner_high}]]
+    }
+    puts $out $line
+  }
+  puts $out [format "%-24s %6s %9.1f %9.1f" "every register" "" $all_low $all_high]
+  puts $out [format "%-24s %6s %9.1f" skew "" [expr {$all_high - $all_low}]]
+  close $out
+}
+
+# The registers line of a block's clock report, as count, min and max.
+proc read_clock_report {file} {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  regexp -line {^registers\s+(\d+)\s+(\S+)\s+(\S+)} $text -> count low high
+  list $count $low $high
+}
+
+# Clock reports of the hardened blocks that BLOCK_VIEWS names, by master.
+proc block_clock_reports {} {
+  set reports {}
+  if {[info exists ::env(BLOCK_VIEWS)]} {
+    foreach {master folder} $::env(BLOCK_VIEWS) {
+      set file $folder/$master.clocks.rpt
+      if {[file exists $file]} {
+        dict set reports $master [read_clock_report $file]
+      }
+    }
+  }
+  return $reports
+}
+
+# =============================================================================
 # Figures file
 # =============================================================================
 
