@@ -1,20 +1,7 @@
 # -----------------------------------------------------------------------------
 # cts.tcl
-# Clock trees of the top and timing repair behind them
+# Clock trunk, tile tree, top registers' tree and repair
 # -----------------------------------------------------------------------------
-
-# First version. The plan for clk:
-#   - The root is the clk pin at the north-west corner. The trunk runs down
-#     the west margin on M7 to the west end of the spine, then along the
-#     spine to its middle, from where a balanced tree fans out east and west.
-#   - The eight tile clock pins sit in the middle of each tile's spine edge.
-#     They are sinks whose insertion is the tile's own (its slow view's clock
-#     tree arc, planned at 250 ps), so the builder balances the top's
-#     registers to the tile pin plus that insertion.
-#   - The top's part is planned at 300 ps from the pin to the tile pins, so
-#     every flop of all eight tiles lands within 600 ps of insertion and
-#     100 ps of skew.
-# reg_clk gets its own small tree in the register port, near the middle.
 
 source flow/cgt_cluster/setup.tcl
 
@@ -26,15 +13,146 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc to_dbu {microns} {
+  expr {int(round($microns * $::dbu))}
+}
+
+proc to_um {value} {
+  expr {double($value) / $::dbu}
+}
+
+# A buffer of the trunk or the tile tree at a place, driving a new net of its
+# own name. Both stay as built: the tree builder and the repairs leave them.
+proc clock_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
 # =============================================================================
-# Clock trees
+# Sinks
 # =============================================================================
 
+set clock_net [[$block findBTerm clk] getNet]
+set tiles [find_instances $tile_master u_tile_*]
+set south_tiles [lrange $tiles 0 [expr {$tile_columns - 1}]]
+set north_tiles [lrange $tiles $tile_columns end]
+set spine_low  [to_um [[[lindex $south_tiles 0] getBBox] yMax]]
+set spine_high [to_um [[[lindex $north_tiles 0] getBBox] yMin]]
+set spine_y    [expr {($spine_low + $spine_high) / 2}]
+set middle_x   [expr {[to_um [[$block getDieArea] xMax]] / 2}]
+
+set sinks [$clock_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+
+# =============================================================================
+# Trunk
+# =============================================================================
+
+# The port's wire runs down the west margin, where no row lies, to the entry
+# buffer at the top of the spine's west end. The trunk then runs along the
+# middle of the spine to the middle buffer.
+set net  [clock_buffer clk_entry $entry_cell 2.0 [expr {$spine_high - 1.0}] $clock_net]
+set hops [expr {max(1, int(round(($middle_x - 2.0) / $trunk_step)))}]
+set hop_length [expr {($middle_x - 2.0) / $hops}]
+for {set hop 1} {$hop < $hops} {incr hop} {
+  set net [clock_buffer clk_trunk_$hop $trunk_cell [expr {2.0 + $hop * $hop_length}] $spine_y $net]
+}
+set middle_net [clock_buffer clk_middle $trunk_cell $middle_x $spine_y $net]
+
+# =============================================================================
+# Tile tree
+# =============================================================================
+
+# A branch buffer between each pair of columns drives the column buffers of
+# those columns, and each column buffer the clock pins in the middle of its
+# two tiles' spine edges, so every tile pin lies one branch and one column
+# from the middle. The pins join after the top's tree is built, because the
+# tree builder would otherwise delay the top's registers to its own estimate
+# of the tiles, which does not see the wide wires.
+set tile_pins {}
+for {set pair 0} {$pair < $tile_columns / 2} {incr pair} {
+  set columns [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]
+  set column_x {}
+  foreach column $columns {
+    set box [[[lindex $south_tiles $column] findITerm clk] getBBox]
+    lappend column_x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  set x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+  set branch [clock_buffer clk_branch_$pair $trunk_cell $x $spine_y $middle_net]
+  foreach column $columns x $column_x {
+    set column_net [clock_buffer clk_column_$column $column_cell $x $spine_y $branch]
+    foreach tile [list [lindex $south_tiles $column] [lindex $north_tiles $column]] {
+      lappend tile_pins [$tile findITerm clk] $column_net
+    }
+  }
+}
+
+# =============================================================================
+# Top registers
+# =============================================================================
+
+set top_root [odb::dbInst_create $block [[ord::get_db] findMaster $top_root_cell] clk_top]
+$top_root setLocation [to_dbu [expr {$middle_x + 3.0}]] [to_dbu [expr {$spine_y + 2.0}]]
+$top_root setPlacementStatus PLACED
+[$top_root findITerm A] connect $middle_net
+set top_net [odb::dbNet_create $block clk_top]
+$top_net setSigType CLOCK
+[$top_root findITerm Y] connect $top_net
+foreach iterm $sinks {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    $iterm connect $top_net
+  }
+}
+global_connect
+detailed_placement
+
+# =============================================================================
+# Trunk wires
+# =============================================================================
+
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+foreach name [clock_trunk_nets] {
+  assign_ndr -ndr clock_trunk -net $name
+  [$block findNet $name] setDoNotTouch 1
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(entry|trunk_[0-9]+|middle|branch_[0-9]+|column_[0-9]+)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# The layers of the trunk's wires are a setting of the layout tool alone.
+source_hooks clock_trunk
+estimate_parasitics -placement
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+# The builder balances the top's registers and clock gates from clk_top, and
+# builds reg_clk's tree in the register port.
 if {![info exists ::layout_cts_options]} {
   set ::layout_cts_options {}
 }
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root -buf_list $top_clock_buffers \
   -sink_clustering_enable {*}$::layout_cts_options
+
+foreach {iterm net} $tile_pins {
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch 1
+}
 
 # =============================================================================
 # Timing repair behind the trees
@@ -56,4 +174,5 @@ estimate_parasitics -placement
 
 save_stage $stage_dir $top
 report_stage $stage_dir cts $flow_corners
+write_clock_report $stage_dir/clocks.rpt clk [block_clock_reports]
 report_clock_latency -clocks {clk reg_clk} > $stage_dir/latency.rpt

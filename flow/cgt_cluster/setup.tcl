@@ -105,6 +105,43 @@ proc free_reg_clk_enable {} {
 }
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+
+# The trunk runs from the entry buffer at the west end of the spine to its
+# middle in hops of about trunk_step, and the tile tree from there to the
+# tile pins. Their wires are three times as wide and as far apart as the
+# layer's own, which cuts the wire delay of a 150 um hop from about 35 to
+# 15 ps at SS.
+set entry_cell       BUFx16f_ASAP7_75t_$vt_main
+set trunk_cell       BUFx24_ASAP7_75t_$vt_main
+set trunk_step       150.0
+set trunk_rule       *3
+set trunk_layers     M6-M7
+
+# A column buffer in the middle of the spine under each column drives that
+# column's two tile pins. Its delay brings the tiles' registers level with the
+# top's, whose tree from the middle is the slower.
+set column_cell      BUFx16f_ASAP7_75t_$vt_main
+
+# The top's registers hang on one root in the middle of the spine. Its tree
+# may use the two largest buffers too.
+set top_root_cell    BUFx24_ASAP7_75t_$vt_main
+set top_clock_buffers [concat $clock_buffers \
+  BUFx16f_ASAP7_75t_$vt_main BUFx24_ASAP7_75t_$vt_main]
+
+# Nets of the trunk and the tile tree, which the flow builds by name.
+proc clock_trunk_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^(clk|clk_entry|clk_trunk_[0-9]+|clk_middle|clk_branch_[0-9]+|clk_column_[0-9]+)$} [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# =============================================================================
 # Placement
 # =============================================================================
 
