@@ -49,12 +49,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 file mkdir $stage_dir
 
+# Slew is repaired with 10% to spare, because extracted wires come out a few
+# ps slower at the ports than the global routes foretell.
 global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# Hold repair strings delay cells onto the long scan and port wires over the
+# tiles, whose slew then breaks the limit, so slew is repaired once more.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
@@ -66,3 +73,4 @@ check_placement
 save_stage $stage_dir $top
 estimate_parasitics -global_routing
 report_stage $stage_dir route $flow_corners
+write_clock_report $stage_dir/clocks.rpt clk [block_clock_reports]
