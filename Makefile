@@ -168,6 +168,12 @@ TILE_EQUIV     = $(realpath $(BUILD))/cgt_tile/equiv
 TILE_EQUIV_LIB = $(shell FLOW_HOME=$(FLOW_HOME) VT_LIST="$(VT_LIST)" tclsh flow/lib/platform.tcl SS)
 KIT_LEFS       = $(shell FLOW_HOME=$(FLOW_HOME) VT_LIST="$(VT_LIST)" tclsh flow/lib/platform.tcl lefs)
 
+# Streaming: the platform's layer map and the cells' layouts
+KIT_TECH_LEF    = $(shell FLOW_HOME=$(FLOW_HOME) VT_LIST="$(VT_LIST)" tclsh flow/lib/platform.tcl tech)
+KIT_GDS         = $(shell FLOW_HOME=$(FLOW_HOME) VT_LIST="$(VT_LIST)" tclsh flow/lib/platform.tcl gds)
+KIT_LAYOUT_TECH = $(shell FLOW_HOME=$(FLOW_HOME) VT_LIST="$(VT_LIST)" tclsh flow/lib/platform.tcl layout_tech)
+KIT_EMPTY       = $(shell FLOW_HOME=$(FLOW_HOME) VT_LIST="$(VT_LIST)" tclsh flow/lib/platform.tcl empty)
+
 $(TILE)/equiv/report.json: $(TILE)/global/cgt_tile.odb $(TILE)/synth/cgt_tile.v $(TILE_RTL) \
     flow/lib/equiv_netlist.tcl tools/tools.mk
 	@rm -rf $(TILE)/equiv
@@ -216,7 +222,26 @@ $(TILE)/abstract/cgt_tile_%.lib: $(TILE)/abstract/inputs.md5
 	  ABSTRACT_STAGE=$(TILE_ABSTRACT_FROM) \
 	  $(LAYOUT_RUN) flow/lib/abstract.tcl)
 
-$(TILE)/abstract/cgt_tile.lef: $(TILE)/abstract/cgt_tile_SS.lib
+$(TILE)/abstract/cgt_tile.lef $(TILE)/abstract/cgt_tile.clocks.rpt: $(TILE)/abstract/cgt_tile_SS.lib
+
+# -----------------------------------------------------------------------------
+# Final views and GDS
+# -----------------------------------------------------------------------------
+
+$(TILE)/final/inputs.md5: $(TILE)/route/cgt_tile.odb flow/lib/final.tcl $(TILE_SETUP) \
+    $(TILE_FUNC) FORCE
+	$(write_stamp)
+
+$(TILE)/final/cgt_tile.odb: $(TILE)/final/inputs.md5
+	$(call logged,$(TILE)/final/final.log,$(TILE_ENV) FINAL_SETUP=flow/cgt_tile/setup.tcl \
+	  FINAL_FROM=route $(LAYOUT_RUN) flow/lib/final.tcl)
+
+$(TILE)/final/cgt_tile.def $(TILE)/final/cgt_tile.v: $(TILE)/final/cgt_tile.odb
+
+$(TILE)/final/cgt_tile.gds: $(TILE)/final/cgt_tile.odb flow/lib/stream.py
+	$(call logged,$(TILE)/final/stream.log,python3 flow/lib/stream.py \
+	  --def $(TILE)/final/cgt_tile.def --tech $(KIT_LAYOUT_TECH) --lef $(KIT_TECH_LEF) $(KIT_LEFS) \
+	  --gds $(KIT_GDS) --allow-empty '$(KIT_EMPTY)' --out $@)
 
 # -----------------------------------------------------------------------------
 # Picture
@@ -242,15 +267,17 @@ tile-cts:       $(TILE)/cts/cgt_tile.odb
 tile-route:     $(TILE)/route/cgt_tile.odb
 tile-ir:        $(TILE)/route/ir/power.rpt
 tile-eco:       $(TILE)/eco/cgt_tile.odb
+tile-final:     $(TILE)/final/cgt_tile.odb $(TILE)/final/cgt_tile.gds
 tile-abstract:  $(TILE)/abstract/cgt_tile.lef $(TILE)/abstract/cgt_tile_SS.lib \
-                $(TILE)/abstract/cgt_tile_TT.lib $(TILE)/abstract/cgt_tile_FF.lib
+                $(TILE)/abstract/cgt_tile_TT.lib $(TILE)/abstract/cgt_tile_FF.lib \
+                $(TILE)/abstract/cgt_tile.clocks.rpt
 tile-picture:   $(PICTURES)/cgt_tile_placed.png
 
 tile-clean:
 	rm -rf $(TILE)
 
 .PHONY: ci-tile tile-synth tile-floorplan tile-global tile-place tile-report tile-cts \
-        tile-route tile-ir tile-eco tile-abstract tile-picture tile-clean
+        tile-route tile-ir tile-eco tile-final tile-abstract tile-picture tile-clean
 
 # =============================================================================
 # cgt_cluster
@@ -267,7 +294,7 @@ CLUSTER_SETUP := flow/cgt_cluster/setup.tcl $(LAYOUT_FILES)
 # The tiles are hardened blocks, read as the tile's abstract and views.
 TILE_VIEWS    := $(TILE)/abstract
 TILE_VIEW_FILES := $(TILE_VIEWS)/cgt_tile.lef $(TILE_VIEWS)/cgt_tile_SS.lib \
-  $(TILE_VIEWS)/cgt_tile_TT.lib $(TILE_VIEWS)/cgt_tile_FF.lib
+  $(TILE_VIEWS)/cgt_tile_TT.lib $(TILE_VIEWS)/cgt_tile_FF.lib $(TILE_VIEWS)/cgt_tile.clocks.rpt
 CLUSTER_ENV   := BUILD_DIR=$(CLUSTER) BLOCK_VIEWS="cgt_tile $(TILE_VIEWS)"
 
 # -----------------------------------------------------------------------------
@@ -359,6 +386,28 @@ $(CLUSTER)/route/cgt_cluster.odb: $(CLUSTER)/route/inputs.md5
 	$(call logged,$(CLUSTER)/route/route.log,$(CLUSTER_ENV) FLOW_STEP=detail $(LAYOUT_RUN) flow/cgt_cluster/route.tcl)
 
 # -----------------------------------------------------------------------------
+# Final views and GDS
+# -----------------------------------------------------------------------------
+
+$(CLUSTER)/final/inputs.md5: $(CLUSTER)/route/cgt_cluster.odb flow/lib/final.tcl \
+    $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/final/cgt_cluster.odb: $(CLUSTER)/final/inputs.md5
+	$(call logged,$(CLUSTER)/final/final.log,$(CLUSTER_ENV) FINAL_SETUP=flow/cgt_cluster/setup.tcl \
+	  FINAL_FROM=route $(LAYOUT_RUN) flow/lib/final.tcl)
+
+$(CLUSTER)/final/cgt_cluster.def $(CLUSTER)/final/cgt_cluster.v: $(CLUSTER)/final/cgt_cluster.odb
+
+# The tile's own GDS goes into every tile instance.
+$(CLUSTER)/final/cgt_cluster.gds: $(CLUSTER)/final/cgt_cluster.odb $(TILE)/final/cgt_tile.gds \
+    flow/lib/stream.py
+	$(call logged,$(CLUSTER)/final/stream.log,python3 flow/lib/stream.py \
+	  --def $(CLUSTER)/final/cgt_cluster.def --tech $(KIT_LAYOUT_TECH) \
+	  --lef $(KIT_TECH_LEF) $(KIT_LEFS) $(TILE_VIEWS)/cgt_tile.lef \
+	  --gds $(TILE)/final/cgt_tile.gds $(KIT_GDS) --allow-empty '$(KIT_EMPTY)' --out $@)
+
+# -----------------------------------------------------------------------------
 # Checks of every landing
 # -----------------------------------------------------------------------------
 
@@ -407,13 +456,25 @@ cluster-report:    $(CLUSTER)/place/corners/corners.rpt
 cluster-groute:    $(CLUSTER)/groute/cgt_cluster.odb
 cluster-cts:       $(CLUSTER)/cts/cgt_cluster.odb
 cluster-route:     $(CLUSTER)/route/cgt_cluster.odb
+cluster-final:     $(CLUSTER)/final/cgt_cluster.odb $(CLUSTER)/final/cgt_cluster.gds
 cluster-picture:   $(PICTURES)/cgt_cluster_placed.png
 
 cluster-clean:
 	rm -rf $(CLUSTER)
 
 .PHONY: ci-cluster cluster-synth cluster-floorplan cluster-global cluster-place cluster-report \
-        cluster-groute cluster-cts cluster-route cluster-picture cluster-clean
+        cluster-groute cluster-cts cluster-route cluster-final cluster-picture cluster-clean
+
+# =============================================================================
+# Sign-off inputs
+# =============================================================================
+
+# Everything that signoff/cgt_tile.toml and signoff/cgt_cluster.toml read:
+# both synthesised netlists, both final DEFs and GDS files, and the tile's
+# abstract and timing views.
+signoff-inputs: tile-synth tile-final tile-abstract cluster-synth cluster-final
+
+.PHONY: signoff-inputs
 
 # =============================================================================
 # Continuous integration
@@ -460,6 +521,7 @@ help:
 	@echo "  tile-route      global and detailed routing"
 	@echo "  tile-ir         static drop of the routed tile at TT"
 	@echo "  tile-eco        a timing repair round on the routed tile"
+	@echo "  tile-final      final database, DEF, netlist and GDS  $(TILE)/final"
 	@echo "  tile-abstract   LEF and Liberty at SS, TT and FF for the cluster"
 	@echo "  tile-picture    $(PICTURES)/cgt_tile_placed.png"
 	@echo "  ci-tile         checks of every landing, through global placement"
@@ -470,10 +532,13 @@ help:
 	@echo "  cluster-place      repair and legal placement"
 	@echo "  cluster-report     placed timing at SS, TT and FF"
 	@echo "  cluster-groute     global route and congestion report"
-	@echo "  cluster-cts        clock tree (first version)"
-	@echo "  cluster-route      detailed route (first version)"
+	@echo "  cluster-cts        clock trunk, tile tree, top tree and hold repair"
+	@echo "  cluster-route      global and detailed route, fill"
+	@echo "  cluster-final      final database, DEF, netlist and GDS with the tile's  $(CLUSTER)/final"
 	@echo "  cluster-picture    $(PICTURES)/cgt_cluster_placed.png"
 	@echo "  ci-cluster         checks of every landing, through global placement"
+	@echo "sign-off:"
+	@echo "  signoff-inputs     every file that both sign-off configurations read"
 	@echo "ci:"
 	@echo "  ci                 model tests, bench, tile flow, equivalence and early checks"
 

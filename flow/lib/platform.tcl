@@ -96,6 +96,12 @@ set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [lmap tag $vt_tags { string cat $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef }]
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
+# Layouts of the cells, and KLayout's technology, whose layer map streams
+# the DEF. The SRAMs have no layout.
+set cell_gds [lmap tag $vt_tags { string cat $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds }]
+set layout_tech $platform_dir/KLayout/asap7.lyt
+set empty_cells {^fake}
+
 # =============================================================================
 # Hardened blocks
 # =============================================================================
@@ -127,12 +133,17 @@ set extraction_rules     $platform_dir/rcx_patterns.rules
 # =============================================================================
 
 # Run alone, the file prints a corner's Liberty files, or with lefs the
-# cells' and macros' LEFs.
+# cells' and macros' LEFs, with tech the technology LEF, with gds the cells'
+# layouts, with layout_tech KLayout's technology and with empty the cells
+# that may have no layout.
 if {[info exists ::argv0] && [file tail $::argv0] eq "platform.tcl"} {
   set what [lindex $::argv 0]
-  if {$what eq "lefs"} {
-    puts [join [concat $cell_lefs $macro_lefs] " "]
-  } else {
-    puts [join $corner_files($what) " "]
+  switch $what {
+    lefs        { puts [join [concat $cell_lefs $macro_lefs] " "] }
+    tech        { puts $tech_lef }
+    gds         { puts [join $cell_gds " "] }
+    layout_tech { puts $layout_tech }
+    empty       { puts $empty_cells }
+    default     { puts [join $corner_files($what) " "] }
   }
 }
