@@ -1,0 +1,96 @@
+# -----------------------------------------------------------------------------
+# flat.mk
+# Flat timing of the cluster across both levels
+# -----------------------------------------------------------------------------
+
+FLAT        := $(or $(BUILD),build)/flat
+FLAT_LEVELS := $(or $(BUILD),build)
+SIGNOFF_OUT := $(or $(BUILD),build)/signoff
+
+# Modes at the judged corners SS and FF, and TT for information
+FLAT_RUNS    ?= func_SS func_TT func_FF shift_SS shift_FF
+FLAT_BUDGETS ?= signoff/cgt_tile.toml
+
+# =============================================================================
+# Netlists and parasitics
+# =============================================================================
+
+# Sign-off leaves the final netlist and the parasitics of each corner of a
+# level it has run on, and these are taken once both exist. Until then a
+# stage of the flow is read, and its netlist and parasitics are written here
+# from its database: extracted from a routed stage, estimated before.
+FLAT_TILE_STAGE    ?= final
+FLAT_CLUSTER_STAGE ?= final
+
+flat_signed = $(and $(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v),$(wildcard $(SIGNOFF_OUT)/$(1)/parasitics/*.spef))
+
+# $(1) level; CORNER in a parasitics file name stands for the run's corner.
+flat_netlist = $(if $(call flat_signed,$(1)),$(SIGNOFF_OUT)/$(1)/layout/final.v,$(FLAT)/$(1)/$(1).v)
+flat_spef    = $(if $(call flat_signed,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/CORNER.spef,$(FLAT)/$(1)/$(1).spef)
+flat_stage   = $(if $(filter cgt_tile,$(1)),$(FLAT_TILE_STAGE),$(FLAT_CLUSTER_STAGE))
+flat_method  = $(if $(filter route eco final,$(1)),extract,$(if $(filter groute,$(1)),global,placement))
+
+FLAT_TILE_NETLIST    = $(call flat_netlist,cgt_tile)
+FLAT_TILE_SPEF       = $(call flat_spef,cgt_tile)
+FLAT_CLUSTER_NETLIST = $(call flat_netlist,cgt_cluster)
+FLAT_CLUSTER_SPEF    = $(call flat_spef,cgt_cluster)
+
+# The stage's database is not a prerequisite, so that this check never
+# rebuilds a stage. Its checksum decides when the parasitics are written again.
+$(FLAT)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(FLAT_LEVELS)/$(*F)/$(call flat_stage,$(*F))/$(*F).odb scripts/flat_spef.tcl > $@.new
+	@echo 'method: $(call flat_method,$(call flat_stage,$(*F)))' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The cluster's database holds the tile as a block, whose views it reads.
+$(FLAT)/%.spef: $(FLAT)/%.md5
+	@echo "  parasitics of $(*F) from $(call flat_stage,$(*F))"
+	@$(if $(filter cgt_cluster,$(*F)),BLOCK_VIEWS="cgt_tile $(FLAT_LEVELS)/cgt_tile/abstract") \
+	  SPEF_TOP=$(*F) SPEF_DIR=$(@D) SPEF_METHOD=$(call flat_method,$(call flat_stage,$(*F))) \
+	  SPEF_DATABASE=$(FLAT_LEVELS)/$(*F)/$(call flat_stage,$(*F))/$(*F).odb \
+	  $(LAYOUT_RUN) scripts/flat_spef.tcl > $(@D)/spef.log 2>&1 \
+	  || (tail -20 $(@D)/spef.log; echo "failed, see $(@D)/spef.log"; exit 1)
+
+$(FLAT)/%.v: $(FLAT)/%.spef
+	@test -f $@
+
+.PRECIOUS: $(FLAT)/%.md5 $(FLAT)/%.spef $(FLAT)/%.v
+
+# =============================================================================
+# Timing runs
+# =============================================================================
+
+# One session for each mode and corner, since with several corners loaded a
+# generated clock's latency mixes them. latency.rpt is written last.
+FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_CLUSTER_NETLIST) \
+  $(sort $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(FLAT_TILE_SPEF) $(FLAT_CLUSTER_SPEF))))
+
+$(FLAT)/%/latency.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/lib/design.tcl \
+    flow/lib/platform.tcl constraints/cgt_cluster.func.sdc constraints/cgt_cluster.shift.sdc
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "  flat timing $*"
+	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(@D) \
+	  FLAT_SDC=constraints/cgt_cluster.$(word 1,$(subst _, ,$*)).sdc \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
+	  FLAT_TILE_SPEF=$(subst CORNER,$(word 2,$(subst _, ,$*)),$(FLAT_TILE_SPEF)) \
+	  FLAT_CLUSTER_SPEF=$(subst CORNER,$(word 2,$(subst _, ,$*)),$(FLAT_CLUSTER_SPEF)) \
+	  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 \
+	  || (tail -20 $(FLAT)/$*.log; echo "failed, see $(FLAT)/$*.log"; exit 1)
+
+# =============================================================================
+# Targets
+# =============================================================================
+
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/latency.rpt)
+	@echo "flat-timing: reports in $(FLAT), netlists $(FLAT_TILE_NETLIST) $(FLAT_CLUSTER_NETLIST)"
+
+flat-check: flat-timing
+	python3 scripts/flat_report.py --budgets $(FLAT_BUDGETS) --summary $(FLAT)/summary.rpt \
+	  $(addprefix $(FLAT)/,$(FLAT_RUNS))
+
+# One timing run at a time, as each loads the whole cluster.
+.NOTPARALLEL: flat-timing
+
+.PHONY: flat-timing flat-check
