@@ -270,7 +270,7 @@ def check_latency(records, judged, problems, where):
                             f"not exactly {FIXED_LATENCY}")
         if other and min(other) < FIXED_LATENCY:
             problems.append(f"{where}: {latency} of {tile} has a path of {min(other)} stages "
-                            "outside its named stages")
+                            "through any registers")
     for latency, tile, register, stages in records["stray"]:
         if judged:
             problems.append(f"{where}: {latency} of {tile} also reaches {register} after {stages} stages")
