@@ -19,3 +19,4 @@ tile-07,2026-12-21,fce1aea,cgt_tile,route,0.000,0.000,0.009,0,0,32649,4951.9,56.
 cluster-04,2026-12-21,88d802a,cgt_cluster,place,0.000,0.000,-0.201,,,29339,4733.2,612 x 296 um; channels 11.792 um; spine 49.5 um; SS slack +37 ps
 cluster-04,2026-12-21,88d802a,cgt_cluster,groute,0.000,0.000,-0.202,0,,29339,4733.2,no overflow; M4 the fullest at 17.5%
 sizing-01,2026-12-21,4ab47c1,cgt_tile,synth,,,,,,24759,,FMA_PIPES 1/2/3 synthesise to 20529/24759/31600 cells; 2 kept for the sweep and iteration goals
+flat-01,2026-12-21,f158fb6,cgt_cluster,flat,0.000,0.000,0.004,,,295462,,final stages of both levels timed flat; 3 stages on all 16 latencies; insertion 573 ps and skew 47 ps at SS; 294 bus lines over the port budgets
