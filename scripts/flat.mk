@@ -3,6 +3,7 @@
 # Flat timing of the cluster across both levels
 # -----------------------------------------------------------------------------
 
+# Reports here, read from the levels' own build folders and sign-off's
 FLAT        := $(or $(BUILD),build)/flat
 FLAT_LEVELS := $(or $(BUILD),build)
 SIGNOFF_OUT := $(or $(BUILD),build)/signoff
