@@ -4,6 +4,8 @@
 # -----------------------------------------------------------------------------
 
 include tools/tools.mk
+include scripts/checks.mk
+include scripts/flat.mk
 
 export FLOW_HOME      ?= /opt/orfs/flow
 export THREADS        ?= 4
@@ -539,6 +541,13 @@ help:
 	@echo "  ci-cluster         checks of every landing, through global placement"
 	@echo "sign-off:"
 	@echo "  signoff-inputs     every file that both sign-off configurations read"
+	@echo "checks:"
+	@echo "  reset-sim          four-state reset simulation of the cluster RTL"
+	@echo "  scan-sim           scan shift through every chain of both levels"
+	@echo "  slvt-share         SLVT share of each level and of the assembled cluster"
+	@echo "  ir-sum             sum of the two levels' static drop per rail"
+	@echo "  flat-timing        flat timing of both levels in every mode and corner"
+	@echo "  flat-check         tile port budgets, insertion, skew and fixed latencies"
 	@echo "ci:"
 	@echo "  ci                 model tests, bench, tile flow, equivalence and early checks"
 
