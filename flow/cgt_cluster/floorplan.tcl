@@ -199,8 +199,11 @@ proc on_track {value offset pitch} {
   expr {$offset + (($value - $offset + $pitch - 1) / $pitch) * $pitch}
 }
 
+# Each pin is moved onto the edge, inside the die, as sign-off's routing
+# check requires; centred on the edge it stood 42 nm outside.
 proc place_port {name layer x y} {
-  place_pin -pin_name $name -layer $layer -location [list [to_um $x] [to_um $y]]
+  place_pin -pin_name $name -layer $layer -location [list [to_um $x] [to_um $y]] \
+    -force_to_die_boundary
 }
 
 # Clock and core reset at the north-west corner, above the west margin, so
