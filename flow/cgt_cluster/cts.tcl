@@ -155,7 +155,7 @@ foreach {iterm net} $tile_pins {
 }
 
 # =============================================================================
-# Timing repair behind the trees
+# Balance of the two levels
 # =============================================================================
 
 # Port budgets now count from the trees' mean arrival, so the constraints are
@@ -165,6 +165,64 @@ read_constraints $func_sdc
 free_case_inputs $free_inputs
 free_reg_clk_enable
 estimate_parasitics -placement
+
+# Mean late arrival at the top's registers and at the tiles' own, these from
+# each tile pin and the middle of the range that the tile's report gives.
+proc mean_arrivals {} {
+  lassign [clock_arrivals clk] registers blocks
+  set values [dict values $registers]
+  set top_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  lassign [dict get [block_clock_reports] $::tile_master] count low high
+  set pins [dict values $blocks]
+  set tile_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + ($low + $high) / 2}]
+  list $top_mean $tile_mean
+}
+
+# A buffer ahead of a load pin of a tree net, driven from that net.
+proc delay_ahead {iterm name} {
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::balance_cell] $name]
+  $inst setLocation [expr {[$box xMin] - [to_dbu 2.0]}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  $net setDoNotTouch 0
+  $iterm disconnect
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch 1
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  $inst setDoNotTouch 1
+  $output setDoNotTouch 1
+}
+
+# The top's tree comes out some 40 ps earlier or later from one placement to
+# the next, while the tiles follow the fixed trunk. The earlier side gets a
+# buffer ahead of its root, the top's or both branches, until the two means
+# lie within balance_tolerance.
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  lassign [mean_arrivals] top_mean tile_mean
+  puts [format "balance: top registers %.1f ps, tile registers %.1f ps" $top_mean $tile_mean]
+  set gap [expr {$tile_mean - $top_mean}]
+  if {abs($gap) <= $balance_tolerance} {
+    break
+  }
+  if {$gap > 0} {
+    delay_ahead [[$block findInst clk_top] findITerm A] clk_top_delay_$round
+  } else {
+    for {set pair 0} {$pair < $tile_columns / 2} {incr pair} {
+      delay_ahead [[$block findInst clk_branch_$pair] findITerm A] clk_branch_${pair}_delay_$round
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+}
+
+# =============================================================================
+# Timing repair behind the trees
+# =============================================================================
+
 
 repair_timing -setup
 repair_timing -hold -hold_margin 5

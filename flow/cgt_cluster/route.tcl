@@ -56,7 +56,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+
+# The margin covers the top's port inputs, whose budgets count from the mean
+# arrival, against registers up to 60 ps later at FF. Extracted wires read
+# those paths 12 ps worse than global routes.
+repair_timing -hold -hold_margin 15
 
 # Hold repair strings delay cells onto the long scan and port wires over the
 # tiles, whose slew then breaks the limit, so slew is repaired once more.

@@ -124,6 +124,12 @@ set trunk_layers     M6-M7
 # top's, whose tree from the middle is the slower.
 set column_cell      BUFx16f_ASAP7_75t_$vt_main
 
+# Delay buffers that bring the top's registers and the tiles' level, to
+# within balance_tolerance ps of each other on average.
+set balance_cell      BUFx4_ASAP7_75t_$vt_main
+set balance_tolerance 15.0
+set balance_rounds    4
+
 # The top's registers hang on one root in the middle of the spine. Its tree
 # may use the two largest buffers too.
 set top_root_cell    BUFx24_ASAP7_75t_$vt_main
