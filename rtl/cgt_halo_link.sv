@@ -91,6 +91,31 @@ module cgt_halo_link (
   assign granting = active && start_count == 4'(START_DELAY);
 
   // ===========================================================================
+  // Tile input flops
+  // ===========================================================================
+
+  // The edge tiles' outputs meet no logic before these flops. Valid and
+  // credit clear while the link is inactive, so a pulse sent before the
+  // partner went down is never counted after it comes back.
+  logic [1:0]  point_in_valid;
+  logic [63:0] point_in_data;
+  logic [1:0]  credit_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !active) begin
+      point_in_valid <= 2'b00;
+      credit_in      <= 2'b00;
+    end else begin
+      point_in_valid <= tile_tx_valid;
+      credit_in      <= tile_rx_credit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    point_in_data <= tile_tx_data;
+  end
+
+  // ===========================================================================
   // Points from the tiles, paired into flits
   // ===========================================================================
 
@@ -105,7 +130,7 @@ module cgt_halo_link (
   logic        last_row;
 
   for (genvar row = 0; row < 2; row++) begin : g_tx_row
-    assign tx_push[row]    = active && tile_tx_valid[row];
+    assign tx_push[row]    = active && point_in_valid[row];
     assign flit_ready[row] = tx_count[row] >= 3'd2;
 
     always_ff @(posedge clk) begin
@@ -122,7 +147,7 @@ module cgt_halo_link (
 
     always_ff @(posedge clk) begin
       if (tx_push[row]) begin
-        tx_point[row][tx_head[row] + tx_count[row][1:0]] <= tile_tx_data[32*row +: 32];
+        tx_point[row][tx_head[row] + tx_count[row][1:0]] <= point_in_data[32*row +: 32];
       end
     end
   end
@@ -166,7 +191,7 @@ module cgt_halo_link (
     end
   end
 
-  assign idle = tx_count[0] == 3'd0 && tx_count[1] == 3'd0 && !link_tx_valid;
+  assign idle = point_in_valid == 2'b00 && tx_count[0] == 3'd0 && tx_count[1] == 3'd0 && !link_tx_valid;
 
   // ===========================================================================
   // Point credits to the tiles' senders
@@ -216,7 +241,7 @@ module cgt_halo_link (
   for (genvar row = 0; row < 2; row++) begin : g_rx_row
     assign rx_push[row]   = active && rx_valid && rx_row == 1'(row);
     assign deliver[row]   = active && rx_count[row] != 3'd0
-                            && (tile_credits[row] != 6'd0 || tile_rx_credit[row]);
+                            && (tile_credits[row] != 6'd0 || credit_in[row]);
     assign flit_done[row] = deliver[row] && rx_high[row];
 
     always_ff @(posedge clk) begin
@@ -233,7 +258,7 @@ module cgt_halo_link (
           rx_high[row] <= !rx_high[row];
         end
         rx_count[row]     <= rx_count[row] + 3'(rx_push[row]) - 3'(flit_done[row]);
-        tile_credits[row] <= tile_credits[row] + 6'(tile_rx_credit[row]) - 6'(deliver[row]);
+        tile_credits[row] <= tile_credits[row] + 6'(credit_in[row]) - 6'(deliver[row]);
       end
     end
 
