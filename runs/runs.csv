@@ -20,3 +20,7 @@ cluster-04,2026-12-21,88d802a,cgt_cluster,place,0.000,0.000,-0.201,,,29339,4733.
 cluster-04,2026-12-21,88d802a,cgt_cluster,groute,0.000,0.000,-0.202,0,,29339,4733.2,no overflow; M4 the fullest at 17.5%
 sizing-01,2026-12-21,4ab47c1,cgt_tile,synth,,,,,,24759,,FMA_PIPES 1/2/3 synthesise to 20529/24759/31600 cells; 2 kept for the sweep and iteration goals
 flat-01,2026-12-21,f158fb6,cgt_cluster,flat,0.000,0.000,0.004,,,295462,,final stages of both levels timed flat; 3 stages on all 16 latencies; insertion 573 ps and skew 47 ps at SS; 294 bus lines over the port budgets
+tile-08,2026-12-21,9dd5b4c,cgt_tile,cts,0.000,0.000,0.006,,,31647,4888.3,SRAM clock pins on twin leaves; register skew 46 ps to 21 ps routed
+tile-08,2026-12-21,9dd5b4c,cgt_tile,final,0.000,0.000,0.007,0,0,32498,4937.7,extracted; port buffers on 17 inputs; sign-off slack +45 ps and hold +4 ps; two slews 0.8 ps over
+cluster-05,2026-12-21,58beaf5,cgt_cluster,cts,-0.040,-0.040,0.006,,,31523,4916.0,own trunk and tile tree on wide M6 and M7; tree from the port gave 736 to 768 ps
+cluster-06,2026-12-21,58beaf5,cgt_cluster,final,0.000,0.000,-0.009,0,0,33998,5068.8,extracted; registers 504 to 578 ps at SS; 74 ps skew; 4 NoC inputs miss hold at FF by up to 8.7 ps

@@ -59,7 +59,7 @@ repair_timing -setup
 
 # The margin covers the top's port inputs, whose budgets count from the mean
 # arrival, against registers up to 60 ps later at FF. Extracted wires read
-# those paths 12 ps worse than global routes.
+# those paths 12 to 24 ps worse than global routes.
 repair_timing -hold -hold_margin 15
 
 # Hold repair strings delay cells onto the long scan and port wires over the
