@@ -479,6 +479,23 @@ signoff-inputs: tile-synth tile-final tile-abstract cluster-synth cluster-final
 .PHONY: signoff-inputs
 
 # =============================================================================
+# Sign-off
+# =============================================================================
+
+# Every level from its sources to GDS, then the sign-off command on each level,
+# the tile first because the cluster reads its run, then the project's own
+# checks. Each step runs even when one before it fails, and the target fails
+# if any did.
+signoff: signoff-inputs
+	@status=0; \
+	$(SIGNOFF) run signoff/cgt_tile.toml || status=1; \
+	$(SIGNOFF) run signoff/cgt_cluster.toml || status=1; \
+	$(MAKE) -k reset-sim scan-sim slvt-share ir-sum flat-check || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
@@ -541,6 +558,7 @@ help:
 	@echo "  ci-cluster         checks of every landing, through global placement"
 	@echo "sign-off:"
 	@echo "  signoff-inputs     every file that both sign-off configurations read"
+	@echo "  signoff            every level to GDS, the sign-off command and the own checks"
 	@echo "checks:"
 	@echo "  reset-sim          four-state reset simulation of the cluster RTL"
 	@echo "  scan-sim           scan shift through every chain of both levels"
