@@ -545,8 +545,9 @@ plan's estimate. The tile is therefore 142 x 119 um::
 
    utilization = 63.0% x (132 x 109) / (142 x 119)  =  53.6%
 
-The extra width leaves a strip east of the SRAM row for the far-edge pins,
-and the extra height widens the datapath band. The datapath fills the band
+The extra width leaves a strip of 17.5 um east of the SRAM row, which holds
+the far-edge pins and the far port's registers, and the extra height widens
+the datapath band. Only the pin channels are kept free of cells. The datapath fills the band
 between the SRAM row and the spine edge, with the FMA pipes in the middle,
 the line buffer and stencil beside the w plane and the halo SRAM near the
 spine edge. The spine-edge ports line that edge. West and east halo pins
@@ -561,8 +562,11 @@ The cluster is 612 x 296 um, close to 2:1::
    width  = 4 x 142 + 3 x 12 (channels) + 2 x 4 (margins)  = 612 um
    height = 2 x 119 + 50 (spine) + 2 x 4 (margins)          = 296 um
 
-Channels and margins are rounded in the floorplan so that every tile origin
-lies on both the site grid and the 48 nm track grid.
+Channels (11.792 um) and margins are rounded in the floorplan so that the
+tile origins lie on 0.432 um in x and the south row's on 2.16 um in y. A
+119 um tile mirrored about the x axis cannot have both its origin and its M4
+pins on the 48 nm track grid, so the north row stands where its pins lie on
+the top's tracks, 16 nm above that grid. The spine is 49.5 um high.
 
 South tiles are placed R0 and north tiles MX, so every spine edge faces the
 spine. The spine holds, from west to east, the west halo link and the
@@ -578,9 +582,14 @@ The clock enters at the north-west corner and runs down the west margin to
 the spine, along the spine to its middle and out by a balanced tree to the
 eight tile clock pins, each in the middle of the tile's spine edge.
 Insertion must stay within 600 ps and skew within 100 ps at every flop of
-all eight tiles. The top's part is planned at 300 ps and the tile's at
-250 ps, and the top's own registers are balanced to the tile pin plus the
-tile's insertion.
+all eight tiles. Insertion is the late arrival at SS with the 5% derate from
+the clk port to a register's clock pin. The plan's split of 300 ps in the
+top and 250 ps in the tile cannot be reached, because the farthest tile pin
+lies about 710 um of wire from the north-west port and a 150 um hop of the
+wide M6 trunk takes about 65 ps at SS. The top's part is therefore about
+360 ps to the tile pins and the tile's about 220 ps. The trunk is built by
+the flow on wires of three times the normal width and spacing, and the top's
+own registers are balanced to the tile pin plus the tile's insertion.
 
 8.4 Power
 ---------
