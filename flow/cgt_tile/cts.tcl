@@ -89,6 +89,8 @@ proc driver_of {net} {
 # Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
 # leaf and driven from the same net, so that it is clocked with the flops
 # around it. On that leaf itself its load delayed those flops by up to 30 ps.
+# The buffer and its net are named apart, because a netlist reader refuses a
+# cell that has the name of a net.
 set index 0
 foreach {iterm net} $sram_clock_pins {
   set leaf [nearest_leaf_net $iterm]
@@ -97,7 +99,7 @@ foreach {iterm net} $sram_clock_pins {
     $iterm connect $net
     continue
   }
-  set twin [odb::dbInst_create $block [$driver getMaster] clk_sram_$index]
+  set twin [odb::dbInst_create $block [$driver getMaster] clk_sram_buffer_$index]
   lassign [centre [$iterm getBBox]] x y
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED

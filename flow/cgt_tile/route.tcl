@@ -25,6 +25,10 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 repair_timing -hold -hold_margin 5
+
+# Delay cells of the hold repair can drive long wires, so slew is repaired
+# once more behind them.
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 

@@ -203,7 +203,200 @@ proc scan_stitch {clock scan_inputs scan_outputs {stripe_um 12.0}} {
       $output_term disconnect
       remove_unloaded $old
     }
-    $output_term connect $previous
+
+    # The last flop also drives its own logic, so the port gets a buffer of
+    # its own and meets no logic.
+    set name [regsub -all {[^A-Za-z0-9]+} [$output_term getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_driver] ${name}buffer]
+    $buffer setLocation {*}[flop_center $flop]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block ${name}net]
+    [$buffer findITerm Y] connect $port_net
+    $output_term connect $port_net
     puts "scan chain $chain: [llength $order] flops on $clock"
+  }
+}
+
+# =============================================================================
+# Stitch again by clock leaf
+# =============================================================================
+
+# Removes buffers that drive nothing now, back to the first net with a load.
+proc remove_unloaded_buffers {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+    return
+  }
+  set upstream [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$upstream ne "NULL"} {
+    remove_unloaded_buffers $upstream
+  }
+}
+
+# The net behind an input port's own buffers.
+proc port_side_net {net} {
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+proc centroid {insts} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [flop_center $inst] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# Nearest neighbour walk through the flops of one leaf, from a point.
+proc walk_from {x y flops} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $flops {
+      lassign [flop_center $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    lassign [flop_center $flop] x y
+    set flops [lreplace $flops $best $best]
+  }
+  return $order
+}
+
+# Once the tree is built, a hop between leaves of different arrival needs
+# hold delay, and a hop within a leaf seldom does. The chains are cut and
+# ordered as before, but by the leaves' centroids, and each leaf's flops are
+# walked in a row.
+proc scan_restitch_by_leaf {clock scan_inputs scan_outputs {stripe_um 12.0}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || [clock_port_of [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    dict lappend leaves [$clock_net getName] $inst
+  }
+
+  # Leaves are cut into chains by flop count, west to east.
+  set located {}
+  dict for {leaf flops} $leaves {
+    lappend located [list $leaf {*}[centroid $flops] [llength $flops]]
+  }
+  set located [lsort -integer -index 1 $located]
+  set total [tcl::mathop::+ {*}[lmap item $located { lindex $item 3 }]]
+  set chains [llength $scan_inputs]
+  set groups [lrepeat $chains {}]
+  set counted 0
+  foreach item $located {
+    set chain [expr {min($chains - 1, $counted * $chains / $total)}]
+    lset groups $chain [concat [lindex $groups $chain] [list $item]]
+    incr counted [lindex $item 3]
+  }
+
+  # Leaves snake down and up stripes, and flops follow within each leaf.
+  set orders {}
+  set stripe_width [expr {int($stripe_um * $dbu)}]
+  foreach group $groups {
+    set x_low  [lindex $group 0 1]
+    set x_high [lindex $group end 1]
+    set stripes [expr {max(2, int(ceil(double($x_high - $x_low + 1) / $stripe_width)))}]
+    set width [expr {double($x_high - $x_low + 1) / $stripes}]
+    set buckets [lrepeat $stripes {}]
+    foreach item $group {
+      set stripe [expr {min($stripes - 1, int(([lindex $item 1] - $x_low) / $width))}]
+      lset buckets $stripe [concat [lindex $buckets $stripe] [list $item]]
+    }
+    set order {}
+    set x [lindex $group 0 1]
+    set y [lindex $group 0 2]
+    for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+      set direction [expr {$stripe % 2 ? "-increasing" : "-decreasing"}]
+      foreach item [lsort -integer $direction -index 2 [lindex $buckets $stripe]] {
+        set walk [walk_from $x $y [dict get $leaves [lindex $item 0]]]
+        lassign [flop_center [lindex $walk end]] x y
+        lappend order {*}$walk
+      }
+    }
+    lappend orders [end_off_synchronisers $order]
+  }
+
+  # Every new hop is joined before an old net is cleared, so that no net
+  # that a flop drives is left without loads on the way.
+  set old_nets {}
+  set last_nets {}
+  foreach order $orders port $scan_inputs {
+    set previous [port_side_net [[$block findBTerm $port] getNet]]
+    foreach flop $order {
+      set data_in [$flop findITerm SI]
+      set old [$data_in getNet]
+      if {$old ne "NULL"} {
+        $data_in disconnect
+        lappend old_nets [$old getName]
+      }
+      $data_in connect $previous
+      set previous [net_of_iterm [$flop findITerm QN] scan]
+    }
+    lappend last_nets $previous
+  }
+
+  foreach order $orders group $groups port $scan_outputs previous $last_nets {
+    set output_term [$block findBTerm $port]
+    set old [$output_term getNet]
+    $output_term disconnect
+    lappend old_nets [$old getName]
+    set name [regsub -all {[^A-Za-z0-9]+} $port _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_driver] ${name}buffer_leaf]
+    $buffer setLocation {*}[flop_center [lindex $order end]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block ${name}net_leaf]
+    [$buffer findITerm Y] connect $port_net
+    $output_term connect $port_net
+    puts "scan chain $port: [llength $order] flops on $clock in [llength $group] leaves"
+  }
+
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_unloaded_buffers $net
+    }
   }
 }
