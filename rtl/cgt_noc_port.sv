@@ -61,9 +61,14 @@ module cgt_noc_port #(
   logic last_word;
 
   logic [COUNT_WIDTH-1:0] reserved;
+  logic [COUNT_WIDTH-1:0] stored;
+  logic                   pop;
 
+  // A read takes a queue entry of its own, which may be the one that leaves
+  // the queue in the same cycle. Read data reaches the queue six cycles after
+  // the issue, so four entries carry four words in seven cycles.
   assign accept     = noc_in_valid & noc_in_ready;
-  assign issue_read = unload_running & (remaining != 9'd0) & (reserved != COUNT_WIDTH'(DEPTH));
+  assign issue_read = unload_running & (remaining != 9'd0) & ((reserved != COUNT_WIDTH'(DEPTH)) | pop);
   assign advance    = accept | issue_read;
   assign deliver    = noc_out_valid & noc_out_ready;
   assign last_beat  = accept & (remaining == 9'd1);
@@ -119,9 +124,6 @@ module cgt_noc_port #(
   // ===========================================================================
   // Handshake outputs
   // ===========================================================================
-
-  logic [COUNT_WIDTH-1:0] stored;
-  logic                   pop;
 
   assign pop = (stored != '0) & (!noc_out_valid | noc_out_ready);
 
