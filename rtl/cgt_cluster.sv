@@ -190,6 +190,11 @@ module cgt_cluster (
   logic [7:0]       tile_drained;
   logic [7:0]       tile_nonfinite;
   logic [7:0][15:0] tile_sweep_cycles;
+  logic [7:0]       spine_sweep_done;
+  logic [7:0]       spine_busy;
+  logic [7:0]       spine_drained;
+  logic [7:0]       spine_nonfinite;
+  logic [7:0][15:0] spine_sweep_cycles;
   logic [1:0]       link_down;
   logic [1:0]       link_idle;
   logic             collector_clear;
@@ -228,11 +233,11 @@ module cgt_cluster (
     .tile_stop          (tile_stop),
     .boundary_west      (boundary_west),
     .boundary_east      (boundary_east),
-    .tile_sweep_done    (tile_sweep_done),
-    .tile_busy          (tile_busy),
-    .tile_drained       (tile_drained),
-    .tile_nonfinite     (tile_nonfinite),
-    .tile_sweep_cycles  (tile_sweep_cycles),
+    .tile_sweep_done    (spine_sweep_done),
+    .tile_busy          (spine_busy),
+    .tile_drained       (spine_drained),
+    .tile_nonfinite     (spine_nonfinite),
+    .tile_sweep_cycles  (spine_sweep_cycles),
     .link_down          (link_down),
     .partner_up         (partner_up),
     .link_idle          (link_idle),
@@ -369,6 +374,60 @@ module cgt_cluster (
   assign tile_link_down[7] = {column_link_down_east, 1'b0};
 
   // ===========================================================================
+  // Tile status
+  // ===========================================================================
+
+  // One stage a tile in its column's part of the spine, ahead of the sequencer
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_0 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[0], tile_sweep_done[0], tile_drained[0], tile_nonfinite[0], tile_sweep_cycles[0]}),
+    .stage_out ({spine_busy[0], spine_sweep_done[0], spine_drained[0], spine_nonfinite[0], spine_sweep_cycles[0]})
+  );
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_1 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[1], tile_sweep_done[1], tile_drained[1], tile_nonfinite[1], tile_sweep_cycles[1]}),
+    .stage_out ({spine_busy[1], spine_sweep_done[1], spine_drained[1], spine_nonfinite[1], spine_sweep_cycles[1]})
+  );
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_2 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[2], tile_sweep_done[2], tile_drained[2], tile_nonfinite[2], tile_sweep_cycles[2]}),
+    .stage_out ({spine_busy[2], spine_sweep_done[2], spine_drained[2], spine_nonfinite[2], spine_sweep_cycles[2]})
+  );
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_3 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[3], tile_sweep_done[3], tile_drained[3], tile_nonfinite[3], tile_sweep_cycles[3]}),
+    .stage_out ({spine_busy[3], spine_sweep_done[3], spine_drained[3], spine_nonfinite[3], spine_sweep_cycles[3]})
+  );
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_4 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[4], tile_sweep_done[4], tile_drained[4], tile_nonfinite[4], tile_sweep_cycles[4]}),
+    .stage_out ({spine_busy[4], spine_sweep_done[4], spine_drained[4], spine_nonfinite[4], spine_sweep_cycles[4]})
+  );
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_5 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[5], tile_sweep_done[5], tile_drained[5], tile_nonfinite[5], tile_sweep_cycles[5]}),
+    .stage_out ({spine_busy[5], spine_sweep_done[5], spine_drained[5], spine_nonfinite[5], spine_sweep_cycles[5]})
+  );
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_6 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[6], tile_sweep_done[6], tile_drained[6], tile_nonfinite[6], tile_sweep_cycles[6]}),
+    .stage_out ({spine_busy[6], spine_sweep_done[6], spine_drained[6], spine_nonfinite[6], spine_sweep_cycles[6]})
+  );
+
+  cgt_spine_stage #(.WIDTH(20)) u_spine_status_7 (
+    .clk       (clk),
+    .stage_in  ({tile_busy[7], tile_sweep_done[7], tile_drained[7], tile_nonfinite[7], tile_sweep_cycles[7]}),
+    .stage_out ({spine_busy[7], spine_sweep_done[7], spine_drained[7], spine_nonfinite[7], spine_sweep_cycles[7]})
+  );
+
+  // ===========================================================================
   // Partial sums and reduction
   // ===========================================================================
 
@@ -461,6 +520,57 @@ module cgt_cluster (
   logic [3:0][63:0] plane_wdata;
   logic [7:0]       plane_rvalid;
   logic [7:0][63:0] plane_rdata;
+  logic [7:0]       tile_plane_rvalid;
+  logic [7:0][63:0] tile_plane_rdata;
+
+  // Read data stages, one a tile, beside the column's lane
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_0 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[0], tile_plane_rdata[0]}),
+    .stage_out ({plane_rvalid[0], plane_rdata[0]})
+  );
+
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_1 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[1], tile_plane_rdata[1]}),
+    .stage_out ({plane_rvalid[1], plane_rdata[1]})
+  );
+
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_2 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[2], tile_plane_rdata[2]}),
+    .stage_out ({plane_rvalid[2], plane_rdata[2]})
+  );
+
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_3 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[3], tile_plane_rdata[3]}),
+    .stage_out ({plane_rvalid[3], plane_rdata[3]})
+  );
+
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_4 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[4], tile_plane_rdata[4]}),
+    .stage_out ({plane_rvalid[4], plane_rdata[4]})
+  );
+
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_5 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[5], tile_plane_rdata[5]}),
+    .stage_out ({plane_rvalid[5], plane_rdata[5]})
+  );
+
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_6 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[6], tile_plane_rdata[6]}),
+    .stage_out ({plane_rvalid[6], plane_rdata[6]})
+  );
+
+  cgt_spine_stage #(.WIDTH(65)) u_spine_plane_7 (
+    .clk       (clk),
+    .stage_in  ({tile_plane_rvalid[7], tile_plane_rdata[7]}),
+    .stage_out ({plane_rvalid[7], plane_rdata[7]})
+  );
 
   cgt_noc_port u_noc_port (
     .clk           (clk),
@@ -631,8 +741,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[0]),
     .plane_addr           (plane_addr[0]),
     .plane_wdata          (plane_wdata[0]),
-    .plane_rvalid         (plane_rvalid[0]),
-    .plane_rdata          (plane_rdata[0]),
+    .plane_rvalid         (tile_plane_rvalid[0]),
+    .plane_rdata          (tile_plane_rdata[0]),
     .ctrl_start           (column_start[0]),
     .ctrl_kind            (column_kind[0]),
     .ctrl_halo_plane      (column_halo_plane[0]),
@@ -687,8 +797,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[1]),
     .plane_addr           (plane_addr[1]),
     .plane_wdata          (plane_wdata[1]),
-    .plane_rvalid         (plane_rvalid[1]),
-    .plane_rdata          (plane_rdata[1]),
+    .plane_rvalid         (tile_plane_rvalid[1]),
+    .plane_rdata          (tile_plane_rdata[1]),
     .ctrl_start           (column_start[1]),
     .ctrl_kind            (column_kind[1]),
     .ctrl_halo_plane      (column_halo_plane[1]),
@@ -743,8 +853,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[2]),
     .plane_addr           (plane_addr[2]),
     .plane_wdata          (plane_wdata[2]),
-    .plane_rvalid         (plane_rvalid[2]),
-    .plane_rdata          (plane_rdata[2]),
+    .plane_rvalid         (tile_plane_rvalid[2]),
+    .plane_rdata          (tile_plane_rdata[2]),
     .ctrl_start           (column_start[2]),
     .ctrl_kind            (column_kind[2]),
     .ctrl_halo_plane      (column_halo_plane[2]),
@@ -799,8 +909,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[3]),
     .plane_addr           (plane_addr[3]),
     .plane_wdata          (plane_wdata[3]),
-    .plane_rvalid         (plane_rvalid[3]),
-    .plane_rdata          (plane_rdata[3]),
+    .plane_rvalid         (tile_plane_rvalid[3]),
+    .plane_rdata          (tile_plane_rdata[3]),
     .ctrl_start           (column_start[3]),
     .ctrl_kind            (column_kind[3]),
     .ctrl_halo_plane      (column_halo_plane[3]),
@@ -855,8 +965,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[0]),
     .plane_addr           (plane_addr[0]),
     .plane_wdata          (plane_wdata[0]),
-    .plane_rvalid         (plane_rvalid[4]),
-    .plane_rdata          (plane_rdata[4]),
+    .plane_rvalid         (tile_plane_rvalid[4]),
+    .plane_rdata          (tile_plane_rdata[4]),
     .ctrl_start           (column_start[0]),
     .ctrl_kind            (column_kind[0]),
     .ctrl_halo_plane      (column_halo_plane[0]),
@@ -911,8 +1021,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[1]),
     .plane_addr           (plane_addr[1]),
     .plane_wdata          (plane_wdata[1]),
-    .plane_rvalid         (plane_rvalid[5]),
-    .plane_rdata          (plane_rdata[5]),
+    .plane_rvalid         (tile_plane_rvalid[5]),
+    .plane_rdata          (tile_plane_rdata[5]),
     .ctrl_start           (column_start[1]),
     .ctrl_kind            (column_kind[1]),
     .ctrl_halo_plane      (column_halo_plane[1]),
@@ -967,8 +1077,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[2]),
     .plane_addr           (plane_addr[2]),
     .plane_wdata          (plane_wdata[2]),
-    .plane_rvalid         (plane_rvalid[6]),
-    .plane_rdata          (plane_rdata[6]),
+    .plane_rvalid         (tile_plane_rvalid[6]),
+    .plane_rdata          (tile_plane_rdata[6]),
     .ctrl_start           (column_start[2]),
     .ctrl_kind            (column_kind[2]),
     .ctrl_halo_plane      (column_halo_plane[2]),
@@ -1023,8 +1133,8 @@ module cgt_cluster (
     .plane_sel            (plane_sel[3]),
     .plane_addr           (plane_addr[3]),
     .plane_wdata          (plane_wdata[3]),
-    .plane_rvalid         (plane_rvalid[7]),
-    .plane_rdata          (plane_rdata[7]),
+    .plane_rvalid         (tile_plane_rvalid[7]),
+    .plane_rdata          (tile_plane_rdata[7]),
     .ctrl_start           (column_start[3]),
     .ctrl_kind            (column_kind[3]),
     .ctrl_halo_plane      (column_halo_plane[3]),
