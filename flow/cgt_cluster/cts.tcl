@@ -220,6 +220,19 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 
 # =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+# Stitched by place alone, one hop in eight of the top's chains joined leaves
+# whose arrivals differ, and took hold delay. The chains are stitched again,
+# leaf by leaf, now that the leaves exist.
+set core_inputs  [lmap chain $core_chains { string cat "scan_in\[$chain\]" }]
+set core_outputs [lmap chain $core_chains { string cat "scan_out\[$chain\]" }]
+scan_restitch_by_leaf clk $core_inputs $core_outputs
+global_connect
+estimate_parasitics -placement
+
+# =============================================================================
 # Timing repair behind the trees
 # =============================================================================
 
