@@ -58,8 +58,9 @@ set_load 10 $tile_outputs
 # =============================================================================
 
 # Shift runs at 10 ns. The functional ports keep their budgets in ps from the
-# functional mode, and the scan ports get 20% of the period, because the
-# chains between the tile and the spine ports run over the whole cluster.
+# functional mode. The scan ports take the cluster's shift budget of 2000 ps
+# plus the same wire and clock offset as in the functional mode, 267 ps,
+# rounded to 2270 ps.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -75,9 +76,9 @@ set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # Spine
-set_input_delay  {*}$outside -max 250 $spine_inputs
+set_input_delay  {*}$outside -max 450 $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
-set_output_delay {*}$outside -max 250 $spine_outputs
+set_output_delay {*}$outside -max 450 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
 # Halo links
@@ -87,7 +88,7 @@ set_output_delay {*}$outside -max 615 $halo_outputs
 set_output_delay {*}$outside -min -30 $halo_outputs
 
 # Scan chains
-set_input_delay  {*}$outside -max 2000 $scan_inputs
+set_input_delay  {*}$outside -max 2270 $scan_inputs
 set_input_delay  {*}$outside -min 0    $scan_inputs
-set_output_delay {*}$outside -max 2000 $scan_outputs
+set_output_delay {*}$outside -max 2270 $scan_outputs
 set_output_delay {*}$outside -min 0    $scan_outputs

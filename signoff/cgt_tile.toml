@@ -51,12 +51,13 @@ reason = "the chains are stitched by location after placement"
 # =============================================================================
 
 # The tile's own budget set, derived from the cluster floorplan in the
-# functional constraints. Spine ports end on a spine stage; a tile-to-tile
-# halo link is shared evenly by its two ends.
+# functional constraints. Spine ports end on a spine flop, a tile-to-tile halo
+# link is shared evenly by its two ends, and the scan ports take the cluster's
+# scan budgets plus the wire to the tile.
 [[timing.port]]
 name      = "*"
-input_ns  = [0.0, 0.25]
-output_ns = [0.0, 0.25]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
 
@@ -67,6 +68,12 @@ output_ns = [-0.03, 0.615]
 
 [[timing.port]]
 name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.8]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns  = [0.0, 2.27]
+output_ns = [0.0, 2.27]
