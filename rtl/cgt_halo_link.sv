@@ -94,26 +94,32 @@ module cgt_halo_link (
   // Tile input flops
   // ===========================================================================
 
-  // The edge tiles' outputs meet no logic before these flops. Valid and
-  // credit clear while the link is inactive, so a pulse sent before the
-  // partner went down is never counted after it comes back.
+  // A point or credit counts only when the link was active in the cycle that
+  // captured it, so a pulse sent before the partner went down is never
+  // counted after it comes back.
   logic [1:0]  point_in_valid;
   logic [63:0] point_in_data;
   logic [1:0]  credit_in;
+  logic        active_before;
+  logic [1:0]  point_arrived;
+  logic [1:0]  credit_arrived;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !active) begin
-      point_in_valid <= 2'b00;
-      credit_in      <= 2'b00;
+    point_in_valid <= tile_tx_valid;
+    point_in_data  <= tile_tx_data;
+    credit_in      <= tile_rx_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_before <= 1'b0;
     end else begin
-      point_in_valid <= tile_tx_valid;
-      credit_in      <= tile_rx_credit;
+      active_before <= active;
     end
   end
 
-  always_ff @(posedge clk) begin
-    point_in_data <= tile_tx_data;
-  end
+  assign point_arrived  = active_before ? point_in_valid : 2'b00;
+  assign credit_arrived = active_before ? credit_in : 2'b00;
 
   // ===========================================================================
   // Points from the tiles, paired into flits
@@ -130,7 +136,7 @@ module cgt_halo_link (
   logic        last_row;
 
   for (genvar row = 0; row < 2; row++) begin : g_tx_row
-    assign tx_push[row]    = active && point_in_valid[row];
+    assign tx_push[row]    = active && point_arrived[row];
     assign flit_ready[row] = tx_count[row] >= 3'd2;
 
     always_ff @(posedge clk) begin
@@ -191,7 +197,7 @@ module cgt_halo_link (
     end
   end
 
-  assign idle = point_in_valid == 2'b00 && tx_count[0] == 3'd0 && tx_count[1] == 3'd0 && !link_tx_valid;
+  assign idle = point_arrived == 2'b00 && tx_count[0] == 3'd0 && tx_count[1] == 3'd0 && !link_tx_valid;
 
   // ===========================================================================
   // Point credits to the tiles' senders
@@ -241,7 +247,7 @@ module cgt_halo_link (
   for (genvar row = 0; row < 2; row++) begin : g_rx_row
     assign rx_push[row]   = active && rx_valid && rx_row == 1'(row);
     assign deliver[row]   = active && rx_count[row] != 3'd0
-                            && (tile_credits[row] != 6'd0 || credit_in[row]);
+                            && (tile_credits[row] != 6'd0 || credit_arrived[row]);
     assign flit_done[row] = deliver[row] && rx_high[row];
 
     always_ff @(posedge clk) begin
@@ -258,7 +264,7 @@ module cgt_halo_link (
           rx_high[row] <= !rx_high[row];
         end
         rx_count[row]     <= rx_count[row] + 3'(rx_push[row]) - 3'(flit_done[row]);
-        tile_credits[row] <= tile_credits[row] + 6'(credit_in[row]) - 6'(deliver[row]);
+        tile_credits[row] <= tile_credits[row] + 6'(credit_arrived[row]) - 6'(deliver[row]);
       end
     end
 
