@@ -173,6 +173,8 @@ for {set column 0} {$column < $tile_columns} {incr column} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     foreach pattern [list u_spine_psum_$column.* u_spine_psum_$north.* \
+        u_spine_status_$column.* u_spine_status_$north.* \
+        u_spine_plane_$column.* u_spine_plane_$north.* \
         u_spine_scalar_$column.* u_spine_ctrl_$column.* u_spine_reset_$column.*] {
       if {[string match $pattern $name]} {
         $group addInst $inst
