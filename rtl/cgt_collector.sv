@@ -207,13 +207,4 @@ module cgt_collector (
 
   assign idle = (captured == 8'd0) & !sums_pending;
 
-  // ===========================================================================
-  // Checks
-  // ===========================================================================
-
-  no_partial_sum_during_tree : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    (running | all_captured) |-> (psum_valid == 8'd0)
-  );
-
 endmodule

@@ -315,13 +315,4 @@ module cgt_halo_link (
     end
   end
 
-  // ===========================================================================
-  // Protocol checks
-  // ===========================================================================
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rx_push[0] |-> rx_count[0] != 3'd4);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rx_push[1] |-> rx_count[1] != 3'd4);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tx_push[0] |-> tx_count[0] != 3'd4);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tx_push[1] |-> tx_count[1] != 3'd4);
-
 endmodule

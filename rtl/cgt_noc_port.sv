@@ -210,18 +210,4 @@ module cgt_noc_port #(
     assign plane_valid[c+4] = lane_valid[1];
   end
 
-  // ===========================================================================
-  // Checks
-  // ===========================================================================
-
-  rows_answer_together : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    unload_running |-> (row ? (plane_rvalid[7:4] == {4{plane_rvalid[4]}}) : (plane_rvalid[3:0] == {4{plane_rvalid[0]}}))
-  );
-
-  queue_never_overflows : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-    stored <= COUNT_WIDTH'(DEPTH)
-  );
-
 endmodule

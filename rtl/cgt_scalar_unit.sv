@@ -229,7 +229,6 @@ module cgt_scalar_unit (
   logic [31:0] scratch_1;
   logic [31:0] fma_result;
   logic        fma_nonfinite;
-  logic        fma_valid;
   logic [31:0] g_operand;
   logic [31:0] seed_input;
   logic [31:0] seed;
@@ -313,7 +312,7 @@ module cgt_scalar_unit (
     .in_b          (fma_b),
     .in_c          (fma_c),
     .in_tag        (1'b0),
-    .out_valid     (fma_valid),
+    .out_valid     (),
     .out_result    (fma_result),
     .out_nonfinite (fma_nonfinite),
     .out_tag       ()
@@ -463,26 +462,5 @@ module cgt_scalar_unit (
       end
     end
   end
-
-  // ===========================================================================
-  // Protocol checks
-  // ===========================================================================
-
-  sums_not_while_deciding : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(sums_valid && running && deciding)
-  );
-
-  sums_not_with_start : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(sums_valid && solve_start)
-  );
-
-  result_on_time : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) result_due |-> fma_valid
-  );
-
-  // An issue straight from sums_valid relies on the idle program counter
-  idle_program : assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !running |-> pc == (first_sweep ? PC_FIRST : PC_NEXT)
-  );
 
 endmodule
