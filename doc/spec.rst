@@ -411,7 +411,35 @@ halo_P_rx_credit    out   1      one credit granted to the sender
 =================== ===== ====== ============================================
 
 The top drives ctrl_start, ctrl_kind and ctrl_halo_plane to all tiles in the
-same cycle, and ctrl_stop likewise.
+same cycle, and ctrl_stop likewise. Each tile output ends at the top on a
+flop before any logic: a status or read data stage in the column's part of
+the spine, a psum stage, another tile's port flop or an input flop of a
+cluster link. Only scan_out runs straight to the cluster's scan_out.
+
+4.6 Port budgets
+----------------
+
+The tile's port budgets are one set that holds in all eight placements. Each
+is the part of the 1,141 ps (the period less the setup uncertainty) that lies
+outside the tile, counted from the mean clock arrival at the tile's flops,
+as the following table shows.
+
+=========================================== ============ =============
+Ports                                       max in / out min in / out
+=========================================== ============ =============
+spine (plane, ctrl, scalar, psum, rst_n)    450 ps       0 / 0
+halo_west, halo_east, halo_spine, halo_far  615 ps       0 / -30 ps
+scan_in, scan_out in func                   800 ps       0 / 0
+scan_in, scan_out in shift                  2,270 ps     0 / 0
+=========================================== ============ =============
+
+A spine budget covers the spine flop's clock-to-output, up to 150 um of
+spine wire with its repair buffers and 30 ps of skew on an input, and up to
+320 ps of hold delay cells on the shortest bits on an output. A tile-to-tile
+halo link is shared evenly by its two ends across the 12 um channel, and the
+output minimum of -30 ps leaves hold to the tile, since the channels hold no
+cells. The scan budgets are the cluster's own (530 ps and 2 ns) plus the wire
+from the south-edge pin to the tile pin and the later clock of the top.
 
 5 Cluster top
 =============
@@ -431,7 +459,7 @@ cgt_scalar_unit   one FMA, reciprocal seed table, a and b, stop test
 cgt_sequencer     sweep kinds, iteration count, start, stop, status
 cgt_reg_port      reg_clk request and acknowledge, crossing, registers
 cgt_halo_link     west and east cluster links to the edge tiles
-spine stages      psum, scalar and control pipeline stages, reset synchronisers
+spine stages      psum, scalar, control, status and read data stages, resets
 ================= ============================================================
 
 5.2 Fixed latencies
@@ -442,7 +470,8 @@ the tile's partial-sum register at edge t and is in the collector's input
 register at edge t + 3 (tile output register, spine stage, collector input).
 A value leaves the scalar unit's result register at edge t and is in the
 scalar registers of all eight tiles at edge t + 3 (column stage, tile input
-register, scalar register).
+register, scalar register). Every other tile output passes one spine stage,
+so status reaches the sequencer one cycle after the tile port.
 
 5.3 Loads and unloads
 ---------------------
