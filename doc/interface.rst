@@ -186,7 +186,8 @@ During a load, noc_in_ready is high until COUNT + 1 beats have been
 accepted. A transfer ends at the edge that accepts its last beat or word. During an unload, noc_out_valid rises when the first word is
 ready, and each word stays on noc_out_data until noc_out_ready accepts it.
 noc_out_valid may fall between words while the cluster reads ahead, but
-never while a word waits. At every other time noc_in_ready and noc_out_valid
+never while a word waits. With noc_out_ready held high an unload gives four
+words every seven cycles (256 words in about 445 cycles). At every other time noc_in_ready and noc_out_valid
 are low, and a beat offered on noc_in is left waiting.
 
 4 Cluster halo links
