@@ -52,13 +52,33 @@ proc centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The leaf net of the register tree whose first flop lies nearest a pin.
-proc nearest_leaf_net {pin} {
+# Whether a net hangs from the root net through buffers alone.
+proc buffered_from {net root} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq $root} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# The leaf net of the register tree whose first flop lies nearest a pin. A
+# leaf behind a clock gate would stop the SRAM with the gated flops, so only
+# leaves that the pin's own net drives through buffers are taken.
+proc nearest_leaf_net {pin root} {
   lassign [centre [$pin getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match clk* [$net getName]]} {
+      continue
+    }
+    if {![buffered_from $net $root]} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -93,7 +113,7 @@ proc driver_of {net} {
 # cell that has the name of a net.
 set index 0
 foreach {iterm net} $sram_clock_pins {
-  set leaf [nearest_leaf_net $iterm]
+  set leaf [nearest_leaf_net $iterm $net]
   set driver [expr {$leaf eq "" ? "" : [driver_of $leaf]}]
   if {$driver eq ""} {
     $iterm connect $net
