@@ -72,8 +72,10 @@ free_case_inputs $free_inputs
 free_reg_clk_enable
 
 # Hold repair strings delay cells onto the long scan and port wires over the
-# tiles, whose slew then breaks the limit, so slew is repaired once more.
-repair_design -slew_margin 10 -cap_margin 10
+# tiles, whose slew then breaks the limit, so slew is repaired once more. Its
+# margin is 20%, because an input's 124 um wire over a tile came out 257 ps
+# extracted where the global route foretold under 225.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 
