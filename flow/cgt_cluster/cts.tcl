@@ -24,10 +24,12 @@ proc to_um {value} {
   expr {double($value) / $::dbu}
 }
 
-# A buffer of the trunk or the tile tree at a place, driving a new net of its
-# own name. Both stay as built: the tree builder and the repairs leave them.
+# A buffer of the trunk or the tile tree at a place, driving a new net of the
+# given name. Both stay as built: the tree builder and the repairs leave them.
+# The buffer's name adds _buffer, because a netlist reader refuses a cell that
+# has the name of a net.
 proc clock_buffer {name master x y input} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_buffer]
   $inst setLocation [to_dbu $x] [to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -102,7 +104,7 @@ for {set pair 0} {$pair < $tile_columns / 2} {incr pair} {
 # Top registers
 # =============================================================================
 
-set top_root [odb::dbInst_create $block [[ord::get_db] findMaster $top_root_cell] clk_top]
+set top_root [odb::dbInst_create $block [[ord::get_db] findMaster $top_root_cell] clk_top_buffer]
 $top_root setLocation [to_dbu [expr {$middle_x + 3.0}]] [to_dbu [expr {$spine_y + 2.0}]]
 $top_root setPlacementStatus PLACED
 [$top_root findITerm A] connect $middle_net
@@ -127,7 +129,7 @@ foreach name [clock_trunk_nets] {
   [$block findNet $name] setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(entry|trunk_[0-9]+|middle|branch_[0-9]+|column_[0-9]+)$} [$inst getName]]} {
+  if {[regexp {^clk_(entry|trunk_[0-9]+|middle|branch_[0-9]+|column_[0-9]+)_buffer$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -182,7 +184,7 @@ proc mean_arrivals {} {
 proc delay_ahead {iterm name} {
   set net [$iterm getNet]
   set box [$iterm getBBox]
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::balance_cell] $name]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::balance_cell] ${name}_buffer]
   $inst setLocation [expr {[$box xMin] - [to_dbu 2.0]}] [$box yMin]
   $inst setPlacementStatus PLACED
   $net setDoNotTouch 0
@@ -209,10 +211,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     break
   }
   if {$gap > 0} {
-    delay_ahead [[$block findInst clk_top] findITerm A] clk_top_delay_$round
+    delay_ahead [[$block findInst clk_top_buffer] findITerm A] clk_top_delay_$round
   } else {
     for {set pair 0} {$pair < $tile_columns / 2} {incr pair} {
-      delay_ahead [[$block findInst clk_branch_$pair] findITerm A] clk_branch_${pair}_delay_$round
+      delay_ahead [[$block findInst clk_branch_${pair}_buffer] findITerm A] clk_branch_${pair}_delay_$round
     }
   }
   global_connect
