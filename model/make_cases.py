@@ -11,6 +11,7 @@ from pathlib import Path
 
 import cluster
 import fp32
+import scalar
 import tile
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -55,8 +56,10 @@ def random_field(seed):
     return field_from(lambda x, y: generator.uniform(-1.0, 1.0) * 2.0 ** generator.randint(-3, 3))
 
 
+# The zero block in tile 3 gives q = +0 and r = +0 inside it, where RESIDUAL
+# forms r' = -q + r = +0 from a product of -0
 def special_x_field():
-    values = random_field(21)
+    values = zero_block(random_field(21), range(52, 60), range(10, 18))
     values[(5, 7)] = 0x00000001
     values[(6, 7)] = 0x80400000
     values[(7, 7)] = fp32.NEGATIVE_ZERO
@@ -67,15 +70,101 @@ def special_x_field():
 
 
 def special_r_field():
-    values = random_field(22)
+    values = zero_block(random_field(22), range(52, 60), range(10, 18))
     values[(50, 40)] = 0x007FFFFF
     values[(51, 40)] = 0x7FC12345
     values[(3, 60)] = fp32.INFINITY | fp32.SIGN
     return values
 
 
+def zero_block(values, x_range, y_range):
+    for x in x_range:
+        for y in y_range:
+            values[(x, y)] = fp32.POSITIVE_ZERO
+    return values
+
+
 def neighbour_table(first, step):
     return [[fp32.from_float(first + step * (32 * row + k)) for k in range(tile.ROWS)] for row in range(2)]
+
+
+# =============================================================================
+# Deep cancellation
+# =============================================================================
+
+# x' = fma(a_0, r, x) of the first ITERATE sweep cancels at these depths, in
+# bits from the product's leading bit to the result's, in every FMA pipe
+CANCEL_DEPTHS = range(25, 48)
+
+# r at the cancel points is about 2^-40, far too small to move a_0
+CANCEL_EXPONENT = 87
+
+
+def cancel_points():
+    """(X, Y, depth): each depth at one even and one odd point of every tile."""
+    points = []
+    for tile_index in range(cluster.TILES):
+        for count, depth in enumerate(CANCEL_DEPTHS):
+            k = 4 + count
+            for j in (6, 7):
+                x, y = cluster.grid_position(tile_index, tile.COLUMNS * k + j)
+                points.append((x, y, depth))
+    return points
+
+
+def cancelling_significand(a_significand, depth):
+    """
+    A 24-bit significand R whose product with a_significand, rounded to 24
+    bits, leaves a positive remainder whose leading bit lies depth bits below
+    the product's. None when the factors of two in a_significand forbid it.
+    """
+    twos = (a_significand & -a_significand).bit_length() - 1
+    odd_part = a_significand >> twos
+    for width in (48, 47):
+        cut = width - 24
+        lowest = max(1 << (width - 1 - depth), 1 << twos)
+        highest = min(1 << (width - depth), 1 << (cut - 1))
+        modulus = 1 << (cut - twos)
+        inverse = pow(odd_part, -1, modulus)
+        for remainder in range(lowest, highest, 1 << twos):
+            base = (remainder >> twos) * inverse % modulus
+            for candidate in range(base, 1 << 24, modulus):
+                if candidate >= 1 << 23 and (a_significand * candidate).bit_length() == width:
+                    return candidate
+    return None
+
+
+def alpha_zero(loads, ctrl):
+    model = cluster.Cluster()
+    for plane, values in loads.items():
+        load_field(model, plane, values)
+    record = model.solve(ctrl, fp32.POSITIVE_ZERO, 0)
+    g, d = record.sums[0]
+    return scalar.scalars(0, g, d)[0]
+
+
+def cancel_loads(r_values, ctrl):
+    """
+    Loads for a solve of one ITERATE sweep from x0 = 0, with r tiny at the
+    cancel points and x there set to -round(a_0 r). The tiny r leaves a_0 as
+    it is, which is checked.
+    """
+    r_values = dict(r_values)
+    x_values = constant_field(fp32.POSITIVE_ZERO)
+    points = cancel_points()
+    for x, y, _ in points:
+        r_values[(x, y)] = CANCEL_EXPONENT << 23
+    alpha = alpha_zero({"r": r_values, "x": x_values}, ctrl)
+
+    a_significand, _ = fp32.significand(alpha)
+    for x, y, depth in points:
+        significand = cancelling_significand(a_significand, depth)
+        if significand is None:
+            continue
+        r_values[(x, y)] = (CANCEL_EXPONENT << 23) | (significand & fp32.FRACTION)
+        x_values[(x, y)] = fp32.neg(fp32.mul(alpha, r_values[(x, y)]))
+    assert alpha_zero({"r": r_values, "x": x_values}, ctrl) == alpha
+    return {"r": r_values, "x": x_values}
 
 
 # =============================================================================
@@ -159,9 +248,9 @@ def build_cases():
         ),
         Case(
             "special_values",
-            "subnormal, infinite and NaN loads, MAX_ITER = 0",
+            "deep cancellation, zeros, subnormal, infinite and NaN loads",
             [
-                Solve(0x0F, fp32.POSITIVE_ZERO, 2, {"r": smooth_field(0.7), "x": zeros}),
+                Solve(0x0F, fp32.POSITIVE_ZERO, 1, cancel_loads(smooth_field(0.7), 0x0F)),
                 Solve(0x0E, fp32.POSITIVE_ZERO, 0, {"x": special_x_field(), "r": special_r_field()}),
             ],
         ),
