@@ -501,13 +501,13 @@ signoff: signoff-inputs
 
 SIGNOFF     := signoff
 CI_SIGNOFF  := $(BUILD)/signoff/ci
-CI_BENCH    ?= lock,design,bench
+CI_BENCH    ?= lock,design,bench,coverage,mutants
 
 # Reference model
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-# RTL, testbench and mutants of the cluster; the tile is tested where it stands
+# RTL, testbench, coverage and mutants of the cluster; the tile is tested where it stands
 ci-bench:
 	$(SIGNOFF) run signoff/cgt_cluster.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/cgt_cluster.bench
 	$(SIGNOFF) run signoff/cgt_tile.toml --only lock,design --out $(CI_SIGNOFF)/cgt_tile.design

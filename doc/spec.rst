@@ -92,7 +92,8 @@ unchanged. A solve runs the kinds in this order:
 1. HALO on x, then RESIDUAL, when CTRL.X0_ZERO is 0 (general x0, r loaded
    with b).
 2. HALO on r, when CTRL.X0_ZERO is 1 (x0 = 0, r loaded with b). RESIDUAL
-   is skipped.
+   is skipped, so x keeps whatever was loaded and r is taken as its
+   residual.
 3. INIT.
 4. ITERATE, until a stop.
 
@@ -548,7 +549,9 @@ edge after the pin falls, and the logic behind them is reset one edge
 later. No transfer can therefore complete on the edge
 that resets the logic behind it, and no port changes inside the setup window
 of an outside register. Each clock must run while its reset is asserted,
-for at least four of its cycles.
+for at least four of its cycles. With scan_mode high and scan_en low, each
+domain's reset follows its pin directly, without the synchroniser, and the
+cluster otherwise works as in the functional mode.
 
 A reset of one domain leaves the other running. The interface specification
 gives what is seen at the ports.
