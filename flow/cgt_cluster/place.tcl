@@ -59,6 +59,29 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# An input that meets logic ahead of its port register, such as a valid
+# gated by the reset, gets a buffer of its own, as sign-off asks of every
+# port that switches.
+set block [ord::get_db_block]
+foreach name [find_ports *] {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$name in {clk reg_clk} || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -net [$net getName] -buffer_cell $port_driver -buffer_name port_buffer \
+      -net_name port_net
+  }
+}
+
 # Slew, load and fan-out first, which also builds the scan_en tree and the
 # buffers of the long port wires over the tiles.
 repair_design
