@@ -24,3 +24,8 @@ tile-08,2026-12-21,9dd5b4c,cgt_tile,cts,0.000,0.000,0.006,,,31647,4888.3,SRAM cl
 tile-08,2026-12-21,9dd5b4c,cgt_tile,final,0.000,0.000,0.007,0,0,32498,4937.7,extracted; port buffers on 17 inputs; sign-off slack +45 ps and hold +4 ps; two slews 0.8 ps over
 cluster-05,2026-12-21,58beaf5,cgt_cluster,cts,-0.040,-0.040,0.006,,,31523,4916.0,own trunk and tile tree on wide M6 and M7; tree from the port gave 736 to 768 ps
 cluster-06,2026-12-21,58beaf5,cgt_cluster,final,0.000,0.000,-0.009,0,0,33998,5068.8,extracted; registers 504 to 578 ps at SS; 74 ps skew; 4 NoC inputs miss hold at FF by up to 8.7 ps
+tile-09,2026-12-21,b0052bb,cgt_tile,final,0.000,0.000,0.008,,0,32533,4947.9,budgets with every tile output registered in the spine; SRAM clocks on ungated leaves; scan outputs buffered; slew repaired behind hold repair
+tile-09,2026-12-21,d632747,cgt_tile,signoff,0.000,0.000,0.007,,0,32556,4949.7,sign-off run B: halo register file clocked from the FMA pipes' gated tree; equiv; gatesim; rtl; power; ir and mutants fail
+tile-09,2026-12-21,b0052bb,cgt_tile,signoff,0.000,0.000,0.008,,0,32533,4947.9,sign-off run C: setup +57 ps; only mutants fail; stopped after 26 min in the rtl check; drop 0.48%
+cluster-07,2026-12-21,47d00db,cgt_cluster,route,0.000,0.000,0.010,,0,32345,4984.7,cluster-06 placement; chains stitched again by leaf; 5 ps hold margin and 20 ps more on port inputs; 2518 delay cells against 3892
+cluster-07,2026-12-21,283f97e,cgt_cluster,final,0.000,0.000,0.005,,0,33765,5450.0,RTL with tile outputs registered in the spine; 2457 delay cells on tile outputs; buffers named apart from their nets
