@@ -110,8 +110,10 @@ Slack and slew are the final stage's, on the layout tool's extraction.
 ==========
 
 The whole sign-off run of the rebuilt top passed slack in every mode and
-corner, so the four NoC inputs of cluster-06 now meet hold at FF. Its
-failing lines were these::
+corner (setup +0.439 ns at SS on the top's own paths, hold +0.006 ns at FF),
+so the four NoC inputs of cluster-06 now meet hold at FF. It also passed
+equivalence, the RTL check, bench, coverage, power, drop, parasitics, clocks
+and routing. Its failing lines were these::
 
    FAIL  structure    unread_input: reg_addr[0], reg_addr[1]
    FAIL  crossings    unlisted/func: 1828 crossings with no [[crossing]] entry
@@ -127,15 +129,19 @@ judged. The unread address bits and the crossings need entries in the
 cluster's configuration. Every gate-level run stops in its first
 nanosecond, from random and all-ones start states alike, because the tiles'
 rst_n leaves a spine register that can start high before the first reset
-edge. The RTL runs pass. The run passed equivalence, the RTL check, bench,
-coverage, power, drop, parasitics, clocks and routing.
-DRC and the mutants had not ended when this record was written.
+edge. The RTL runs pass.
 
-The items that stay open stand in the pending list. The project's own
-checks on this layout gave these results: reset simulation passed, scan
-shift passed on all 19 chains of the top and both of the tile, and the SLVT
-share is 0%.
-Flat timing was not run on this layout. The sum of the two levels' drop
-could not run, because the tile has no finished sign-off report, but the
-runs' own drop reports read 0.48% in the tile and 0.10% at the top, 0.58%
-together against the 3% limit.
+The run was stopped by hand after 35 minutes, with DRC through 139 of its
+372 windows and the mutants not ended. DRC, the mutants and the levels
+check went unjudged, and the run wrote no report and no row of the sign-off
+table. The items that stay open stand in the pending list.
+
+5 Own checks
+============
+
+The project's own checks on this layout gave the following results. The
+reset simulation passed, the scan shift passed on all 19 chains of the top
+and both of the tile, and the SLVT share is 0%. Flat timing was not run on
+this layout. The sum of the two levels' drop could not run, because the tile
+has no finished sign-off report, but the runs' own drop reports read 0.48%
+in the tile and 0.10% at the top, 0.58% together against the 3% limit.
