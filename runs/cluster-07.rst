@@ -141,7 +141,18 @@ table. The items that stay open stand in the pending list.
 
 The project's own checks on this layout gave the following results. The
 reset simulation passed, the scan shift passed on all 19 chains of the top
-and both of the tile, and the SLVT share is 0%. Flat timing was not run on
-this layout. The sum of the two levels' drop could not run, because the tile
+and both of the tile, and the SLVT share is 0%. Flat timing of both levels, on
+sign-off's netlists and parasitics, failed by a few ps. Insertion was
+580.6 ps and skew 59.5 ps over every flop of both levels, and every tile port
+path kept its budget in setup, but the check listed these misses::
+
+   func_SS: flat setup slack -3.150 ps
+   func_FF: flat hold slack -0.782 ps
+   func_FF: u_tile_2/plane_wdata in hold: 1 port over the budget of 0 ps,
+            worst plane_wdata[20] at -0.6
+
+The setup miss is the bounded reg_clk to clk path from
+u_reg_port.request_word to read_hold, and the hold miss lies at the output
+halo_e_tx_data[51]. The sum of the two levels' drop could not run, because the tile
 has no finished sign-off report, but the runs' own drop reports read 0.48%
 in the tile and 0.10% at the top, 0.58% together against the 3% limit.
