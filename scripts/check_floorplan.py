@@ -387,7 +387,11 @@ def check_chains(design, problems, figures):
             if net is None:
                 break
         lengths.append(length)
-        if net != end["net"]:
+        # The port has a buffer of its own, since the last flop also drives logic
+        buffers = [inst for inst, pin in design.nets.get(net, []) if pin == "A"
+                   and design.components.get(inst, ("",))[0].startswith("BUF")]
+        ends = {net} | {net_of_pin.get((inst, "Y")) for inst in buffers}
+        if end["net"] not in ends:
             problems.append(f"scan chain {chain} does not end at scan_out[{chain}]")
         if last and "first_stage" in last:
             problems.append(f"scan chain {chain} ends on the synchroniser stage {last}")

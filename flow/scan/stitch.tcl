@@ -216,6 +216,9 @@ proc scan_stitch {clock scan_inputs scan_outputs {stripe_um 12.0}} {
     $output_term connect $port_net
     puts "scan chain $chain: [llength $order] flops on $clock"
   }
+
+  # The port buffers are new cells, so their supply pins join the grid's nets
+  global_connect
 }
 
 # =============================================================================
@@ -392,6 +395,7 @@ proc scan_restitch_by_leaf {clock scan_inputs scan_outputs {stripe_um 12.0}} {
     $output_term connect $port_net
     puts "scan chain $port: [llength $order] flops on $clock in [llength $group] leaves"
   }
+  global_connect
 
   foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
