@@ -13,7 +13,6 @@ module cgt_halo_fetch (
   input  logic [3:0]  read_avail,
   output logic        read_take,
   output logic [1:0]  read_ring,
-  input  logic        read_valid,
   input  logic [31:0] read_data,
   output logic        ready,
   output logic [31:0] side_point,
@@ -112,13 +111,6 @@ module cgt_halo_fetch (
       side_point <= fetched[NEED_SIDE];
       even_point <= fetched[NEED_EVEN];
       odd_point  <= fetched[NEED_ODD];
-    end
-  end
-
-  // The ring returns every take after exactly two cycles
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (read_valid == return_valid[1]);
     end
   end
 

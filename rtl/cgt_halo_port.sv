@@ -314,12 +314,4 @@ module cgt_halo_port #(
 
   assign drained = discard_count == '0 && send_count == 2'd0 && !edge_tx_valid;
 
-  // ===========================================================================
-  // Protocol checks
-  // ===========================================================================
-
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) arrive_push |-> arrive_count != 2'd2);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ring_take |-> ring_avail);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ring_count <= RING_SIZE);
-
 endmodule

@@ -370,7 +370,6 @@ module cgt_tile
   logic [63:0] above_word;
   logic        read_take;
   logic [1:0]  read_ring;
-  logic        read_valid;
   logic [31:0] read_data;
   logic [3:0]  read_avail;
   logic [31:0] halo_side;
@@ -408,7 +407,6 @@ module cgt_tile
     .read_avail (read_avail),
     .read_take  (read_take),
     .read_ring  (read_ring),
-    .read_valid (read_valid),
     .read_data  (read_data),
     .ready      (fetch_ready),
     .side_point (halo_side),
@@ -619,6 +617,8 @@ module cgt_tile
     .empty      (send_empty)
   );
 
+  /* verilator lint_off PINCONNECTEMPTY */
+  // The fetch counts its own takes, so the ring's read valid is not needed
   cgt_halo u_halo (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -640,7 +640,7 @@ module cgt_tile
     .read_avail     (read_avail),
     .read_take      (read_take),
     .read_ring      (read_ring),
-    .read_valid     (read_valid),
+    .read_valid     (),
     .read_data      (read_data),
     .front_start    (front_start),
     .drain          (drain),

@@ -98,7 +98,6 @@ module tb_cgt_halo;
     .read_avail (read_avail),
     .read_take  (fetch_take),
     .read_ring  (fetch_ring),
-    .read_valid (read_valid && use_fetch),
     .read_data  (read_data),
     .ready      (fetch_ready),
     .side_point (fetch_side),
