@@ -76,3 +76,46 @@ input_ns  = [0.0, 0.530]
 output_ns = [0.0, 0.530]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# =============================================================================
+# Crossings between clk and reg_clk, and the reset pins
+# =============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_level", "u_reg_port.ack_level", "u_reg_port.irq_level"]
+reason = "four-phase request and acknowledge levels and the interrupt level, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.request_we", "u_reg_port.request_word", "u_reg_port.request_wdata"]
+reason = "held by the host for the whole request; the core reads them only after the synchronised request level"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.read_hold"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "held by the core while the acknowledge level is high; reg_rdata loads after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_core.u_sync.first_stage"]
+modes  = ["func"]
+reason = "the core reset pin is asynchronous and both its edges pass a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reset_reg.u_sync.first_stage"]
+modes  = ["func"]
+reason = "the register port reset pin is asynchronous and both its edges pass a two-flop synchroniser"
+
+# =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port decodes word addresses, so the byte bits are not read"
