@@ -16,8 +16,11 @@ sequencer, register port and two cluster halo links).
 The design is **not signed off**. Both levels are routed to GDS, and the
 sign-off command has judged the routed tile and the routed cluster in whole
 runs that were stopped before their last checks, so neither has a verdict
-yet. The items still open stand in [signoff/pending](signoff/pending). RTL
-freeze is not yet declared.
+yet. The items still open stand in [signoff/pending](signoff/pending).
+
+**RTL freeze** is declared at commit 9f77da3. A later change to rtl/ needs
+a reason from a report, a review or a failing test, named in its commit
+message.
 
 The specification's targets against the measured results are shown in the
 following table. Each figure names the run that gave it. The runs, their
