@@ -121,7 +121,8 @@ The test command, which CI runs, is:
 It runs the reference model's tests, the sign-off command's lock, design
 and bench checks and the mutation check of the cluster, the tile through
 global placement with its constraint, equivalence and floorplan checks, and
-the early constraint checks of both levels.
+the early constraint checks of both levels. It takes about 10 minutes on
+this machine, most of it the mutation check.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the
 sign-off command on the tile and then the cluster, and runs the project's
