@@ -13,10 +13,14 @@ sequencer, register port and two cluster halo links).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS, and the
-sign-off command has judged the routed tile and the routed cluster in whole
-runs that were stopped before their last checks, so neither has a verdict
-yet. The items still open stand in [signoff/pending](signoff/pending).
+The design is **not signed off**. Both levels are routed to GDS. The
+routed tile's last whole sign-off run (tile-10) passed 25 checks, gate-level
+simulation, equivalence, slack, DRC, LVS and drop among them, and left its
+mutation draw open; it ended FAIL only on a pending row that it no longer
+needed and on a figure missing from the sign-off table, both since mended.
+The cluster's whole run (cluster-07) was stopped before DRC and the
+mutation check ended, so it has no verdict yet. The items still open stand
+in [signoff/pending](signoff/pending).
 
 **RTL freeze** is declared at commit 9f77da3. A later change to rtl/ needs
 a reason from a report, a review or a failing test, named in its commit
@@ -53,8 +57,8 @@ with a 10% derate, so those figures are estimates.
 | Cells, top (plan about 17,000, ceiling 34,000) | 34,000 | 22,717 synthesised, 33,765 placed | ceiling yes, plan no | cluster-07 |
 | Coverage of lines and branches | 90% | 98.9%, 98.4% | yes | bench |
 | Mutants caught, cluster's draw | 26 of 30, 14 of 20 | 28, 17 | yes | bench |
-| Mutants caught, tile's draw | 26 of 30, 14 of 20 | 22, 13 | no | tile-09 C |
-| DRC and LVS, tile | no marker | passed | yes | tile-09 |
+| Mutants caught, tile's draw | 26 of 30, 14 of 20 | 22, 13 | no | tile-10 |
+| DRC and LVS, tile | no marker | passed | yes | tile-10 |
 | DRC and LVS, cluster | no marker | not judged (run stopped) | open | cluster-07 |
 
 ## Closed and open
@@ -74,9 +78,10 @@ Closed:
 
 Open:
 
-- No level has a sign-off verdict. The tile's last whole run passed every
-  check but the mutants and was stopped in its RTL check; the cluster's was
-  stopped with DRC and the mutants unjudged (signoff/pending).
+- No level has a passing or open sign-off verdict yet. The tile's last
+  whole run left only its mutation draw open once two bookkeeping items are
+  mended; the cluster's was stopped with DRC and the mutants unjudged
+  (signoff/pending).
 - The tile's own mutation draw: 22 of 30 and 13 of 20 caught.
 - Flat timing: 3.2 ps of setup on the bounded register-port crossing, 0.8 ps
   of hold at a cluster halo output, and two tile plane inputs under their
