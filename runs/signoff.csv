@@ -9,6 +9,7 @@ cgt_tile,excepted_endpoints,0
 cgt_tile,exceptions,2
 cgt_tile,hold_slack_ns,0.007026
 cgt_tile,period_ns,1.176
+cgt_tile,power_mw,50.0957
 cgt_tile,setup_slack_ns,0.054106
 cgt_tile,synth_cells,27577
 cgt_tile,timed_endpoints,28480
