@@ -225,6 +225,8 @@ $(TILE)/abstract/cgt_tile_%.lib: $(TILE)/abstract/inputs.md5
 	  $(LAYOUT_RUN) flow/lib/abstract.tcl)
 
 $(TILE)/abstract/cgt_tile.lef $(TILE)/abstract/cgt_tile.clocks.rpt: $(TILE)/abstract/cgt_tile_SS.lib
+$(TILE)/abstract/cgt_tile.registers_%.rpt: $(TILE)/abstract/cgt_tile_%.lib
+	@test -f $@
 
 # -----------------------------------------------------------------------------
 # Final views and GDS
@@ -272,7 +274,8 @@ tile-eco:       $(TILE)/eco/cgt_tile.odb
 tile-final:     $(TILE)/final/cgt_tile.odb $(TILE)/final/cgt_tile.gds
 tile-abstract:  $(TILE)/abstract/cgt_tile.lef $(TILE)/abstract/cgt_tile_SS.lib \
                 $(TILE)/abstract/cgt_tile_TT.lib $(TILE)/abstract/cgt_tile_FF.lib \
-                $(TILE)/abstract/cgt_tile.clocks.rpt
+                $(TILE)/abstract/cgt_tile.clocks.rpt $(TILE)/abstract/cgt_tile.registers_SS.rpt \
+                $(TILE)/abstract/cgt_tile.registers_FF.rpt
 tile-picture:   $(PICTURES)/cgt_tile_placed.png
 
 tile-clean:
@@ -296,7 +299,8 @@ CLUSTER_SETUP := flow/cgt_cluster/setup.tcl $(LAYOUT_FILES)
 # The tiles are hardened blocks, read as the tile's abstract and views.
 TILE_VIEWS    := $(TILE)/abstract
 TILE_VIEW_FILES := $(TILE_VIEWS)/cgt_tile.lef $(TILE_VIEWS)/cgt_tile_SS.lib \
-  $(TILE_VIEWS)/cgt_tile_TT.lib $(TILE_VIEWS)/cgt_tile_FF.lib $(TILE_VIEWS)/cgt_tile.clocks.rpt
+  $(TILE_VIEWS)/cgt_tile_TT.lib $(TILE_VIEWS)/cgt_tile_FF.lib $(TILE_VIEWS)/cgt_tile.clocks.rpt \
+  $(TILE_VIEWS)/cgt_tile.registers_SS.rpt $(TILE_VIEWS)/cgt_tile.registers_FF.rpt
 CLUSTER_ENV   := BUILD_DIR=$(CLUSTER) BLOCK_VIEWS="cgt_tile $(TILE_VIEWS)"
 
 # -----------------------------------------------------------------------------
@@ -391,13 +395,24 @@ $(CLUSTER)/route/cgt_cluster.odb: $(CLUSTER)/route/inputs.md5
 # Final views and GDS
 # -----------------------------------------------------------------------------
 
-$(CLUSTER)/final/inputs.md5: $(CLUSTER)/route/cgt_cluster.odb flow/lib/final.tcl \
+# -----------------------------------------------------------------------------
+# Budget padding and repair on extracted wires
+# -----------------------------------------------------------------------------
+
+$(CLUSTER)/eco/inputs.md5: $(CLUSTER)/route/cgt_cluster.odb flow/cgt_cluster/eco.tcl \
+    $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/eco/cgt_cluster.odb: $(CLUSTER)/eco/inputs.md5
+	$(call logged,$(CLUSTER)/eco/eco.log,$(CLUSTER_ENV) $(LAYOUT_RUN) flow/cgt_cluster/eco.tcl)
+
+$(CLUSTER)/final/inputs.md5: $(CLUSTER)/eco/cgt_cluster.odb flow/lib/final.tcl \
     $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
 	$(write_stamp)
 
 $(CLUSTER)/final/cgt_cluster.odb: $(CLUSTER)/final/inputs.md5
 	$(call logged,$(CLUSTER)/final/final.log,$(CLUSTER_ENV) FINAL_SETUP=flow/cgt_cluster/setup.tcl \
-	  FINAL_FROM=route $(LAYOUT_RUN) flow/lib/final.tcl)
+	  FINAL_FROM=eco $(LAYOUT_RUN) flow/lib/final.tcl)
 
 $(CLUSTER)/final/cgt_cluster.def $(CLUSTER)/final/cgt_cluster.v: $(CLUSTER)/final/cgt_cluster.odb
 
@@ -458,6 +473,7 @@ cluster-report:    $(CLUSTER)/place/corners/corners.rpt
 cluster-groute:    $(CLUSTER)/groute/cgt_cluster.odb
 cluster-cts:       $(CLUSTER)/cts/cgt_cluster.odb
 cluster-route:     $(CLUSTER)/route/cgt_cluster.odb
+cluster-eco:       $(CLUSTER)/eco/cgt_cluster.odb
 cluster-final:     $(CLUSTER)/final/cgt_cluster.odb $(CLUSTER)/final/cgt_cluster.gds
 cluster-picture:   $(PICTURES)/cgt_cluster_placed.png
 
@@ -465,7 +481,7 @@ cluster-clean:
 	rm -rf $(CLUSTER)
 
 .PHONY: ci-cluster cluster-synth cluster-floorplan cluster-global cluster-place cluster-report \
-        cluster-groute cluster-cts cluster-route cluster-final cluster-picture cluster-clean
+        cluster-groute cluster-cts cluster-route cluster-eco cluster-final cluster-picture cluster-clean
 
 # =============================================================================
 # Sign-off inputs
@@ -553,6 +569,7 @@ help:
 	@echo "  cluster-groute     global route and congestion report"
 	@echo "  cluster-cts        clock trunk, tile tree, top tree and hold repair"
 	@echo "  cluster-route      global and detailed route, fill"
+	@echo "  cluster-eco        tile input padding and repair on extracted wires"
 	@echo "  cluster-final      final database, DEF, netlist and GDS with the tile's  $(CLUSTER)/final"
 	@echo "  cluster-picture    $(PICTURES)/cgt_cluster_placed.png"
 	@echo "  ci-cluster         checks of every landing, through global placement"

@@ -1,10 +1,7 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# Timing repair round on the routed top
+# Budget padding and repair of the routed top
 # -----------------------------------------------------------------------------
-
-# First version, for a round on the routed database. Every tile stays fixed,
-# and only cells in the spine move.
 
 source flow/cgt_cluster/setup.tcl
 
@@ -17,27 +14,196 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 file mkdir $stage_dir
 
-# =============================================================================
-# Repair on routed wires
-# =============================================================================
-
-remove_fillers
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -end_incremental
+extract_parasitics -ext_model_file $extraction_rules -for_timing
 
 # =============================================================================
-# Route the changes
+# Mean arrivals of both levels
 # =============================================================================
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $stage_dir/drc.rpt
+# Sign-off times the cluster with the tiles' flops in it, so its ports count
+# from the mean arrival over the flops of both levels. The flow sees the tiles
+# as views, and its mean is the top's registers alone, which lie 20 to 30 ps
+# earlier. A tile's flops follow from its clock pin plus the tile's own mean,
+# which its views folder gives for each corner.
+proc tile_registers {corner} {
+  set folder [lindex $::env(BLOCK_VIEWS) 1]
+  set in [open $folder/$::tile_master.registers_$corner.rpt]
+  set text [read $in]
+  close $in
+  regexp -line {^count\s+(\d+)} $text -> count
+  regexp -line {^mean_ps\s+(\S+)} $text -> mean
+  list $count $mean
+}
+
+# Midway between early and late arrival at a pin, at one corner
+proc pin_midpoint {pin corner} {
+  with_output_to_variable text {
+    report_arrival -scene $corner -digits 6 $pin
+  }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no arrival of clk at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+set tiles [lmap inst [find_instances $tile_master *] {$inst getName}]
+set top_count [llength [lmap pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
+}]]
+
+foreach corner $flow_corners {
+  set scene [string tolower $corner]
+  lassign [tile_registers $corner] tile_count tile_mean
+  set top_mean [mean_clock_arrival clk $scene]
+  set sum [expr {$top_count * $top_mean}]
+  foreach tile $tiles {
+    set clock_pin [get_pins $tile/clk]
+    set tile_reference($tile,$corner) [expr {[pin_midpoint $clock_pin $scene] + $tile_mean}]
+    set sum [expr {$sum + $tile_count * $tile_reference($tile,$corner)}]
+  }
+  set both_mean [expr {$sum / ($top_count + [llength $tiles] * $tile_count)}]
+  set level_shift($corner) [expr {$both_mean - $top_mean}]
+  puts [format "eco: %s mean arrival %.1f ps at the top, %.1f over both levels" \
+    $corner $top_mean $both_mean]
+}
+
+# =============================================================================
+# Tile input budgets
+# =============================================================================
+
+# A tile input must reach the tile's flops no earlier than the tile's mean
+# arrival, and no later than its budget after it. The tile's views carry
+# its own hold need, which is looser, so the top meets them with a few ps to
+# spare against the budget. Where that is short, a buffer is put before the
+# pin, if its setup budget leaves room for the buffer's delay at SS.
+set budget_margin  5.0
+set pad_setup_cost 30.0
+
+proc input_budget {port} {
+  if {[string match halo_* $port]} {
+    return 615.0
+  } elseif {[string match scan_* $port]} {
+    return 800.0
+  }
+  return 450.0
+}
+
+proc pin_arrivals {pin side} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_${side}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+
+proc tile_input_margins {} {
+  set margins {}
+  foreach tile $::tiles {
+    foreach pin [get_pins -of_objects [get_cells $tile] -filter "direction == input"] {
+      set port [get_property $pin lib_pin_name]
+      if {$port eq "clk"} {
+        continue
+      }
+      set early [pin_arrivals $pin min]
+      set late  [pin_arrivals $pin max]
+      if {![llength $early] || ![llength $late]} {
+        continue
+      }
+      set hold  [expr {[tcl::mathfunc::min {*}$early] - $::tile_reference($tile,FF)}]
+      set setup [expr {[input_budget $port] - ([tcl::mathfunc::max {*}$late] \
+        - $::tile_reference($tile,SS))}]
+      lappend margins [list [get_full_name $pin] $hold $setup]
+    }
+  }
+  return $margins
+}
+
+proc write_margins {file margins} {
+  set out [open $file w]
+  puts $out [format "%-40s %9s %9s" pin hold_ps setup_ps]
+  foreach row [lsort -real -index 1 $margins] {
+    puts $out [format "%-40s %9.1f %9.1f" {*}$row]
+  }
+  close $out
+}
+
+# Two rounds, since one buffer can fall short of a pin's deficit. Each round
+# is routed and extracted before the next one measures.
+set padded {}
+set refused {}
+for {set round 1} {$round <= 2} {incr round} {
+  set margins [tile_input_margins]
+  write_margins $stage_dir/tile_inputs_round_$round.rpt $margins
+  remove_fillers
+  global_route -start_incremental
+  set count 0
+  foreach row $margins {
+    lassign $row name hold setup
+    if {$hold >= $budget_margin || $name in $refused} {
+      continue
+    }
+    if {$setup - $pad_setup_cost < $budget_margin} {
+      lappend refused $name
+      continue
+    }
+    set pin [get_pins $name]
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
+      -filter "direction == output"] 0]
+    lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lappend padded [insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name budget_pad -net_name budget_pad]
+    incr count
+  }
+  puts "eco: round $round padded $count tile inputs, [llength $refused] refused for setup: $refused"
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $stage_dir/drc_pads_$round.rpt
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+}
+foreach buffer $padded {
+  set_dont_touch $buffer
+}
+
+# =============================================================================
+# Repair on extracted wires
+# =============================================================================
+
+# Ports are repaired against the mean over both levels, with the usual 5 ps
+# in hand. Only input setup and output hold grow tighter with the later mean.
+set core_outside [at_mean_arrival clk]
+set input_budgets {
+  {noc_in_valid noc_in_data[*] noc_out_ready}                           530
+  {halo_*_rx_up halo_*_rx_valid halo_*_rx_row halo_*_rx_data[*] halo_*_tx_credit} 640
+  {red_rx_valid red_rx_data[*]}                                         590
+}
+foreach {ports budget} $input_budgets {
+  set_input_delay {*}$core_outside -max [expr {$budget + $level_shift(SS)}] [get_ports $ports]
+}
+set core_outputs [get_ports {noc_in_ready noc_out_valid noc_out_data[*] halo_*_tx_up
+  halo_*_tx_valid halo_*_tx_row halo_*_tx_data[*] halo_*_rx_credit red_tx_valid red_tx_data[*]}]
+set_output_delay {*}$core_outside -min [expr {-$level_shift(FF)}] $core_outputs
+
+repair_routed_timing -setup_margin 5 -hold_margin 5 \
+  -extract_args [list -ext_model_file $extraction_rules]
+
+read_constraints $func_sdc
+free_case_inputs $free_inputs
+free_reg_clk_enable
 filler_placement $fill_cells
 global_connect
 
+# =============================================================================
+# Save
+# =============================================================================
+
+check_placement
 save_stage $stage_dir $top
-estimate_parasitics -global_routing
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+write_margins $stage_dir/tile_inputs.rpt [tile_input_margins]
 report_stage $stage_dir eco $flow_corners

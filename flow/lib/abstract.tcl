@@ -63,11 +63,16 @@ proc clip_obstructions {lef} {
 write_timing_model -library_name ${top}_$corner $directory/${top}_$corner.lib
 
 # The slow corner's insertion at every register serves the level above,
-# which adds it to the arrival at the block's clock pin.
+# which adds it to the arrival at the block's clock pin. So does the mean
+# arrival of each corner, from which the block's port budgets count.
+source [file join [file dirname [info script]] report.tcl]
 if {$corner eq "SS"} {
-  source [file join [file dirname [info script]] report.tcl]
   write_clock_report $directory/$top.clocks.rpt clk
 }
+set out [open $directory/$top.registers_$corner.rpt w]
+lassign [mean_register_arrival clk] count mean
+puts $out [format "count %d\nmean_ps %.1f" $count $mean]
+close $out
 if {$::env(ABSTRACT_LEF)} {
   write_abstract_lef -bloat_occupied_layers $directory/$top.lef
   clip_obstructions $directory/$top.lef

@@ -116,6 +116,27 @@ proc clock_arrivals {clock} {
   list $registers $blocks
 }
 
+# Mean arrival of a clock at the registers, midway between early and late, as
+# the budgets of a level count from it, and their count. Hardened blocks
+# are left out.
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    error "no register on $clock"
+  }
+  list $count [expr {$sum / $count}]
+}
+
 proc value_range {pairs} {
   set values [lsort -real [dict values $pairs]]
   list [llength $values] [lindex $values 0] [lindex $values end]
