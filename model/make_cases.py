@@ -77,6 +77,22 @@ def special_r_field():
     return values
 
 
+# INIT forms d = fma(w', r, d) with w' = q. Around the infinite point of tile 1
+# (local row 10, column 5) q is -inf, so the even points west and east, whose
+# r is -0, give inf x 0 in FMA pipe 0 and lane 0 holds the NaN. The odd points
+# north and south take -1.0 and keep lane 1 at +inf, so that D is NaN only
+# through inf x 0.
+def product_nan_field():
+    values = random_field(23)
+    x, y = cluster.grid_position(1, tile.COLUMNS * 10 + 5)
+    values[(x, y)] = fp32.INFINITY
+    values[(x - 1, y)] = fp32.NEGATIVE_ZERO
+    values[(x + 1, y)] = fp32.NEGATIVE_ZERO
+    values[(x, y - 1)] = fp32.MINUS_ONE
+    values[(x, y + 1)] = fp32.MINUS_ONE
+    return values
+
+
 def zero_block(values, x_range, y_range):
     for x in x_range:
         for y in y_range:
@@ -248,10 +264,11 @@ def build_cases():
         ),
         Case(
             "special_values",
-            "deep cancellation, zeros, subnormal, infinite and NaN loads",
+            "deep cancellation, zeros, subnormal, infinite and NaN loads, inf x 0",
             [
                 Solve(0x0F, fp32.POSITIVE_ZERO, 1, cancel_loads(smooth_field(0.7), 0x0F)),
                 Solve(0x0E, fp32.POSITIVE_ZERO, 0, {"x": special_x_field(), "r": special_r_field()}),
+                Solve(0x0F, fp32.POSITIVE_ZERO, 0, {"x": zeros, "r": product_nan_field()}),
             ],
         ),
     ]
