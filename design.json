@@ -87,7 +87,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=noc",
-      "+test=regs"
+      "+test=regs",
+      "+test=neighbours +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,7 +66,9 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=special_values",
+      "+test=neighbours +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
