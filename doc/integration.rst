@@ -32,14 +32,16 @@ budget set                  the tile's port budgets, in its constraints
 
 clk enters at the north-west corner of the cluster and reg_clk on the north
 edge. The port budgets of the interface specification count from the mean
-clock arrival at the cluster's port registers, not from the clk pin. The
-cluster's port registers on clk are balanced to the insertion delay of the
-tiles' flops, about 550 ps after the clk pin at SS.
+clock arrival over every flop of the cluster, the tiles' flops included, not
+from the clk pin. That mean lies 565.6 ps after the clk pin at SS and
+357.0 ps at FF (run cluster-08). The top's own registers are clocked about
+36 ps earlier at SS, so the top's layout is repaired against the later mean
+(the eco stage of the top's flow).
 
 The chip must therefore clock the registers at the other end of the NoC
 port, the cluster halo links and the reduction link so that their mean
-arrival equals the mean arrival at this cluster's port registers, within the
-skew that the chip's own budget allows. The flat timing reports of the
+arrival equals that mean, within the skew that the chip's own budget
+allows. The flat timing reports of the
 cluster give that arrival at each corner. A chip that clocks these registers
 at the clk pin instead sees the output budgets shortened by the whole
 insertion delay and the input hold margins lengthened by it.
