@@ -189,6 +189,11 @@ set core_outputs [get_ports {noc_in_ready noc_out_valid noc_out_data[*] halo_*_t
   halo_*_tx_valid halo_*_tx_row halo_*_tx_data[*] halo_*_rx_credit red_tx_valid red_tx_data[*]}]
 set_output_delay {*}$core_outside -min [expr {-$level_shift(FF)}] $core_outputs
 
+# Output slew reads about 12% higher in sign-off's extraction than here
+# (noc_out_data[251] behind a hold buffer: 272 against 240 ps), so outputs
+# are repaired to 200 ps.
+set_max_transition 200 [all_outputs]
+
 repair_routed_timing -setup_margin 5 -hold_margin 5 \
   -extract_args [list -ext_model_file $extraction_rules]
 
