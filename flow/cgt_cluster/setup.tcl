@@ -79,7 +79,8 @@ set stage_band      8.0
 # M7 straps cross the tiles' M6 supply pins and carry the tiles' current from
 # the chip's M8 straps, taken to cross them every 50 um. The spine's M5 and M6
 # straps are twice as dense as the tile's, because its cells lie in clusters.
-set strap_width     1.0
+# An M7 wire may be at most 0.64 um wide (rule M7.W.2).
+set strap_width     0.544
 set strap_pitch     5.4
 set feed_pitch      50.0
 set m5_pitch        1.44
