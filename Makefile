@@ -504,8 +504,8 @@ signoff-inputs: tile-synth tile-final tile-abstract cluster-synth cluster-final
 # if any did.
 signoff: signoff-inputs
 	@status=0; \
-	$(SIGNOFF) run signoff/cgt_tile.toml || status=1; \
-	$(SIGNOFF) run signoff/cgt_cluster.toml || status=1; \
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgt_tile.toml || status=1; \
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgt_cluster.toml || status=1; \
 	$(MAKE) -k reset-sim scan-sim slvt-share ir-sum flat-check || status=1; \
 	exit $$status
 
@@ -516,6 +516,9 @@ signoff: signoff-inputs
 # =============================================================================
 
 SIGNOFF     := signoff
+# --record writes a whole run's figures to runs/signoff.csv, for the record
+# check of the runs that follow.
+SIGNOFF_FLAGS ?=
 CI_SIGNOFF  := $(BUILD)/signoff/ci
 CI_BENCH    ?= lock,design,bench,coverage,mutants
 

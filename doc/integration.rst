@@ -33,9 +33,10 @@ budget set                  the tile's port budgets, in its constraints
 clk enters at the north-west corner of the cluster and reg_clk on the north
 edge. The port budgets of the interface specification count from the mean
 clock arrival over every flop of the cluster, the tiles' flops included, not
-from the clk pin. That mean lies 565.6 ps after the clk pin at SS and
-357.0 ps at FF (run cluster-08). The top's own registers are clocked about
-36 ps earlier at SS, so the top's layout is repaired against the later mean
+from the clk pin. That mean lies 560.0 ps after the clk pin at SS and
+352.3 ps at FF (run cluster-08, the eco stage's estimate on the layout
+tool's extraction). The top's own registers are clocked about 28 ps earlier
+at SS (532.4 ps), so the top's layout is repaired against the later mean
 (the eco stage of the top's flow).
 
 The chip must therefore clock the registers at the other end of the NoC
