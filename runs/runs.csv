@@ -32,3 +32,4 @@ cluster-07,2026-12-21,283f97e,cgt_cluster,final,0.000,0.000,0.005,,0,33765,5450.
 flat-02,2026-12-21,0c814d3,cgt_cluster,flat,-0.003,-0.003,-0.001,,,,,sign-off netlists of both rebuilt levels timed flat; insertion 580.6 ps and skew 59.5 ps; every tile port path within its budget in setup; tile 2 plane inputs 0.6 ps under the hold budget at FF
 tile-10,2026-12-21,9f77da3,cgt_tile,signoff,0.000,0.000,0.008,,0,32533,4947.9,whole run at RTL freeze: 25 checks pass; gatesim passes; mutants open; rtl failed only on its pending row; record missed power_mw
 tile-11,2026-12-21,a58119b,cgt_tile,signoff,0.000,0.000,0.008,,0,32533,4947.9,whole run on the rebuilt tile (same routed DEF as tile-09): SIGNOFF OPEN; 27 checks pass; mutants open at 22 of 30 and 13 of 20
+tile-12,2026-12-21,cfd7a49,cgt_tile,signoff,0.000,0.000,0.008,,0,32533,4947.9,whole run by make signoff on an empty build folder (same routed DEF as tile-09): SIGNOFF PASS; mutants 26 of 30 and 15 of 20
