@@ -528,16 +528,16 @@ ci-model:
 
 # RTL, testbench, coverage and mutants of the cluster; the tile is tested where it stands
 ci-bench:
-	$(SIGNOFF) run signoff/cgt_cluster.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/cgt_cluster.bench
-	$(SIGNOFF) run signoff/cgt_tile.toml --only lock,design --out $(CI_SIGNOFF)/cgt_tile.design
+	$(SIGNOFF) run -j $(THREADS) signoff/cgt_cluster.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/cgt_cluster.bench
+	$(SIGNOFF) run -j $(THREADS) signoff/cgt_tile.toml --only lock,design --out $(CI_SIGNOFF)/cgt_tile.design
 
 # Constraints and taps of both levels before routing. The tile is judged on the
 # DEF that CI places, the cluster on its synthesised netlist, which reads the
 # tile's views written from that placement.
 ci-early: ci-tile
-	$(SIGNOFF) run signoff/cgt_tile.toml --early $(TILE)/global/cgt_tile.def --out $(CI_SIGNOFF)/cgt_tile.early
+	$(SIGNOFF) run -j $(THREADS) signoff/cgt_tile.toml --early $(TILE)/global/cgt_tile.def --out $(CI_SIGNOFF)/cgt_tile.early
 	$(MAKE) cluster-synth TILE_ABSTRACT_FROM=global
-	$(SIGNOFF) run signoff/cgt_cluster.toml --early $(CLUSTER)/synth/cgt_cluster.v --out $(CI_SIGNOFF)/cgt_cluster.early
+	$(SIGNOFF) run -j $(THREADS) signoff/cgt_cluster.toml --early $(CLUSTER)/synth/cgt_cluster.v --out $(CI_SIGNOFF)/cgt_cluster.early
 
 ci: ci-model ci-bench ci-tile ci-early
 	@echo "ci: model, bench, tile flow through global placement, equivalence, floorplan and early checks passed"
