@@ -5,8 +5,9 @@
 
 CHECKS := $(or $(BUILD),build)/checks
 
-# Stage whose netlists the scan and SLVT checks read
-CHECK_STAGE           ?= route
+# Stage whose netlists the scan and SLVT checks read: the final one, which
+# sign-off judges (the top's eco stage adds cells after routing)
+CHECK_STAGE           ?= final
 CHECK_TILE_NETLIST    ?= $(or $(BUILD),build)/cgt_tile/$(CHECK_STAGE)/cgt_tile.v
 CHECK_CLUSTER_NETLIST ?= $(or $(BUILD),build)/cgt_cluster/$(CHECK_STAGE)/cgt_cluster.v
 
