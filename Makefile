@@ -258,6 +258,15 @@ $(PICTURES)/cgt_tile_placed.png: $(TILE)/place/cgt_tile.odb flow/lib/picture.tcl
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl)
 	convert $(TILE)/place/cgt_tile_placed.png -colors 32 PNG8:$@
 
+# The routed tile, signal wires of M2 to M6 over the cells
+$(PICTURES)/cgt_tile_final.png: $(TILE)/final/cgt_tile.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	$(call logged,$(TILE)/final/picture.log,PICTURE_DEF=$(TILE)/final/cgt_tile.def \
+	  PICTURE_PNG=$(CURDIR)/$(TILE)/final/cgt_tile_final.png PICTURE_WIDTH=900 \
+	  PICTURE_HIDE="Nets/Power Nets/Ground Layers/M1 Layers/V1" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/lib/picture.tcl)
+	convert $(TILE)/final/cgt_tile_final.png -colors 64 PNG8:$@
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
@@ -276,7 +285,7 @@ tile-abstract:  $(TILE)/abstract/cgt_tile.lef $(TILE)/abstract/cgt_tile_SS.lib \
                 $(TILE)/abstract/cgt_tile_TT.lib $(TILE)/abstract/cgt_tile_FF.lib \
                 $(TILE)/abstract/cgt_tile.clocks.rpt $(TILE)/abstract/cgt_tile.registers_SS.rpt \
                 $(TILE)/abstract/cgt_tile.registers_FF.rpt
-tile-picture:   $(PICTURES)/cgt_tile_placed.png
+tile-picture:   $(PICTURES)/cgt_tile_placed.png $(PICTURES)/cgt_tile_final.png
 
 tile-clean:
 	rm -rf $(TILE)
@@ -461,6 +470,14 @@ $(PICTURES)/cgt_cluster_placed.png: $(CLUSTER)/place/cgt_cluster.odb flow/lib/pi
 	  openroad -no_init -exit flow/lib/picture.tcl > $(CLUSTER)/place/picture.log 2>&1
 	convert $(CLUSTER)/place/picture.png -resize 1000x -colors 64 $@
 
+# The routed top, its signal wires of M2 to M7, the tiles as their abstracts
+$(PICTURES)/cgt_cluster_final.png: $(CLUSTER)/final/cgt_cluster.odb flow/lib/picture.tcl
+	@mkdir -p $(@D)
+	$(CLUSTER_ENV) PICTURE_DEF=$(CLUSTER)/final/cgt_cluster.def PICTURE_PNG=$(CURDIR)/$(CLUSTER)/final/picture.png \
+	  PICTURE_WIDTH=2800 PICTURE_HIDE="Nets/Power Nets/Ground Layers/M1 Layers/V1" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/lib/picture.tcl > $(CLUSTER)/final/picture.log 2>&1
+	convert $(CLUSTER)/final/picture.png -resize 1000x -colors 64 $@
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
@@ -475,7 +492,7 @@ cluster-cts:       $(CLUSTER)/cts/cgt_cluster.odb
 cluster-route:     $(CLUSTER)/route/cgt_cluster.odb
 cluster-eco:       $(CLUSTER)/eco/cgt_cluster.odb
 cluster-final:     $(CLUSTER)/final/cgt_cluster.odb $(CLUSTER)/final/cgt_cluster.gds
-cluster-picture:   $(PICTURES)/cgt_cluster_placed.png
+cluster-picture:   $(PICTURES)/cgt_cluster_placed.png $(PICTURES)/cgt_cluster_final.png
 
 cluster-clean:
 	rm -rf $(CLUSTER)
@@ -561,7 +578,7 @@ help:
 	@echo "  tile-eco        a timing repair round on the routed tile"
 	@echo "  tile-final      final database, DEF, netlist and GDS  $(TILE)/final"
 	@echo "  tile-abstract   LEF and Liberty at SS, TT and FF for the cluster"
-	@echo "  tile-picture    $(PICTURES)/cgt_tile_placed.png"
+	@echo "  tile-picture    $(PICTURES)/cgt_tile_placed.png, cgt_tile_final.png"
 	@echo "  ci-tile         checks of every landing, through global placement"
 	@echo "cgt_cluster:"
 	@echo "  cluster-synth      synthesis at SS, tiles as hardened blocks  $(CLUSTER)/synth"
@@ -574,7 +591,7 @@ help:
 	@echo "  cluster-route      global and detailed route, fill"
 	@echo "  cluster-eco        tile input padding and repair on extracted wires"
 	@echo "  cluster-final      final database, DEF, netlist and GDS with the tile's  $(CLUSTER)/final"
-	@echo "  cluster-picture    $(PICTURES)/cgt_cluster_placed.png"
+	@echo "  cluster-picture    $(PICTURES)/cgt_cluster_placed.png, cgt_cluster_final.png"
 	@echo "  ci-cluster         checks of every landing, through global placement"
 	@echo "sign-off:"
 	@echo "  signoff-inputs     every file that both sign-off configurations read"
