@@ -33,3 +33,7 @@ flat-02,2026-12-21,0c814d3,cgt_cluster,flat,-0.003,-0.003,-0.001,,,,,sign-off ne
 tile-10,2026-12-21,9f77da3,cgt_tile,signoff,0.000,0.000,0.008,,0,32533,4947.9,whole run at RTL freeze: 25 checks pass; gatesim passes; mutants open; rtl failed only on its pending row; record missed power_mw
 tile-11,2026-12-21,a58119b,cgt_tile,signoff,0.000,0.000,0.008,,0,32533,4947.9,whole run on the rebuilt tile (same routed DEF as tile-09): SIGNOFF OPEN; 27 checks pass; mutants open at 22 of 30 and 13 of 20
 tile-12,2026-12-21,cfd7a49,cgt_tile,signoff,0.000,0.000,0.008,,0,32533,4947.9,whole run by make signoff on an empty build folder (same routed DEF as tile-09): SIGNOFF PASS; mutants 26 of 30 and 15 of 20
+cluster-08,2026-12-21,720fd8b,cgt_cluster,final,0.000,0.000,0.010,,,33689,,eco stage: ports repaired against the mean of both levels (36 ps later at SS); 218 tile inputs padded to their hold budget on extracted wires
+cluster-08a,2026-12-21,720fd8b,cgt_cluster,signoff,0.000,0.000,0.010,,226,33689,5371.1,first whole run to reach DRC: FAIL on M7.W.2 at the 1 um straps and on slew at noc_out_data[251] (271.5 ps); every other check passed
+cluster-08b,2026-12-21,cfd7a49,cgt_cluster,signoff,0.000,0.000,0.011,,0,34518,5426.6,0.544 um M7 straps and outputs repaired to 200 ps: SIGNOFF PASS with 29 checks; setup +62.8 ps; 34518 cells over the 34000 ceiling
+flat-03,2026-12-21,cfd7a49,cgt_cluster,flat,0.000,0.000,0.009,,,,,make signoff on both levels' sign-off netlists and parasitics: FLAT CHECK PASS; setup +21.1 ps SS; hold +8.6 ps FF; insertion 578.8 ps; skew 47.8 ps
