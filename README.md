@@ -13,53 +13,61 @@ sequencer, register port and two cluster halo links).
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS. The
-routed tile's last whole sign-off run (tile-10) passed 25 checks, gate-level
-simulation, equivalence, slack, DRC, LVS and drop among them, and left its
-mutation draw open; it ended FAIL only on a pending row that it no longer
-needed and on a figure missing from the sign-off table, both since mended.
-The cluster's whole run (cluster-07) was stopped before DRC and the
-mutation check ended, so it has no verdict yet. The items still open stand
-in [signoff/pending](signoff/pending).
+**Both levels are signed off**: the whole sign-off command ended SIGNOFF
+PASS on the routed tile (run tile-12, 27 checks) and on the routed cluster
+top with the tile's views and GDS in it (run cluster-08b, 29 checks, the
+levels check included). Both runs came from one `make signoff` at commit
+cfd7a49, which rebuilt both levels from synthesis to GDS on an empty build
+folder and then ran the project's own checks, which all passed (run
+flat-03). The items still open stand in [signoff/pending](signoff/pending)
+and below.
 
-**RTL freeze** is declared at commit 9f77da3. A later change to rtl/ needs
-a reason from a report, a review or a failing test, named in its commit
-message.
+**RTL freeze** is declared at commit 9f77da3, and rtl/ has not changed
+since. A later change to rtl/ needs a reason from a report, a review or a
+failing test, named in its commit message.
 
 The specification's targets against the measured results are shown in the
-following table. Each figure names the run that gave it. The runs, their
-commits and their reports are in [runs/](runs/) (runs.csv gives the commit
-of each run); the bench, coverage and mutation figures come from commit
-9f77da3. Paths through the SRAMs rest on their typical-only timing views
-with a 10% derate, so those figures are estimates.
+following table. Each figure names the run that gave it; runs.csv in
+[runs/](runs/) gives each run's commit, and the run records quote the
+reports. The bench, coverage and mutation figures come from the two
+sign-off runs at commit cfd7a49. Paths through the SRAMs rest on their
+typical-only timing views with a 10% derate, so those figures, and the
+SRAMs' power and drop, are estimates.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
-| Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +57 ps | yes | tile-09 C |
-| Tile hold at FF, 8 ps | 0 | +8 ps | yes | tile-09 C |
-| Cluster top setup at SS, by the tile's views | 1.176 ns | +439 ps | yes | cluster-07 |
-| Cluster top hold at FF | 0 | +6 ps | yes | cluster-07 |
-| Flat setup at SS, both levels extracted | 0 | -3.2 ps (reg_clk to clk bound) | no | flat-02 |
-| Flat hold at FF, both levels extracted | 0 | -0.8 ps | no | flat-02 |
-| Clock insertion, every flop of all tiles and the top | 600 ps | 580.6 ps | yes | flat-02 |
-| Clock skew, same flops | 100 ps | 59.5 ps | yes | flat-02 |
-| Tile port budgets in all eight placements | budget set | setup met; two bits 0.3 and 0.6 ps under the hold budget | no | flat-02 |
-| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | flat-02 |
-| Sweep, sustained workload, FMA_PIPES = 2 | 2,048 cycles | 2,048 | yes | bench |
-| Reduction round trip | 2,048 cycles | 204 | yes | bench |
-| Iteration | 2,304 cycles (requirement 2,048) | 2,279 | bound yes, requirement no | bench |
-| SLVT share, each level and in all | 35% | 0% | yes | cluster-07 |
-| Static drop, tile plus top | 3% (1% + 2%) | 0.48% + 0.10% | yes, by the levels' own reports | tile-09 C, cluster-07 |
+| Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +57.3 ps | yes | tile-12 |
+| Tile hold at FF, 8 ps | 0 | +7.6 ps | yes | tile-12 |
+| Cluster top setup at SS, by the tile's views | 1.176 ns | +62.8 ps | yes | cluster-08b |
+| Cluster top hold at FF | 0 | +10.7 ps | yes | cluster-08b |
+| Flat setup at SS, both levels extracted | 0 | +21.1 ps | yes | flat-03 |
+| Flat hold at FF, both levels extracted | 0 | +8.6 ps | yes | flat-03 |
+| Clock insertion, every flop of all tiles and the top | 600 ps | 578.8 ps | yes | flat-03 |
+| Clock skew, same flops | 100 ps | 47.8 ps | yes | flat-03 |
+| Tile port budgets in all eight placements | budget set | least margin 0.4 ps (output hold, FF) | yes | flat-03 |
+| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | flat-03 |
+| Sweep, sustained workload, FMA_PIPES = 2 | 2,048 cycles | 2,048 | yes | cluster-08b |
+| Reduction round trip | 2,048 cycles | 204 | yes | cluster-08b |
+| Iteration | 2,304 cycles (requirement 2,048) | 2,279 | bound yes, requirement no | cluster-08b |
+| SLVT share, each level and in all | 35% | 0% | yes | flat-03 |
+| Static drop, tile plus top, each rail | 3% (1% + 2%) | 0.476% + 0.510% = 0.986% | yes | tile-12, cluster-08b |
+| Power at the workload, cluster with its tiles | none set | 409.6 mW | - | cluster-08b |
 | Tile starting utilization | 54% | 53.7% | yes | tile-07 |
 | Plain channels between tiles | 12 um | 11.792 um | yes | cluster-04 |
-| Routing layers | tile M6, top M7 | M6, M7 | yes | tile-09, cluster-07 |
-| Cells, tile (plan about 25,000, ceiling 50,000) | 50,000 | 27,577 synthesised, 32,533 placed | ceiling yes, plan no | tile-09 C |
-| Cells, top (plan about 17,000, ceiling 34,000) | 34,000 | 22,717 synthesised, 33,765 placed | ceiling yes, plan no | cluster-07 |
-| Coverage of lines and branches | 90% | 98.9%, 98.4% | yes | bench |
-| Mutants caught, cluster's draw | 26 of 30, 14 of 20 | 28, 17 | yes | bench |
-| Mutants caught, tile's draw | 26 of 30, 14 of 20 | 22, 13 | no | tile-10 |
-| DRC and LVS, tile | no marker | passed | yes | tile-10 |
-| DRC and LVS, cluster | no marker | not judged (run stopped) | open | cluster-07 |
+| Routing layers | tile M6, top M7 | M6, M7 | yes | tile-12, cluster-08b |
+| Cells, tile (budget 25,000, ceiling 50,000) | 50,000 | 27,577 synthesised, 32,533 placed | ceiling yes, budget no | tile-12 |
+| Cells, top (budget 17,000, ceiling 34,000) | 34,000 | 22,800 synthesised, 34,518 placed | no, 518 over | cluster-08b |
+| Coverage of lines and branches | 90% | 98.9%, 98.4% (tile alone 99.6%, 98.8%) | yes | cluster-08b, tile-12 |
+| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 28, 17 | yes | cluster-08b |
+| Mutants caught, tile's draw | 85% of 30, 70% of 20 | 26, 15 | yes | tile-12 |
+| DRC and LVS, tile | no marker | passed (DRC on 36 of 180 windows) | yes | tile-12 |
+| DRC and LVS, cluster | no marker | passed (DRC on 372 of 1,860 windows) | yes | cluster-08b |
+
+The sign-off command's own size limit counts synthesised cells, at most 1.5
+times the specification's setting, and both levels pass it; the placed
+ceiling of twice the budget is judged here, and the top misses it.
+
+![routed cluster top, tiles as their abstracts](doc/img/cgt_cluster_final.png)
 
 ## Closed and open
 
@@ -67,33 +75,41 @@ Closed:
 
 - Specification, interface, review table and integration notes; the
   bit-exact reference model and its cases; the full RTL of both levels at
-  FMA_PIPES = 2; the self-checking testbench (11 runs, all passing) with
+  FMA_PIPES = 2; the self-checking testbench (12 runs, all passing) with
   every design-review case covered.
 - Both levels placed, routed, filled and streamed to GDS, the cluster's GDS
-  holding the tile's; the clock trunk and trees within the insertion and
-  skew limits; the two fixed latencies.
+  holding the tile's; full scan at both levels (21 chains shifted in
+  simulation); the clock trunk and trees within the insertion and skew
+  limits; the two fixed latencies.
+- Sign-off: SIGNOFF PASS on both levels, flat timing across both levels in
+  both modes at SS and FF, the four-state reset simulation, the SLVT share
+  and the sum of both levels' drop, all from one `make signoff`.
 - CI: model tests, lock, design, bench, coverage and mutation checks, the
   tile through global placement with its constraint, equivalence and
   floorplan checks, and the early checks of both levels.
 
 Open:
 
-- No level has a passing or open sign-off verdict yet. The tile's last
-  whole run left only its mutation draw open once two bookkeeping items are
-  mended; the cluster's was stopped with DRC and the mutants unjudged
-  (signoff/pending).
-- The tile's own mutation draw: 22 of 30 and 13 of 20 caught.
-- Flat timing: 3.2 ps of setup on the bounded register-port crossing, 0.8 ps
-  of hold at a cluster halo output, and two tile plane inputs under their
-  hold budget by under 1 ps.
-- The cluster's gate-level runs stopped on internal assertions, which are
-  taken out since; four inputs of the top need port buffers routed.
+- The top places 34,518 cells against its ceiling of 34,000. 5,875 are
+  delay cells, 2,751 of them between tile outputs and the spine's registers
+  and 1,366 on port inputs (runs/cluster-08.rst); clocking those registers
+  earlier in the top's tree was not tried. The cluster places about 294,800
+  cells in all against the budget of about 217,000.
 - An iteration takes 2,279 cycles against the requirement's 2,048, because
   every update of a sweep needs the scalars of the sweep before at two FMA
-  pipes.
-- Cells are over the plan's estimates (the cluster places about 294,000
-  cells in all against about 217,000), mostly scan flops, hold buffers and
-  the cluster links' buffers.
+  pipes. The specification's goal of 2,304, which sign-off judges, is met.
+- The thinnest flat margin is 0.4 ps of output hold at FF, at u_tile_4:
+  it passes and leaves no room.
+- Mutation survivors: 4 of the tile's first draw, 5 of its control draw,
+  2 and 3 of the cluster's; each is listed with its reason in
+  [tb/README.rst](tb/README.rst). Two tile mutants are caught only by the
+  neighbours run with seed 2, and by no directed case.
+- Not checked in full: DRC is sampled by windows (36 of 180 in the tile, 372
+  of 1,860 at the top); the RTL check leaves 120 compare points of the tile
+  and 60 of the top on 20,000 random cycles; LVS traces metal to the cells'
+  pins, as the kit has no LVS deck; the drop is computed with ideal supplies
+  at every strap pin, not at bump positions; the SRAMs have typical-only
+  views.
 
 ## Documents
 
@@ -126,11 +142,15 @@ The test command, which CI runs, is:
 It runs the reference model's tests, the sign-off command's lock, design
 and bench checks and the mutation check of the cluster, the tile through
 global placement with its constraint, equivalence and floorplan checks, and
-the early constraint checks of both levels. It takes about 10 minutes on
+the early constraint checks of both levels. It took 18 minutes from a fresh
+clone at commit cd87b2f, beside other runs, at the default of 4 cores on
 this machine, most of it the mutation check.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the
 sign-off command on the tile and then the cluster, and runs the project's
 own checks (four-state reset simulation, scan shift through every chain,
 SLVT share, the sum of both levels' static drop and flat timing across both
-levels). `make help` lists every target.
+levels). `make THREADS=8 signoff` took about 1 hour 45 minutes on this
+machine, most of it the sign-off runs' DRC, RTL and mutation checks;
+SIGNOFF_FLAGS=--record also writes the runs' figures to runs/signoff.csv.
+`make help` lists every target.
