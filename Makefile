@@ -603,6 +603,7 @@ help:
 	@echo "  ir-sum             sum of the two levels' static drop per rail"
 	@echo "  flat-timing        flat timing of both levels in every mode and corner"
 	@echo "  flat-check         tile port budgets, insertion, skew and fixed latencies"
+	@echo "  check-demos        each own check run on a bad input, where it must fail"
 	@echo "ci:"
 	@echo "  ci                 model tests, bench, tile flow, equivalence and early checks"
 

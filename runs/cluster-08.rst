@@ -196,6 +196,25 @@ passes but which leaves no room. Both fixed latencies take 3 stages in every
 tile. 400 drivers of each run have no parasitics; each drives no load. The
 shift mode passed with setup +434.5 ps at SS and hold +8.6 ps at FF.
 
+Each own check was then run once on a bad input by ``make check-demos``
+(scripts/check_demos.py), and each failed as it must::
+
+   DEMO reset-sim: failed as it must, exit 2: ERROR: .../reset_harness.sv:126: noc_out_valid is x at 3.528 ns
+   DEMO slvt-share: failed as it must, exit 1: FAIL: SLVT share 35.91% of cgt_tile is above 35%
+   DEMO ir-sum: failed as it must, exit 2: FAIL: the drops of cgt_tile and cgt_cluster add to more than 3% on a rail
+   DEMO ir-sum, report missing: failed as it must, exit 2: FAIL: no report at build/demo/none/report.json
+   DEMO scan-sim: failed as it must, exit 1: FAIL: the chains are not intact, so no shift run was prepared
+   DEMO tile floorplan: failed as it must, exit 1: FAIL utilization 40.6% of the core, planned 54.0% within 5.0 points
+   DEMO cluster channels: failed as it must, exit 1: FAIL channel at x 146.320 is 15.792 um, at most 12.0
+   CHECK DEMOS PASS: all 7 checks failed on their bad inputs
+
+The bad inputs are the RTL with noc_out_valid kept through reset, the
+tile's netlist with every other RVT cell renamed SLVT, the top's report
+with 2.6% of drop on both rails, a missing report, the tile's netlist with
+one flop's scan input tied low, the tile's placed DEF with every other
+standard cell left out, and the top's placed DEF with tiles 1 and 5 moved
+4 um east. The flat check's demonstrations are in flat-01.
+
 6 Open
 ======
 

@@ -75,3 +75,15 @@ scan-sim:
 	@grep '^chain' $(CHECKS)/scan/cgt_cluster/shift.log
 
 .PHONY: reset-sim slvt-share ir-sum scan-sim
+
+# =============================================================================
+# Failure demonstrations
+# =============================================================================
+
+# Each own check run once on a bad input built under $(BUILD)/demo, where it
+# must fail. Reads the final netlists, the global stages' DEFs and both
+# sign-off reports, and builds none of them.
+check-demos:
+	KIT_LEFS="$(KIT_LEFS)" python3 scripts/check_demos.py --build $(or $(BUILD),build)
+
+.PHONY: check-demos
