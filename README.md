@@ -153,4 +153,6 @@ SLVT share, the sum of both levels' static drop and flat timing across both
 levels). `make THREADS=8 signoff` took about 1 hour 45 minutes on this
 machine, most of it the sign-off runs' DRC, RTL and mutation checks;
 SIGNOFF_FLAGS=--record also writes the runs' figures to runs/signoff.csv.
-`make help` lists every target.
+`make check-demos`, after it, runs each own check once on a bad input,
+where each must fail (the flat check's demonstrations are in
+runs/flat-01.rst). `make help` lists every target.
