@@ -387,14 +387,14 @@ $(CLUSTER)/groute/cgt_cluster.odb: $(CLUSTER)/groute/inputs.md5
 # -----------------------------------------------------------------------------
 
 $(CLUSTER)/cts/inputs.md5: $(CLUSTER)/place/cgt_cluster.odb flow/cgt_cluster/cts.tcl \
-    $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+    flow/cgt_cluster/levels.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
 	$(write_stamp)
 
 $(CLUSTER)/cts/cgt_cluster.odb: $(CLUSTER)/cts/inputs.md5
 	$(call logged,$(CLUSTER)/cts/cts.log,$(CLUSTER_ENV) $(LAYOUT_RUN) flow/cgt_cluster/cts.tcl)
 
 $(CLUSTER)/route/inputs.md5: $(CLUSTER)/cts/cgt_cluster.odb flow/cgt_cluster/route.tcl \
-    $(CLUSTER_SETUP) $(CLUSTER_FUNC) FORCE
+    flow/cgt_cluster/levels.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
 	$(write_stamp)
 
 $(CLUSTER)/route/cgt_cluster.odb: $(CLUSTER)/route/inputs.md5
@@ -409,7 +409,7 @@ $(CLUSTER)/route/cgt_cluster.odb: $(CLUSTER)/route/inputs.md5
 # -----------------------------------------------------------------------------
 
 $(CLUSTER)/eco/inputs.md5: $(CLUSTER)/route/cgt_cluster.odb flow/cgt_cluster/eco.tcl \
-    $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
+    flow/cgt_cluster/levels.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
 	$(write_stamp)
 
 $(CLUSTER)/eco/cgt_cluster.odb: $(CLUSTER)/eco/inputs.md5

@@ -239,8 +239,15 @@ estimate_parasitics -placement
 # =============================================================================
 
 
+# Paths from tile outputs and port inputs take their hold repair in the eco
+# stage (flow/cgt_cluster/levels.tcl).
+source flow/cgt_cluster/levels.tcl
 repair_timing -setup
+defer_level_hold
 repair_timing -hold -hold_margin 5
+read_constraints $func_sdc
+free_case_inputs $free_inputs
+free_reg_clk_enable
 detailed_placement
 check_placement
 estimate_parasitics -placement

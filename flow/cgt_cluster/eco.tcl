@@ -20,52 +20,8 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 # Mean arrivals of both levels
 # =============================================================================
 
-# Sign-off times the cluster with the tiles' flops in it, so its ports count
-# from the mean arrival over the flops of both levels. The flow sees the tiles
-# as views, and its mean is the top's registers alone, which lie 20 to 30 ps
-# earlier. A tile's flops follow from its clock pin plus the tile's own mean,
-# which its views folder gives for each corner.
-proc tile_registers {corner} {
-  set folder [lindex $::env(BLOCK_VIEWS) 1]
-  set in [open $folder/$::tile_master.registers_$corner.rpt]
-  set text [read $in]
-  close $in
-  regexp -line {^count\s+(\d+)} $text -> count
-  regexp -line {^mean_ps\s+(\S+)} $text -> mean
-  list $count $mean
-}
-
-# Midway between early and late arrival at a pin, at one corner
-proc pin_midpoint {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene $corner -digits 6 $pin
-  }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no arrival of clk at [get_full_name $pin] at $corner"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-set tiles [lmap inst [find_instances $tile_master *] {$inst getName}]
-set top_count [llength [lmap pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
-}]]
-
-foreach corner $flow_corners {
-  set scene [string tolower $corner]
-  lassign [tile_registers $corner] tile_count tile_mean
-  set top_mean [mean_clock_arrival clk $scene]
-  set sum [expr {$top_count * $top_mean}]
-  foreach tile $tiles {
-    set clock_pin [get_pins $tile/clk]
-    set tile_reference($tile,$corner) [expr {[pin_midpoint $clock_pin $scene] + $tile_mean}]
-    set sum [expr {$sum + $tile_count * $tile_reference($tile,$corner)}]
-  }
-  set both_mean [expr {$sum / ($top_count + [llength $tiles] * $tile_count)}]
-  set level_shift($corner) [expr {$both_mean - $top_mean}]
-  puts [format "eco: %s mean arrival %.1f ps at the top, %.1f over both levels" \
-    $corner $top_mean $both_mean]
-}
+source flow/cgt_cluster/levels.tcl
+set tiles [both_level_means eco]
 
 # =============================================================================
 # Tile input budgets
@@ -175,14 +131,11 @@ foreach buffer $padded {
 # =============================================================================
 
 # Ports are repaired against the mean over both levels, with the usual 5 ps
-# in hand. Only input setup and output hold grow tighter with the later mean.
+# in hand, where that is the tighter: input setup and output hold. Sign-off
+# reads the top with the tiles as views and counts from the mean at the
+# top's own registers, which rules input hold and output setup.
 set core_outside [at_mean_arrival clk]
-set input_budgets {
-  {noc_in_valid noc_in_data[*] noc_out_ready}                           530
-  {halo_*_rx_up halo_*_rx_valid halo_*_rx_row halo_*_rx_data[*] halo_*_tx_credit} 640
-  {red_rx_valid red_rx_data[*]}                                         590
-}
-foreach {ports budget} $input_budgets {
+foreach {ports budget} $core_input_budgets {
   set_input_delay {*}$core_outside -max [expr {$budget + $level_shift(SS)}] [get_ports $ports]
 }
 set core_outputs [get_ports {noc_in_ready noc_out_valid noc_out_data[*] halo_*_tx_up

@@ -57,15 +57,11 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup
 
-# Port inputs are repaired against a minimum input delay 20 ps below their
-# budget's, because extracted wires read those paths 12 to 24 ps worse than
-# global routes. A 15 ps margin on every end had also put 2,400 delay cells on
-# the scan hops, which keep the usual 5 ps.
-set core_inputs [get_ports {noc_in_valid noc_in_data[*] noc_out_ready halo_*_rx_up
-  halo_*_rx_valid halo_*_rx_row halo_*_rx_data[*] halo_*_tx_credit red_rx_valid red_rx_data[*]}]
-set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}[at_mean_arrival clk] -min -20 $core_inputs
-set_input_delay {*}[at_mean_arrival reg_clk] -min -20 $reg_inputs
+# Hold is repaired with the usual 5 ps on every end, but paths from tile
+# outputs and port inputs wait for the eco stage's extracted wires
+# (flow/cgt_cluster/levels.tcl).
+source flow/cgt_cluster/levels.tcl
+defer_level_hold
 repair_timing -hold -hold_margin 5
 read_constraints $func_sdc
 free_case_inputs $free_inputs
