@@ -77,6 +77,59 @@ proc tile_input_margins {} {
   return $margins
 }
 
+# A tile output's budget counts the other way: the top may ask the tile to
+# hold the output no later than the tile's mean arrival plus the hold
+# uncertainty less the budget's minimum, and take it no earlier than the
+# period after the mean, less the setup uncertainty and the budget's maximum.
+# Until the eco stage the top repairs hold on the tile's views alone, so a
+# tile output can come short of the first. Its margin is measured at the pin
+# from the required times of the paths behind it.
+# Flat timing reads these margins about 6 ps tighter than the views do here
+# (mean over every tile output of the layout before this padding, 9 ps at
+# the outputs that then missed), so outputs keep 15 ps where inputs keep 5.
+set output_budget_margin 15.0
+set clock_period      1176.0
+set hold_uncertainty  8.0
+set setup_uncertainty 35.0
+
+proc output_minimum {port} {
+  expr {[string match halo_* $port] ? -30.0 : 0.0}
+}
+
+proc pin_required {pin side} {
+  set values {}
+  foreach edge {rise fall} {
+    set arrival [get_property $pin arrival_${side}_$edge]
+    set slack   [get_property $pin slack_${side}_$edge]
+    if {![string is double -strict $arrival] || abs($arrival) >= 1e6
+        || ![string is double -strict $slack] || abs($slack) >= 1e6} {
+      continue
+    }
+    lappend values [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+  }
+  return $values
+}
+
+proc tile_output_margins {} {
+  set margins {}
+  foreach tile $::tiles {
+    foreach pin [get_pins -of_objects [get_cells $tile] -filter "direction == output"] {
+      set port [get_property $pin lib_pin_name]
+      set early [pin_required $pin min]
+      set late  [pin_required $pin max]
+      if {![llength $early] || ![llength $late]} {
+        continue
+      }
+      set hold [expr {$::tile_reference($tile,FF) + $::hold_uncertainty \
+        - [tcl::mathfunc::max {*}$early] - [output_minimum $port]}]
+      set setup [expr {[input_budget $port] - ($::clock_period + $::tile_reference($tile,SS) \
+        - $::setup_uncertainty - [tcl::mathfunc::min {*}$late])}]
+      lappend margins [list [get_full_name $pin] $hold $setup]
+    }
+  }
+  return $margins
+}
+
 proc write_margins {file margins} {
   set out [open $file w]
   puts $out [format "%-40s %9s %9s" pin hold_ps setup_ps]
@@ -88,17 +141,25 @@ proc write_margins {file margins} {
 
 # Two rounds, since one buffer can fall short of a pin's deficit. Each round
 # is routed and extracted before the next one measures.
+# An input's buffer goes before the pin, at its driver; an output's after
+# the pin, before every load of its net.
 set padded {}
 set refused {}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 for {set round 1} {$round <= 2} {incr round} {
   set margins [tile_input_margins]
+  set output_margins [tile_output_margins]
   write_margins $stage_dir/tile_inputs_round_$round.rpt $margins
+  write_margins $stage_dir/tile_outputs_round_$round.rpt $output_margins
   remove_fillers
   global_route -start_incremental
   set count 0
-  foreach row $margins {
+  set output_count 0
+  set inputs [lmap row $margins { lindex $row 0 }]
+  foreach row [concat $margins $output_margins] {
     lassign $row name hold setup
-    if {$hold >= $budget_margin || $name in $refused} {
+    set needed [expr {$name in $inputs ? $budget_margin : $output_budget_margin}]
+    if {$hold >= $needed || $name in $refused} {
       continue
     }
     if {$setup - $pad_setup_cost < $budget_margin} {
@@ -106,16 +167,29 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     set pin [get_pins $name]
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
-      -filter "direction == output"] 0]
+    if {[get_property $pin direction] eq "input"} {
+      set loads [list $pin]
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
+        -filter "direction == output"] 0]
+      incr count
+    } else {
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+      set driver $pin
+      incr output_count
+    }
     lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] x y
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    lappend padded [insert_buffer -buffer_cell $hold_buffer -load_pins $pin \
+    if {[get_property $pin direction] ne "input"} {
+      # Beside the output pin itself, not at the tile's origin
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend padded [insert_buffer -buffer_cell $hold_buffer -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name budget_pad -net_name budget_pad]
-    incr count
   }
-  puts "eco: round $round padded $count tile inputs, [llength $refused] refused for setup: $refused"
+  puts "eco: round $round padded $count tile inputs and $output_count tile outputs,\
+    [llength $refused] refused for setup: $refused"
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
@@ -164,4 +238,5 @@ check_placement
 save_stage $stage_dir $top
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 write_margins $stage_dir/tile_inputs.rpt [tile_input_margins]
+write_margins $stage_dir/tile_outputs.rpt [tile_output_margins]
 report_stage $stage_dir eco $flow_corners
