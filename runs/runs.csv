@@ -37,3 +37,6 @@ cluster-08,2026-12-21,720fd8b,cgt_cluster,final,0.000,0.000,0.010,,,33689,,eco s
 cluster-08a,2026-12-21,720fd8b,cgt_cluster,signoff,0.000,0.000,0.010,,226,33689,5371.1,first whole run to reach DRC: FAIL on M7.W.2 at the 1 um straps and on slew at noc_out_data[251] (271.5 ps); every other check passed
 cluster-08b,2026-12-21,cfd7a49,cgt_cluster,signoff,0.000,0.000,0.011,,0,34518,5426.6,0.544 um M7 straps and outputs repaired to 200 ps: SIGNOFF PASS with 29 checks; setup +62.8 ps; 34518 cells over the 34000 ceiling
 flat-03,2026-12-21,cfd7a49,cgt_cluster,flat,0.000,0.000,0.009,,,,,make signoff on both levels' sign-off netlists and parasitics: FLAT CHECK PASS; setup +21.1 ps SS; hold +8.6 ps FF; insertion 578.8 ps; skew 47.8 ps
+cluster-09,2026-12-21,27d55de,cgt_cluster,final,0.000,0.000,0.011,,0,32317,5276.4,hold of tile outputs and port inputs repaired on extracted wires only; 384 tile outputs padded to their budget; delay cells 5875 to 3279
+cluster-09,2026-12-21,27d55de,cgt_cluster,signoff,0.000,0.000,0.011,,0,32317,5276.4,whole run: SIGNOFF PASS with 29 checks; setup +62.9 ps; hold +10.6 ps; 32317 cells within the 34000 ceiling
+flat-04,2026-12-21,27d55de,cgt_cluster,flat,0.000,0.000,0.009,,,,,sign-off netlists and parasitics of tile-12 and cluster-09: FLAT CHECK PASS; setup +21.1 ps SS; hold +8.6 ps FF; insertion 581.1 ps; skew 44.7 ps
