@@ -15,11 +15,14 @@ sequencer, register port and two cluster halo links).
 
 **Both levels are signed off**: the whole sign-off command ended SIGNOFF
 PASS on the routed tile (run tile-12, 27 checks) and on the routed cluster
-top with the tile's views and GDS in it (run cluster-08b, 29 checks, the
-levels check included). Both runs came from one `make signoff` at commit
+top with the tile's views and GDS in it (run cluster-09, 29 checks, the
+levels check included). The tile's run came from `make signoff` at commit
 cfd7a49, which rebuilt both levels from synthesis to GDS on an empty build
-folder and then ran the project's own checks, which all passed (run
-flat-03). The items still open stand in [signoff/pending](signoff/pending)
+folder; the top was then rebuilt with the hold repair of its level
+crossings moved onto extracted wires (commit 27d55de, the tile unchanged)
+and judged again in a whole run of its own. The project's own checks all
+passed on the sign-off netlists and parasitics of those two runs (run
+flat-04). The items still open stand in [signoff/pending](signoff/pending)
 and below.
 
 **RTL freeze** is declared at commit 9f77da3, and rtl/ has not changed
@@ -29,43 +32,44 @@ failing test, named in its commit message.
 The specification's targets against the measured results are shown in the
 following table. Each figure names the run that gave it; runs.csv in
 [runs/](runs/) gives each run's commit, and the run records quote the
-reports. The bench, coverage and mutation figures come from the two
-sign-off runs at commit cfd7a49. Paths through the SRAMs rest on their
-typical-only timing views with a 10% derate, so those figures, and the
-SRAMs' power and drop, are estimates.
+reports. The bench, coverage and mutation figures come from the sign-off
+runs tile-12 and cluster-09 (RTL and bench of commit cfd7a49, unchanged at
+27d55de). Paths through the SRAMs rest on their typical-only timing views
+with a 10% derate, so those figures, and the SRAMs' power and drop, are
+estimates.
 
 | Target | Limit | Measured | Met | Run |
 |---|---|---|---|---|
 | Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +57.3 ps | yes | tile-12 |
 | Tile hold at FF, 8 ps | 0 | +7.6 ps | yes | tile-12 |
-| Cluster top setup at SS, by the tile's views | 1.176 ns | +62.8 ps | yes | cluster-08b |
-| Cluster top hold at FF | 0 | +10.7 ps | yes | cluster-08b |
-| Flat setup at SS, both levels extracted | 0 | +21.1 ps | yes | flat-03 |
-| Flat hold at FF, both levels extracted | 0 | +8.6 ps | yes | flat-03 |
-| Clock insertion, every flop of all tiles and the top | 600 ps | 578.8 ps | yes | flat-03 |
-| Clock skew, same flops | 100 ps | 47.8 ps | yes | flat-03 |
-| Tile port budgets in all eight placements | budget set | least margin 0.4 ps (output hold, FF) | yes | flat-03 |
-| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | flat-03 |
-| Sweep, sustained workload, FMA_PIPES = 2 | 2,048 cycles | 2,048 | yes | cluster-08b |
-| Reduction round trip | 2,048 cycles | 204 | yes | cluster-08b |
-| Iteration | 2,304 cycles (requirement 2,048) | 2,279 | bound yes, requirement no | cluster-08b |
-| SLVT share, each level and in all | 35% | 0% | yes | flat-03 |
-| Static drop, tile plus top, each rail | 3% (1% + 2%) | 0.476% + 0.510% = 0.986% | yes | tile-12, cluster-08b |
-| Power at the workload, cluster with its tiles | none set | 409.6 mW | - | cluster-08b |
+| Cluster top setup at SS, by the tile's views | 1.176 ns | +62.9 ps | yes | cluster-09 |
+| Cluster top hold at FF | 0 | +10.6 ps | yes | cluster-09 |
+| Flat setup at SS, both levels extracted | 0 | +21.1 ps | yes | flat-04 |
+| Flat hold at FF, both levels extracted | 0 | +8.6 ps | yes | flat-04 |
+| Clock insertion, every flop of all tiles and the top | 600 ps | 581.1 ps | yes | flat-04 |
+| Clock skew, same flops | 100 ps | 44.7 ps | yes | flat-04 |
+| Tile port budgets in all eight placements | budget set | least margin 0.4 ps (output hold, FF) | yes | flat-04 |
+| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | flat-04 |
+| Sweep, sustained workload, FMA_PIPES = 2 | 2,048 cycles | 2,048 | yes | cluster-09 |
+| Reduction round trip | 2,048 cycles | 204 | yes | cluster-09 |
+| Iteration | 2,304 cycles (requirement 2,048) | 2,279 | bound yes, requirement no | cluster-09 |
+| SLVT share, each level and in all | 35% | 0% | yes | flat-04 |
+| Static drop, tile plus top, each rail | 3% (1% + 2%) | 0.476% + 0.510% = 0.986% | yes | tile-12, cluster-09 |
+| Power at the workload, cluster with its tiles | none set | 409.6 mW | - | cluster-09 |
 | Tile starting utilization | 54% | 53.7% | yes | tile-07 |
 | Plain channels between tiles | 12 um | 11.792 um | yes | cluster-04 |
-| Routing layers | tile M6, top M7 | M6, M7 | yes | tile-12, cluster-08b |
+| Routing layers | tile M6, top M7 | M6, M7 | yes | tile-12, cluster-09 |
 | Cells, tile (budget 25,000, ceiling 50,000) | 50,000 | 27,577 synthesised, 32,533 placed | ceiling yes, budget no | tile-12 |
-| Cells, top (budget 17,000, ceiling 34,000) | 34,000 | 22,800 synthesised, 34,518 placed | no, 518 over | cluster-08b |
-| Coverage of lines and branches | 90% | 98.9%, 98.4% (tile alone 99.6%, 98.8%) | yes | cluster-08b, tile-12 |
-| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 28, 17 | yes | cluster-08b |
+| Cells, top (budget 17,000, ceiling 34,000) | 34,000 | 22,800 synthesised, 32,317 placed | ceiling yes, budget no | cluster-09 |
+| Coverage of lines and branches | 90% | 98.9%, 98.4% (tile alone 99.6%, 98.8%) | yes | cluster-09, tile-12 |
+| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 28, 17 | yes | cluster-09 |
 | Mutants caught, tile's draw | 85% of 30, 70% of 20 | 26, 15 | yes | tile-12 |
 | DRC and LVS, tile | no marker | passed (DRC on 36 of 180 windows) | yes | tile-12 |
-| DRC and LVS, cluster | no marker | passed (DRC on 372 of 1,860 windows) | yes | cluster-08b |
+| DRC and LVS, cluster | no marker | passed (DRC on 372 of 1,860 windows) | yes | cluster-09 |
 
 The sign-off command's own size limit counts synthesised cells, at most 1.5
 times the specification's setting, and both levels pass it; the placed
-ceiling of twice the budget is judged here, and the top misses it.
+ceiling of twice the budget is judged here, and both levels meet it.
 
 ![routed cluster top, tiles as their abstracts](doc/img/cgt_cluster_final.png)
 
@@ -82,24 +86,27 @@ Closed:
   simulation); the clock trunk and trees within the insertion and skew
   limits; the two fixed latencies.
 - Sign-off: SIGNOFF PASS on both levels, flat timing across both levels in
-  both modes at SS and FF, the four-state reset simulation, the SLVT share
-  and the sum of both levels' drop, all from one `make signoff`.
+  both modes at SS and FF, the four-state reset simulation, the scan shift,
+  the SLVT share and the sum of both levels' drop, each own check also seen
+  to fail on a bad input (`make check-demos`).
 - CI: model tests, lock, design, bench, coverage and mutation checks, the
   tile through global placement with its constraint, equivalence and
   floorplan checks, and the early checks of both levels.
 
 Open:
 
-- The top places 34,518 cells against its ceiling of 34,000. 5,875 are
-  delay cells, 2,751 of them between tile outputs and the spine's registers
-  and 1,366 on port inputs (runs/cluster-08.rst); clocking those registers
-  earlier in the top's tree was not tried. The cluster places about 294,800
-  cells in all against the budget of about 217,000.
 - An iteration takes 2,279 cycles against the requirement's 2,048, because
   every update of a sweep needs the scalars of the sweep before at two FMA
   pipes. The specification's goal of 2,304, which sign-off judges, is met.
-- The thinnest flat margin is 0.4 ps of output hold at FF, at u_tile_4:
-  it passes and leaves no room.
+- Cells are over the budgets, though within the ceilings: the cluster
+  places about 292,600 cells in all (8 x 32,533 + 32,317) against about
+  217,000, mostly scan flops, the delay cells of hold repair (3,279 at the
+  top, 1,208 of them on port inputs; runs/cluster-09.rst) and the links'
+  buffers.
+- The thinnest flat margin is 0.4 ps of tile output hold at FF (u_tile_2,
+  flat-04): it passes and leaves no room. The eco stage keeps 15 ps there
+  on its own extraction, and the views and sign-off's extraction take most
+  of it.
 - Mutation survivors: 4 of the tile's first draw, 5 of its control draw,
   2 and 3 of the cluster's; each is listed with its reason in
   [tb/README.rst](tb/README.rst). Two tile mutants are caught only by the
