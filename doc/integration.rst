@@ -33,11 +33,13 @@ budget set                  the tile's port budgets, in its constraints
 clk enters at the north-west corner of the cluster and reg_clk on the north
 edge. The port budgets of the interface specification count from the mean
 clock arrival over every flop of the cluster, the tiles' flops included, not
-from the clk pin. That mean lies 560.0 ps after the clk pin at SS and
-352.3 ps at FF (run cluster-08, the eco stage's estimate on the layout
-tool's extraction). The top's own registers are clocked about 28 ps earlier
-at SS (532.4 ps), so the top's layout is repaired against the later mean
-(the eco stage of the top's flow).
+from the clk pin. That mean lies 560.1 ps after the clk pin at SS and
+352.9 ps at FF (run cluster-09, the eco stage's estimate on the layout
+tool's extraction). The top's own registers are clocked about 27 ps earlier
+at SS (533.1 ps), so the top's layout is repaired against the later mean
+(the eco stage of the top's flow). The sign-off command, which reads the
+tiles as their views, counts the top's port budgets from the mean at the
+top's own registers; the top meets both.
 
 The chip must therefore clock the registers at the other end of the NoC
 port, the cluster halo links and the reduction link so that their mean
