@@ -12,10 +12,10 @@ cluster-08: eco stage, strap width, output slew, sign-off
 =====
 
 Flat timing of cluster-07 (flat-02) missed by a few ps, because the top's
-flow and sign-off count the port budgets from different clock references.
-The flow sees the tiles as timing views and counts from the mean arrival at
-the top's own registers; sign-off and flat timing see every flop of both
-levels, and their mean lies later. This run adds a stage to the top's flow
+flow and flat timing count the port budgets from different clock
+references. The flow sees the tiles as timing views and counts from the
+mean arrival at the top's own registers, as sign-off does on the top; flat
+timing sees every flop of both levels, and its mean lies later. This run adds a stage to the top's flow
 between routing and the final stage that repairs against the later mean,
 then takes the top through two whole sign-off runs: cluster-08a, which
 failed on DRC and slew, and cluster-08b after the two fixes.
@@ -37,7 +37,8 @@ its wires with the kit's extraction rules, and then:
   setup budget at SS;
 - moves the port delays of the top by the difference between the two means
   (later inputs at SS, earlier outputs at FF), so that the repair sees the
-  ports as sign-off does, then repairs setup and hold with 5 ps of margin
+  ports as flat timing does where that is the tighter, and as sign-off on
+  the top does elsewhere, then repairs setup and hold with 5 ps of margin
   each and holds the outputs to 200 ps of slew;
 - restores the project's constraints and writes its reports.
 

@@ -3,11 +3,11 @@
 # Mean clock arrival over the flops of both levels
 # -----------------------------------------------------------------------------
 
-# Sign-off times the cluster with the tiles' flops in it, so its ports count
-# from the mean arrival over the flops of both levels. The flow sees the tiles
-# as views, and its mean is the top's registers alone, which lie 20 to 30 ps
-# earlier. A tile's flops follow from its clock pin plus the tile's own mean,
-# which its views folder gives for each corner.
+# Flat timing sees the tiles' flops, so there the ports count from the mean
+# arrival over the flops of both levels. The flow, like sign-off, sees the
+# tiles as views, and its mean is the top's registers alone, which lie 20 to
+# 30 ps earlier; the top meets both. A tile's flops follow from its clock pin
+# plus the tile's own mean, which its views folder gives for each corner.
 proc tile_registers {corner} {
   set folder [lindex $::env(BLOCK_VIEWS) 1]
   set in [open $folder/$::tile_master.registers_$corner.rpt]
