@@ -150,7 +150,7 @@ It runs the reference model's tests, the sign-off command's lock, design
 and bench checks and the mutation check of the cluster, the tile through
 global placement with its constraint, equivalence and floorplan checks, and
 the early constraint checks of both levels. It took 18 minutes from a fresh
-clone at commit cd87b2f, beside other runs, at the default of 4 cores on
+clone at commit 48a3e1b (and at cd87b2f), at the default of 4 cores on
 this machine, most of it the mutation check.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the
