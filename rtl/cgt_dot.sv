@@ -6,7 +6,7 @@
 module cgt_dot
   import cgt_tile_pkg::*;
 #(
-  parameter int FMA_PIPES = 2
+  parameter int FMA_PIPES = 3
 ) (
   input  logic                                     clk,
   input  logic                                     rst_n,

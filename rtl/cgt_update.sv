@@ -6,7 +6,7 @@
 module cgt_update
   import cgt_tile_pkg::*;
 #(
-  parameter int FMA_PIPES = 2
+  parameter int FMA_PIPES = 3
 ) (
   input  logic                                     clk,
   // Operand select and result registers hold no state that needs a reset
