@@ -186,52 +186,67 @@ def check_clock(records, judged, problems, where):
     return means, rows, insertion, (skew, earliest[0], latest[0])
 
 
-def check_ports(records, timing, means, entries, mode, judged, problems, where):
+def port_margins(records, timing, means, entries, mode):
+    """Each tile port of one run with its budget, its figures outside the
+    tile and its margins to the budget, in ps. The mean, the budget, the
+    figures and the margins are None where they are missing."""
     period = float(timing["period"][0][0])
     setup_uncertainty, hold_uncertainty = map(float, timing["uncertainty"][0])
+    for tile, port, direction, late, early, reason in records["port"]:
+        mean = means.get(tile)
+        late, early = time_or_none(late), time_or_none(early)
+        limits = budget(entries, port, mode, direction)
+        outside_late = outside_early = None
+        margins = {f"{direction}_setup": None, f"{direction}_hold": None}
+        if mean is not None and limits is not None:
+
+            # Outside figures against the tile's mean arrival, as its budgets count
+            if direction == "in":
+                outside_late = None if late is None else late - mean
+                outside_early = None if early is None else early - mean
+            else:
+                outside_late = None if late is None else period + mean - setup_uncertainty - late
+                outside_early = None if early is None else mean + hold_uncertainty - early
+
+            margins = {
+                f"{direction}_setup": None if outside_late is None else limits[1] - outside_late,
+                f"{direction}_hold": None if outside_early is None else outside_early - limits[0],
+            }
+        yield {"tile": tile, "port": port, "direction": direction, "reason": reason,
+               "mean": mean, "limits": limits, "outside_late": outside_late,
+               "outside_early": outside_early, "margins": margins}
+
+
+def check_ports(records, timing, means, entries, mode, judged, problems, where):
     worst = {}
     untimed = {}
     misses = {}
     seen = set()
-    for tile, port, direction, late, early, reason in records["port"]:
+    for row in port_margins(records, timing, means, entries, mode):
+        tile, port, reason, limits = row["tile"], row["port"], row["reason"], row["limits"]
         seen.add(tile)
-        if tile not in means:
+        if row["mean"] is None:
             problems.append(f"{where}: {tile}/{port} has no mean clock arrival to count from")
             continue
-        mean = means[tile]
-        late, early = time_or_none(late), time_or_none(early)
         if reason != "timed":
             if reason not in UNTIMED_REASONS:
                 if judged:
                     problems.append(f"{where}: {tile}/{port} is not timed ({reason})")
                 continue
             untimed.setdefault(reason, set()).add(port)
-        limits = budget(entries, port, mode, direction)
         if limits is None:
             if reason == "timed" and judged:
                 problems.append(f"{where}: {tile}/{port} has no budget")
             continue
 
-        # Outside figures against the tile's mean arrival, as its budgets count
-        if direction == "in":
-            outside_late = None if late is None else late - mean
-            outside_early = None if early is None else early - mean
-        else:
-            outside_late = None if late is None else period + mean - setup_uncertainty - late
-            outside_early = None if early is None else mean + hold_uncertainty - early
-
-        margins = {
-            f"{direction}_setup": None if outside_late is None else limits[1] - outside_late,
-            f"{direction}_hold": None if outside_early is None else outside_early - limits[0],
-        }
-        for check, margin in margins.items():
+        for check, margin in row["margins"].items():
             if margin is None:
                 continue
             key = (tile, check)
             if key not in worst or margin < worst[key][0]:
                 worst[key] = (margin, port)
             if judged and margin < 0:
-                figure = outside_late if check.endswith("setup") else outside_early
+                figure = row["outside_late"] if check.endswith("setup") else row["outside_early"]
                 limit = limits[1] if check.endswith("setup") else limits[0]
                 key = (tile, port.split("[")[0], check, limit)
                 misses.setdefault(key, []).append((margin, figure, port))
