@@ -40,3 +40,4 @@ flat-03,2026-12-21,cfd7a49,cgt_cluster,flat,0.000,0.000,0.009,,,,,make signoff o
 cluster-09,2026-12-21,27d55de,cgt_cluster,final,0.000,0.000,0.011,,0,32317,5276.4,hold of tile outputs and port inputs repaired on extracted wires only; 384 tile outputs padded to their budget; delay cells 5875 to 3279
 cluster-09,2026-12-21,27d55de,cgt_cluster,signoff,0.000,0.000,0.011,,0,32317,5276.4,whole run: SIGNOFF PASS with 29 checks; setup +62.9 ps; hold +10.6 ps; 32317 cells within the 34000 ceiling
 flat-04,2026-12-21,27d55de,cgt_cluster,flat,0.000,0.000,0.009,,,,,sign-off netlists and parasitics of tile-12 and cluster-09: FLAT CHECK PASS; setup +21.1 ps SS; hold +8.6 ps FF; insertion 581.1 ps; skew 44.7 ps
+gap-01,2026-12-21,27d55de,cgt_cluster,flat,,,,,,,,tile port margins at the eco stage / sign-off views / flat (FMA_PIPES 2): worst hold loss 18.2 ps (psum outputs); margins per class derived
