@@ -442,6 +442,58 @@ output minimum of -30 ps leaves hold to the tile, since the channels hold no
 cells. The scan budgets are the cluster's own (530 ps and 2 ns) plus the wire
 from the south-edge pin to the tile pin and the later clock of the top.
 
+4.6.1 Margins kept at the top's repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's repair pads tile ports to their budgets on the layout tool's own
+extraction, with the tile as its views. Sign-off reads the same layout with
+its own extraction, and flat timing then replaces the views by the tile's
+netlist and parasitics. A margin at the repair can therefore shrink by the
+time flat timing judges it. Each class of tile port keeps the worst loss
+from the repair's figure to flat timing's over every pin of the eight
+tiles, plus an allowance for a rebuilt layout. The losses were measured on
+the signed-off layout at FMA_PIPES = 2. The allowance is the larger of 5 ps and one standard
+deviation of the class's loss, and the sum is rounded up to a whole ps. A
+class whose margin grows in flat timing keeps the allowance alone.
+
+Most of the hold loss on outputs, and the matching gain on inputs, comes
+from the mean clock arrival at the tile's flops, from which a budget
+counts. The tile's views place it 9.5 ps later at FF, and 14 ps later at
+SS, than flat timing finds it. The shift cancels on the halo ports, whose
+paths run between two tiles, and of these the ports between neighbouring
+tiles in a row vary most.
+
+A class is known by the tile pin's name. The losses seen and the margins kept
+are given in the following table, with hold at FF and setup at SS. A negative
+loss is a gain.
+
+==================================================== === ========= ========= ========== ==========
+Class (tile pin names)                               Dir Hold loss Hold kept Setup loss Setup kept
+==================================================== === ========= ========= ========== ==========
+NoC lanes (plane\_\*)                                in  -3.1 ps   5 ps      27.7 ps    34 ps
+halo to the next tile (halo_west\_\*, halo_east\_\*) in  13.9 ps   22 ps     22.6 ps    37 ps
+halo across the spine (halo_spine\_\*)               in  13.0 ps   18 ps     -2.6 ps    6 ps
+scalar broadcast (scalar\_\*)                        in  -5.8 ps   5 ps      22.8 ps    28 ps
+control (ctrl\_\*, rst_n)                            in  -4.5 ps   5 ps      20.1 ps    26 ps
+scan (scan_in, func)                                 in  -16.9 ps  5 ps      29.9 ps    35 ps
+NoC lanes (plane\_\*)                                out 15.3 ps   21 ps     -6.4 ps    5 ps
+halo to the next tile (halo_west\_\*, halo_east\_\*) out 14.5 ps   22 ps     18.8 ps    30 ps
+halo across the spine (halo_spine\_\*)               out 7.1 ps    13 ps     13.7 ps    20 ps
+partial sums (psum\_\*)                              out 18.2 ps   24 ps     -10.8 ps   5 ps
+control (ctrl\_\*)                                   out 16.2 ps   22 ps     -10.0 ps   5 ps
+scan (scan_out, func)                                out 17.8 ps   24 ps     -14.8 ps   11 ps
+==================================================== === ========= ========= ========== ==========
+
+The setup margin is the least that the repair may leave after a pad's delay,
+and a pad that would cut deeper is refused. The far halo port
+(halo_far\_\*) is a boundary in this cluster and is never timed.
+
+Flat timing judges a tile output by every path from its driver. For 119
+partial-sum outputs the worst of these is the hold path back into the tile's
+own psum register, which holds its value, and not the path through the pin.
+The table counts the path through the pin alone, since the top's repair
+cannot change the other.
+
 5 Cluster top
 =============
 
