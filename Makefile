@@ -6,6 +6,7 @@
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 export FLOW_HOME      ?= /opt/orfs/flow
 export THREADS        ?= 4
@@ -604,6 +605,8 @@ help:
 	@echo "  flat-timing        flat timing of both levels in every mode and corner"
 	@echo "  flat-check         tile port budgets, insertion, skew and fixed latencies"
 	@echo "  check-demos        each own check run on a bad input, where it must fail"
+	@echo "hand-off:"
+	@echo "  handoff            GDS, views, netlists, SPEF, SDC, budgets and flat reports  $(BUILD)/handoff"
 	@echo "ci:"
 	@echo "  ci                 model tests, bench, tile flow, equivalence and early checks"
 
