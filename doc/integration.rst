@@ -79,3 +79,57 @@ the stop decision is taken in each cluster from them.
 
 The cluster has 19 scan chains (interface specification, section 1). Scan
 shift runs both clocks at 10 ns with scan_en and scan_mode high.
+
+6 Hand-off folder
+=================
+
+``make handoff`` builds both levels to GDS, runs the whole sign-off command on
+each level when its layout or configuration has changed, runs the flat check
+on the sign-off netlists and parasitics, and then assembles build/handoff.
+The folder holds the files listed in the following table.
+
+=============================== ==============================================
+File                            Content
+=============================== ==============================================
+gds/cgt_cluster.gds             the assembled cluster, filled, with the tile's
+                                GDS in each of the eight instances
+gds/cgt_tile.gds                the tile's own GDS
+abstract/cgt_tile.lef           the tile's abstract
+abstract/cgt_tile_CORNER.lib    the tile's timing views at SS, TT and FF
+netlist/LEVEL.v                 the final netlist of cgt_tile and cgt_cluster
+spef/LEVEL_CORNER.spef          extracted parasitics of each level at SS, TT
+                                and FF
+sdc/LEVEL.MODE.sdc              constraints of each level in func and shift
+budgets/budgets.txt, .csv       the tile's port budgets by group, their
+                                derivation and the worst margin that flat
+                                timing found in each placement
+timing/ports_MODE_CORNER.csv    every tile port of every placement against its
+                                budget
+timing/MODE_SS_setup.txt        worst setup paths of each path group
+timing/MODE_FF_hold.txt         worst hold paths of each path group
+timing/flat_check.rpt           the flat check's summary
+clock/clock.txt                 insertion and skew by tile and top, and the
+                                clock latency of the chip's link registers
+clock/flops_MODE_CORNER.csv     the clock arrival at every flop
+reports/latency.txt             both fixed latencies of every tile
+reports/ir_drop.txt             static drop of both levels and their sum per
+                                rail
+MANIFEST.txt, MANIFEST.csv      size, sha256, commit and origin of each file
+=============================== ==============================================
+
+The netlists and parasitics are those that the sign-off command writes from
+the final DEF of each level, and the flat reports are made from exactly
+these files. The sign-off command extracts one RC corner, so the three SPEF
+files of a level are identical. The constraints source the sign-off
+command's sdc.tcl, whose at_mean_arrival gives the reference for the port
+budgets.
+
+The manifest checks that the GDS, LEF, Liberty and SDC files are those that
+sign-off judged, that the flat runs read the netlists and SPEF of the folder
+and that the cluster GDS holds the tile's GDS and its fill. Assembly fails
+when a source of either sign-off run has changed since the run. With
+HANDOFF_ALLOW_STALE=1 the folder is assembled anyway and the manifest lists
+the changed files.
+
+The cluster's own LEF and Liberty views of section 1 are not built by any
+make target yet, so the folder does not hold them.
