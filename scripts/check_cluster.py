@@ -17,7 +17,7 @@ from check_floorplan import Design, overlaps, read_lef_sizes, read_settings
 # Specification, sections 8.2 and 8.3, and the interface specification,
 # section 1
 DIE_WIDTH_UM = 612.0
-DIE_HEIGHT_UM = 296.0
+DIE_HEIGHT_UM = 324.0
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.2
 SITE_UM = (0.054, 0.27)
@@ -168,18 +168,54 @@ def check_channels(design, sizes, settings, rows, size, problems, figures):
             keepouts.append(box)
     figures["channels_um"] = " ".join(f"{width:.3f}" for width in widths[:TILE_COLUMNS - 1])
 
+    # The clock's entry rows are the one opening, at the north end of the
+    # west margin: a tap at the west end of each row, as far as the tile less
+    # entry_halo.
+    entry = entry_box(design, settings, rows, problems)
     for box in keepouts:
-        if not any(block[0] <= box[0] + 0.001 and block[2] >= box[2] - 0.001
-                   and block[1] <= box[1] + 0.001 and block[3] >= box[3] - 0.001
-                   for block in design.blockages):
+        covering = [block for block in design.blockages if overlaps(block, box)]
+        if entry and overlaps(entry, box):
+            covering.append(entry)
+        covered = sum(area(intersection(block, box)) for block in covering)
+        if covered < area(box) - 1e-3:
             problems.append(f"keep-out at x {box[0]:.3f} to {box[2]:.3f}, y {box[1]:.3f} has no "
-                            f"placement blockage")
+                            f"placement blockage over {area(box) - covered:.3f} um2")
         for name, (master, x, y, orient) in design.components.items():
             if x is None or master == TILE_MASTER or master not in sizes:
                 continue
             cell = [x, y, x + sizes[master][0], y + sizes[master][1]]
+            if entry and area(intersection(cell, entry)) >= area(cell) - 1e-6:
+                continue
             if overlaps(cell, box):
                 problems.append(f"{name} ({master}) lies in the keep-out at x {box[0]:.3f}, y {box[1]:.3f}")
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def intersection(first, second):
+    return [max(first[0], second[0]), max(first[1], second[1]),
+            min(first[2], second[2]), min(first[3], second[3])]
+
+
+def entry_box(design, settings, rows, problems):
+    """The clock entry rows' box, from their taps and the flow's settings."""
+    taps = [(x, y) for name, (master, x, y, orient) in design.components.items()
+            if name.startswith("entry_tap_") and x is not None]
+    expected = int(settings.get("entry_rows", "0"))
+    if len(taps) != expected:
+        problems.append(f"{len(taps)} clock entry rows, the flow sets {expected}")
+        return None
+    if not taps:
+        return None
+    west_tile = rows[1][0]
+    east = west_tile[1] - float(settings.get("entry_halo", "nan"))
+    box = [min(x for x, _ in taps), min(y for _, y in taps), east,
+           max(y for _, y in taps) + SITE_UM[1]]
+    if box[0] > 0.001 or not box[2] > box[0]:
+        problems.append(f"clock entry rows at x {box[0]:.3f} to {box[2]:.3f}, not at the die's west edge")
+    return box
 
 
 def pin_side(design, pin):

@@ -61,10 +61,24 @@ foreach iterm $sinks {
 # Trunk
 # =============================================================================
 
-# The port's wire runs down the west margin, where no row lies, to the entry
-# buffer at the top of the spine's west end. The trunk then runs along the
-# middle of the spine to the middle buffer.
-set net  [clock_buffer clk_entry $entry_cell 2.0 [expr {$spine_high - 1.0}] $clock_net]
+# The entry buffer stands in the entry rows under the port and drives the
+# wire down the west margin to the first trunk buffer at the top of the
+# spine's west end. The trunk then runs along the middle of the spine to the
+# middle buffer.
+set entry_row ""
+foreach row [$block getRows] {
+  if {[string match entry_row_* [$row getName]] && ($entry_row eq ""
+      || [lindex [$row getOrigin] 1] > [lindex [$entry_row getOrigin] 1])} {
+    set entry_row $row
+  }
+}
+if {$entry_row eq ""} {
+  error "no entry rows in the west margin"
+}
+set entry_x [to_um [expr {[lindex [$entry_row getOrigin] 0] + 2 * [[$entry_row getSite] getWidth]}]]
+set entry_y [to_um [lindex [$entry_row getOrigin] 1]]
+set net  [clock_buffer clk_entry $entry_cell $entry_x $entry_y $clock_net]
+set net  [clock_buffer clk_trunk_0 $trunk_cell 2.0 [expr {$spine_high - 1.0}] $net]
 set hops [expr {max(1, int(round(($middle_x - 2.0) / $trunk_step)))}]
 set hop_length [expr {($middle_x - 2.0) / $hops}]
 for {set hop 1} {$hop < $hops} {incr hop} {

@@ -129,6 +129,45 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14.0
 
 # =============================================================================
+# Clock entry rows
+# =============================================================================
+
+# The clock's entry buffer stands at the port, at the north end of the west
+# margin, so that the chip's driver sees the pin alone and not 140 um of
+# trunk. The tap pass cut the margin's rows, so a few are made again there,
+# each with a tap at its west end.
+set entry_west  0
+set entry_east  [expr {[[[lindex $north_tiles 0] getBBox] xMin] - [to_dbu $entry_halo]}]
+set entry_sites [expr {($entry_east - $entry_west) / [$site getWidth]}]
+set entry_high  [[$block getCoreArea] yMax]
+set entry_low   [expr {$entry_high - $entry_rows * [$site getHeight]}]
+set entry_east  [expr {$entry_west + $entry_sites * [$site getWidth]}]
+# The tiles and the cut margins leave no row at these heights, so each row's
+# orientation follows the alternation of the spine's rows.
+set row_height_dbu [$site getHeight]
+set reference [lindex [$block getRows] 0]
+set reference_y [lindex [$reference getOrigin] 1]
+set reference_orient [$reference getOrient]
+set other_orient [expr {$reference_orient eq "R0" ? "MX" : "R0"}]
+set entry_orients {}
+for {set y $entry_low} {$y < $entry_high} {incr y $row_height_dbu} {
+  set steps [expr {($y - $reference_y) / $row_height_dbu}]
+  if {($y - $reference_y) % $row_height_dbu} {
+    error "entry row at [to_um $y] um is off the row grid"
+  }
+  dict set entry_orients $y [expr {$steps % 2 ? $other_orient : $reference_orient}]
+}
+set tap_master [[ord::get_db] findMaster $tap_cell]
+dict for {y orient} $entry_orients {
+  odb::dbRow_create $block entry_row_$y $site $entry_west $y $orient HORIZONTAL \
+    $entry_sites [$site getWidth]
+  set tap [odb::dbInst_create $block $tap_master entry_tap_$y]
+  $tap setOrient $orient
+  $tap setLocation $entry_west $y
+  $tap setPlacementStatus FIRM
+}
+
+# =============================================================================
 # Keep-outs
 # =============================================================================
 
@@ -147,6 +186,23 @@ foreach row [list $south_tiles $north_tiles] {
     set x [[$tile getBBox] xMax]
   }
   hard_blockage $x $low [to_dbu $die_width] $high
+}
+
+# The entry rows are the one opening in the west margin. No link crosses
+# there, since the tile's west pins lie in the middle of its datapath band.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMin] == 0 && [$box yMin] < $entry_high && [$box yMax] > $entry_low} {
+    set box_low  [$box yMin]
+    set box_high [$box yMax]
+    set box_east [$box xMax]
+    odb::dbBlockage_destroy $blockage
+    hard_blockage 0 $box_low $box_east $entry_low
+    if {$box_high > $entry_high} {
+      hard_blockage 0 $entry_high $box_east $box_high
+    }
+    hard_blockage $entry_east $entry_low $box_east [expr {min($box_high, $entry_high)}]
+  }
 }
 
 # =============================================================================

@@ -36,6 +36,11 @@ if {$step eq "global"} {
   set reg_outputs  [lmap chain $reg_chains { string cat "scan_out\[$chain\]" }]
   scan_stitch clk $core_inputs $core_outputs
   scan_stitch reg_clk $reg_inputs $reg_outputs
+
+  # The placer's timing buffers on the north edge's long nets can land in the
+  # channels, so the cells are made legal before the checks of every landing
+  # read the stage.
+  detailed_placement
   estimate_parasitics -placement
 
   save_stage $stage_dir $top

@@ -64,13 +64,18 @@ proc virtual_tree {} {
 
 # Two rows of four tiles about a spine, south row R0 and north row MX.
 set die_width       612.0
-set die_height      296.0
+set die_height      324.0
 set tile_columns    4
 set south_margin    4.32
 set spine_height    50.0
 set max_channel     12.0
 set tap_distance    25
 set stage_band      8.0
+
+# Rows for the clock's entry buffer in the north end of the west margin, and
+# their distance from the tile
+set entry_rows      6
+set entry_halo      1.0
 
 # =============================================================================
 # Power grid
@@ -109,7 +114,7 @@ proc free_reg_clk_enable {} {
 # Clock tree
 # =============================================================================
 
-# The trunk runs from the entry buffer at the west end of the spine to its
+# The trunk runs from its first buffer at the west end of the spine to its
 # middle in hops of about trunk_step, and the tile tree from there to the
 # tile pins. Their wires are three times as wide and as far apart as the
 # layer's own, which cuts the wire delay of a 150 um hop from about 35 to
