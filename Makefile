@@ -203,10 +203,11 @@ ci-tile: $(TILE)/global/checks_func.rpt $(TILE)/global/checks_shift.rpt \
 # Abstract for the cluster
 # -----------------------------------------------------------------------------
 
-# The views come from the routed tile, so that they carry its clock tree:
-# from the placed one the clock pin loads every flop. Another stage can be
-# named, such as place for a first look.
-TILE_ABSTRACT_FROM ?= route
+# The views come from the final tile on its extracted wires, so that they
+# carry its clock tree as flat timing sees it. From the placed tile the clock
+# pin would load every flop. Another stage can be named, such as place for a
+# first look.
+TILE_ABSTRACT_FROM ?= final
 
 $(TILE)/abstract/cgt_tile.abstract.sdc: $(TILE_FUNC)
 	@mkdir -p $(@D)

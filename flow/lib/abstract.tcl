@@ -15,9 +15,15 @@ file mkdir $directory
 # Behind a clock tree the view carries the tree's latency, and its port
 # budgets count from the tree's mean arrival.
 set stage $::env(ABSTRACT_STAGE)
-set ::clock_tree_built [expr {$stage in {cts route eco}}]
+set ::clock_tree_built [expr {$stage in {cts route eco final}}]
 open_stage $corner $::env(ABSTRACT_DATABASE) $::env(ABSTRACT_SDC)
-if {$stage in {route eco}} {
+
+# A routed block's views come from its extracted wires. From global-route
+# estimates the tile's mean register arrival read 9.5 ps later at FF than
+# flat timing found it, which moved every port margin at the top by as much.
+if {$stage eq "final"} {
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+} elseif {$stage in {route eco}} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
