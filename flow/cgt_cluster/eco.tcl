@@ -84,10 +84,25 @@ proc tile_input_margins {} {
 # Until the eco stage the top repairs hold on the tile's views alone, so a
 # tile output can come short of the first. Its margin is measured at the pin
 # from the required times of the paths behind it.
-# Flat timing reads these margins about 6 ps tighter than the views do here
-# (mean over every tile output of the layout before this padding, 9 ps at
-# the outputs that then missed), so outputs keep 15 ps where inputs keep 5.
-set output_budget_margin 15.0
+# Each class of tile pin keeps the hold margin that the specification
+# derives from the worst loss between this stage's margins and flat timing's
+# (section 4.6, margins kept at the top's repair). The first pattern that
+# matches the tile's port name gives it.
+set hold_margins {
+  input  {halo_west_* 22.0 halo_east_* 22.0 halo_spine_* 18.0 plane_* 12.0
+          scalar_* 10.0 ctrl_* 10.0 rst_n 10.0 scan_* 5.0}
+  output {halo_west_* 22.0 halo_east_* 22.0 halo_spine_* 13.0 plane_* 21.0
+          psum_* 24.0 ctrl_* 22.0 scan_* 24.0}
+}
+
+proc hold_margin {port direction} {
+  foreach {pattern margin} [dict get $::hold_margins $direction] {
+    if {[string match $pattern $port]} {
+      return $margin
+    }
+  }
+  error "no hold margin for tile $direction $port"
+}
 set clock_period      1176.0
 set hold_uncertainty  8.0
 set setup_uncertainty 35.0
@@ -155,10 +170,10 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set count 0
   set output_count 0
-  set inputs [lmap row $margins { lindex $row 0 }]
   foreach row [concat $margins $output_margins] {
     lassign $row name hold setup
-    set needed [expr {$name in $inputs ? $budget_margin : $output_budget_margin}]
+    set pin [get_pins $name]
+    set needed [hold_margin [get_property $pin lib_pin_name] [get_property $pin direction]]
     if {$hold >= $needed || $name in $refused} {
       continue
     }
@@ -166,7 +181,6 @@ for {set round 1} {$round <= 2} {incr round} {
       lappend refused $name
       continue
     }
-    set pin [get_pins $name]
     if {[get_property $pin direction] eq "input"} {
       set loads [list $pin]
       set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] \
