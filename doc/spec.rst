@@ -65,10 +65,11 @@ Step Operation                       Unit
 9    d_l = fma(w', r', d_l)          FMA
 ==== =============================== =============
 
-Steps 2 to 9 are eight FMA operations a point. With FMA_PIPES = 2 a point
-issues every 4 cycles, so the 512 points of a tile take 2,048 cycles. The
-stencil always reads the values of w from before the sweep, including those
-of the neighbouring points that the sweep has already updated.
+Steps 2 to 9 are eight FMA operations a point. With FMA_PIPES = 3 a word of
+two points issues every 7 cycles, so the 256 words of a tile take 1,792
+cycles. The stencil always reads the values of w from before the sweep,
+including those of the neighbouring points that the sweep has already
+updated.
 
 2.2 Sweep kinds
 ---------------
@@ -264,15 +265,16 @@ which leaves the single port idle six cycles in eight.
 4.2 Sweep engine
 ----------------
 
-cgt_sweep_ctrl issues one point every 8 / FMA_PIPES cycles (4 at the chosen
-FMA_PIPES = 2). A read front runs ahead of the updates. It reads the stencil
-plane one row ahead into the line buffer (cgt_line_buffer), which holds the
-old values of the two rows around the current row and the incoming row, and
-reads the other planes for the point pair being updated. The stencil
-(cgt_stencil) forms q on one pipelined adder, four adds a point. The FMA
-pipes (cgt_fma, latency 6) run the eight operations of each point on a fixed
-slot schedule, and cgt_dot keeps the two lanes of each sum and the
-partial-sum register.
+cgt_sweep_ctrl issues one word of two points every word period (7 cycles at
+the chosen FMA_PIPES = 3). A read front runs ahead of the updates. It reads
+the stencil plane one row ahead into the line buffer (cgt_line_buffer),
+which holds the old values of the two rows around the current row and the
+incoming row, and reads the other planes for the point pair being updated.
+The stencil (cgt_stencil) forms q with four adds a point, on two pipelined
+adders at three pipes, one for each point of a word. The FMA pipes
+(cgt_fma, latency 6) run the eight operations of each point on a fixed slot
+schedule, and cgt_dot keeps the two lanes of each sum and the partial-sum
+register.
 
 A sweep of kind ITERATE starts its read front at ctrl_start and holds its
 first update until the scalar registers have been loaded (scalar_valid). The
@@ -695,32 +697,47 @@ The cell budget is about 25,000 a tile and 17,000 at the top, so about
 217,000 cells with 56 SRAMs as placed. The specification's ceilings are
 twice these. FMA_PIPES is set within 1 to 3 from the placed count.
 
-9.2 Scalar gap
---------------
+9.2 Iteration time
+------------------
 
-The iteration is the sweep plus the scalar gap. The gap is planned at
-FMA_PIPES = 2 with the testbench's stand-in for the chip reduction network,
-which answers after 64 cycles, as the following table shows.
+The iteration is the sweep plus the scalar gap. At FMA_PIPES = 3 the sweep
+takes 1,792 cycles. The gap of the testbench's workload, with the stand-in
+for the chip reduction network answering after 64 cycles, is made up as the
+following table shows.
 
 ================================================ ======
 Part                                             Cycles
 ================================================ ======
-tile drain after the last issue, lane merge      34
+tile drain after the sweep, lane merge           26
 partial-sum register to the collector            3
 collector tree and link register                 25
 chip reduction network (testbench stand-in)      64
+reduction input register to the scalar unit      2
 scalar unit, one reciprocal on the critical path 106
-broadcast to the scalar registers                3
-restart of the update stream                     2
-total                                            237
+broadcast to the scalar registers, first issue   3
+total                                            229
 ================================================ ======
 
 The scalar unit's critical chain is 15 dependent FMA operations. Each
 issues 7 cycles after the one it depends on, because the FMA registers both
 its operands and its result, so the chain takes 105 cycles and the result
-register one more. An iteration therefore takes about 2,285 cycles, against
-a bound of 2,304. The requirement of 2,048 cycles an iteration is not met at
-FMA_PIPES = 2, because every update of a sweep needs the scalars of the
-sweep before. FMA_PIPES = 3 would give about 2,030 cycles (a 1,792-cycle
-sweep) for about 6,800 more cells a tile. The reduction round trip stays
-within one sweep.
+register one more. An iteration therefore takes 2,021 cycles, and the
+reduction round trip from the last partial-sum register to the last scalar
+register takes 204, of which 140 are inside the cluster.
+
+Every part of the gap lies on one dependent path. The first update of a
+sweep needs a and b, and these need the sums of every point of the sweep
+before, so only the read front of the next sweep runs during the gap. For a
+chip network whose round trip is L cycles the iteration is 1,957 + L cycles.
+The requirement of 2,048 cycles an iteration is met up to L = 91, which
+leaves 27 cycles of margin at the stand-in's 64. Beyond 91 each cycle of
+network latency adds one cycle to the iteration. A network whose latency
+varies is held to its longest round trip, because the iteration is measured
+as the worst over the sweeps of a solve.
+
+Two changes could add margin, and neither is part of this specification. A
+word period of 6 cycles at three pipes, with four lanes a sum in place of
+two and a new fixed order of the tile partial sums, would shorten the sweep
+to 1,536 cycles and the iteration by about 250 cycles. Shortening the
+scalar unit's chain by a new operation sequence would save 35 to 55
+cycles (run margin-01).
