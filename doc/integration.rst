@@ -74,13 +74,29 @@ ITERATE sweep of every cluster and must answer each cluster with one flit of
 the global sums on red_rx. Every cluster must receive the same sums, because
 the stop decision is taken in each cluster from them.
 
-5 Scan
+5 Reduction network latency
+===========================
+
+An iteration of a solve is the cluster's sweep of 1,792 cycles plus the
+scalar gap. The gap holds the round trip of the chip reduction network, L
+cycles from the cycle in which red_tx_valid is high to the cycle in which
+red_rx_valid is high, and 165 cycles inside the cluster. An iteration
+therefore takes 1,957 + L cycles. Where L varies from sweep to sweep, the
+longest round trip sets the iteration.
+
+The requirement of 2,048 cycles an iteration holds for a round trip of at
+most 91 cycles. Each cycle beyond 91 adds one cycle to the iteration, so
+a round trip of 128 cycles gives 2,085 cycles an iteration and one of 256
+gives 2,213. The figures were measured with the testbench's stand-in for the
+network (run margin-01).
+
+6 Scan
 ======
 
 The cluster has 19 scan chains (interface specification, section 1). Scan
 shift runs both clocks at 10 ns with scan_en and scan_mode high.
 
-6 Hand-off folder
+7 Hand-off folder
 =================
 
 ``make handoff`` builds both levels to GDS, runs the whole sign-off command on
