@@ -145,9 +145,9 @@ compared in the following table.
 ==== ======== ============================== ========================= ==========
 Opt. Gain     Cells, area                    Risk and change           Decision
 ==== ======== ============================== ========================= ==========
-a    about    128 lane flops, selects and    new order of the tile     adopt,
-     250      merge steps: 300 to 500 a      sums (model, section 3.3, after
-     cycles   tile (1 to 1.5%), about 60 um2 all expected values);     review
+a    about    128 lane flops, selects and    new order of the tile     not now,
+     250      merge steps: 300 to 500 a      sums (model, section 3.3, first if
+     cycles   tile (1 to 1.5%), about 60 um2 all expected values);     L > 91
               a tile, 2,400 to 4,000 in the  plane reads closer to
               cluster                        first use; pipes busy 16
                                              of 18 slots, so datapath
@@ -178,15 +178,19 @@ iteration 75 sqrt(g/g0) agreed within 1% in all of them.
 5 Decision
 ==========
 
-Option a is taken as the next change of the architecture, to be reviewed
-before any RTL, model or specification change. It is the only option whose
-gain is of the order of the network's own latency. A chip tree of five
-levels over 32 clusters at the collector's pace, three levels of adds in
-25 cycles, uses about 40 of the 91 cycles on adds alone, before any link
-register or wire on the way up and down. Its cost is about 1% of the tile's
-cells and no new logic in any stage. The tile must be laid out and signed
-off at three pipes in any case, so the change costs no extra sign-off if it
-lands first.
+Option a is not taken in this release. It is the only option whose gain is
+of the order of the network's own latency, and its cell cost is about 1% of
+the tile's: a chip tree of five levels over 32 clusters at the collector's
+pace, three levels of adds in 25 cycles, uses about 40 of the 91 cycles on
+adds alone. Against that, the requirement of 2,048 cycles an iteration is
+met with the stand-in network and leaves 27 cycles, so the option buys
+margin for a network that is not yet known. It moves every schedule of the
+sweep engine, of which only the FMA slots, the lane spacing and the stencil
+slots were worked out here, and it changes the tile's fixed summation order
+and so every expected value of the model. As a change of the architecture it
+also needs a design review before any RTL is written. It is the first
+change to make if the chip's reduction round trip is found to exceed 91
+cycles.
 
 Option b is kept in reserve. Its first form gains 35 cycles with no new
 range hazard and changes the top alone, so it would serve a network whose
