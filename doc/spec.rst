@@ -624,12 +624,17 @@ sharing a pin channel of 8 um kept free of cells::
 
 Starting utilization counts the cell area of the netlist at the floorplan,
 after the scan flops have replaced the plain ones, with the taps and the
-seven macros, over the core. At FMA_PIPES = 2 the netlist holds about
-25,000 cells and 6,700 flops. At the planned 132 x 109 um it started at 63%,
-because the scan flops and the synthesised datapath are larger than the
-plan's estimate. The tile is therefore 142 x 119 um::
+seven macros, over the core. At FMA_PIPES = 3 the netlist holds 35,444 cells
+and 7,666 flops, 5,671.5 um2 with the taps, beside 4,447.5 um2 of SRAMs. The
+SRAM row and the far-edge strip fix the width at 142 um, so the height
+follows from 54%::
 
-   utilization = 63.0% x (132 x 109) / (142 x 119)  =  53.6%
+   height = (5,671.5 + 4,447.5) / (0.54 x 142)  =  132.0 um, rounded to 133 um
+
+The tile is therefore 142 x 133 um and starts at 54.0% of its 18,858.8 um2
+core. The outline goal holds the routed tile to the same rule, with its
+final cell area in place of the starting one, so that the outline is never
+larger than its cells and macros at 54%.
 
 The extra width leaves a strip of 17.5 um east of the SRAM row, which holds
 the far-edge pins and the far port's registers, and the extra height widens
@@ -643,16 +648,22 @@ the channels.
 8.2 Cluster
 -----------
 
-The cluster is 612 x 296 um, close to 2:1::
+The cluster is 612 x 324 um, a width of 1.89 times its height::
 
    width  = 4 x 142 + 3 x 12 (channels) + 2 x 4 (margins)  = 612 um
-   height = 2 x 119 + 50 (spine) + 2 x 4 (margins)          = 296 um
+   height = 2 x 133 + 50 (spine) + 2 x 4 (margins)          = 324 um
 
-Channels (11.792 um) and margins are rounded in the floorplan so that the
-tile origins lie on 0.432 um in x and the south row's on 2.16 um in y. A
-119 um tile mirrored about the x axis cannot have both its origin and its M4
-pins on the 48 nm track grid, so the north row stands where its pins lie on
-the top's tracks, 16 nm above that grid. The spine is 49.5 um high.
+The width is set by the tile and the channels, so the taller tile at three
+FMA pipes lowers the ratio from 2.07 to 1.89, within the outline goal of 1.8
+to 2.2. Channels (11.792 um) and margins are rounded in the floorplan so
+that the tile origins lie on 0.432 um in x and the south row's on 2.16 um in
+y. A mirrored tile cannot have both its origin and its M4 pins on the 48 nm
+track grid, so the north row stands where its pins lie on the top's tracks,
+16 nm above that grid. The spine is 50.6 um high.
+
+The margins hold no cells, except six rows at the north end of the west
+margin, 3.3 um wide, which hold the clock's entry buffer under the clk pin
+(section 8.3) with a tap in each row. No link crosses the margin there.
 
 South tiles are placed R0 and north tiles MX, so every spine edge faces the
 spine. The spine holds, from west to east, the west halo link and the
@@ -693,9 +704,27 @@ the cells' power.
 9.1 Cells
 ---------
 
-The cell budget is about 25,000 a tile and 17,000 at the top, so about
-217,000 cells with 56 SRAMs as placed. The specification's ceilings are
-twice these. FMA_PIPES is set within 1 to 3 from the placed count.
+The plan's cell budget was about 25,000 a tile and 17,000 at the top, so
+about 217,000 cells with 56 SRAMs as placed, and the specification's
+ceilings are twice these. FMA_PIPES is set within 1 to 3. At two pipes no
+design reaches an iteration of 2,048 cycles (section 9.2), so the tile has
+three, and the measured counts replace the plan's, as the following table
+shows. The counts at two pipes are those of the runs tile-12 and cluster-09,
+which stay the record of the planned-size configuration.
+
+========================== =========== =========== ========== ==========
+Level                      Synthesised Placed      Ceiling    Plan
+========================== =========== =========== ========== ==========
+tile, FMA_PIPES = 2        27,577      32,533      50,000     25,000
+tile, FMA_PIPES = 3        35,451      40,634      50,000     ..
+cluster top                22,767      32,202      34,000     17,000
+cluster in all, 3 pipes    306,375     357,274     434,000    217,000
+========================== =========== =========== ========== ==========
+
+The third pipe adds an FMA and a second stencil adder, which with their
+operand registers and scan flops make about 7,900 cells a tile. The plan's
+estimate held neither the scan flops, a sixth of the tile's cells, nor the
+hold delay cells and link buffers that the top needs at its ports.
 
 9.2 Iteration time
 ------------------
