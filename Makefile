@@ -520,9 +520,12 @@ signoff-inputs: tile-synth tile-final tile-abstract cluster-synth cluster-final
 # Every level from its sources to GDS, then the sign-off command on each level,
 # the tile first because the cluster reads its run, then the project's own
 # checks. Each step runs even when one before it fails, and the target fails
-# if any did.
+# if any did. The runs' input stamps are written first, so that make handoff
+# takes these runs as current.
 signoff: signoff-inputs
 	@status=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/cgt_tile.inputs.md5 \
+	  $(SIGNOFF_OUT)/cgt_cluster.inputs.md5 || status=1; \
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgt_tile.toml || status=1; \
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgt_cluster.toml || status=1; \
 	$(MAKE) -k reset-sim scan-sim slvt-share ir-sum flat-check || status=1; \
