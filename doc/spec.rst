@@ -444,6 +444,14 @@ output minimum of -30 ps leaves hold to the tile, since the channels hold no
 cells. The scan budgets are the cluster's own (530 ps and 2 ns) plus the wire
 from the south-edge pin to the tile pin and the later clock of the top.
 
+The set was derived again for the 142 x 133 um tile. Every spine port lies
+on the tile's spine edge, whose length and distance from the spine did not
+change, and the spine keeps its height, so the longest spine wire is still
+about 150 um. The west and east halo pins moved with the datapath band but
+still face each other across the 12 um channels, and the far port stays a
+boundary. The budgets are therefore unchanged, and flat timing judges them
+in all eight placements.
+
 4.6.1 Margins kept at the top's repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
