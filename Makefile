@@ -436,6 +436,33 @@ $(CLUSTER)/final/cgt_cluster.gds: $(CLUSTER)/final/cgt_cluster.odb $(TILE)/final
 	  --gds $(TILE)/final/cgt_tile.gds $(KIT_GDS) --allow-empty '$(KIT_EMPTY)' --out $@)
 
 # -----------------------------------------------------------------------------
+# Abstract for the chip
+# -----------------------------------------------------------------------------
+
+# The cluster's views come from its final database on extracted wires, with
+# the tiles read as their own views, as in the cluster's flow. As for the
+# tile, the constraints lose their driving cells, which would otherwise be
+# counted into every arc of the views.
+$(CLUSTER)/abstract/cgt_cluster.abstract.sdc: $(CLUSTER_FUNC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(CLUSTER)/abstract/inputs.md5: $(CLUSTER)/final/cgt_cluster.odb \
+    $(CLUSTER)/abstract/cgt_cluster.abstract.sdc $(TILE_VIEW_FILES) flow/lib/abstract.tcl \
+    $(FLOW_CORE) FORCE
+	$(write_stamp)
+
+$(CLUSTER)/abstract/cgt_cluster_%.lib: $(CLUSTER)/abstract/inputs.md5
+	$(call logged,$(CLUSTER)/abstract/abstract_$*.log,$(CLUSTER_ENV) ABSTRACT_CORNER=$* \
+	  ABSTRACT_TOP=cgt_cluster ABSTRACT_DATABASE=$(CLUSTER)/final/cgt_cluster.odb \
+	  ABSTRACT_SDC=$(CLUSTER)/abstract/cgt_cluster.abstract.sdc \
+	  ABSTRACT_DIR=$(CLUSTER)/abstract ABSTRACT_LEF=$(if $(filter SS,$*),1,0) \
+	  ABSTRACT_STAGE=final $(LAYOUT_RUN) flow/lib/abstract.tcl)
+
+$(CLUSTER)/abstract/cgt_cluster.lef: $(CLUSTER)/abstract/cgt_cluster_SS.lib
+	@test -f $@
+
+# -----------------------------------------------------------------------------
 # Checks of every landing
 # -----------------------------------------------------------------------------
 
@@ -494,13 +521,16 @@ cluster-cts:       $(CLUSTER)/cts/cgt_cluster.odb
 cluster-route:     $(CLUSTER)/route/cgt_cluster.odb
 cluster-eco:       $(CLUSTER)/eco/cgt_cluster.odb
 cluster-final:     $(CLUSTER)/final/cgt_cluster.odb $(CLUSTER)/final/cgt_cluster.gds
+cluster-abstract:  $(CLUSTER)/abstract/cgt_cluster.lef $(CLUSTER)/abstract/cgt_cluster_SS.lib \
+                   $(CLUSTER)/abstract/cgt_cluster_TT.lib $(CLUSTER)/abstract/cgt_cluster_FF.lib
 cluster-picture:   $(PICTURES)/cgt_cluster_placed.png $(PICTURES)/cgt_cluster_final.png
 
 cluster-clean:
 	rm -rf $(CLUSTER)
 
 .PHONY: ci-cluster cluster-synth cluster-floorplan cluster-global cluster-place cluster-report \
-        cluster-groute cluster-cts cluster-route cluster-eco cluster-final cluster-picture cluster-clean
+        cluster-groute cluster-cts cluster-route cluster-eco cluster-final cluster-abstract \
+        cluster-picture cluster-clean
 
 # =============================================================================
 # Sign-off inputs
@@ -596,6 +626,7 @@ help:
 	@echo "  cluster-route      global and detailed route, fill"
 	@echo "  cluster-eco        tile input padding and repair on extracted wires"
 	@echo "  cluster-final      final database, DEF, netlist and GDS with the tile's  $(CLUSTER)/final"
+	@echo "  cluster-abstract   LEF and Liberty at SS, TT and FF for the chip  $(CLUSTER)/abstract"
 	@echo "  cluster-picture    $(PICTURES)/cgt_cluster_placed.png, cgt_cluster_final.png"
 	@echo "  ci-cluster         checks of every landing, through global placement"
 	@echo "sign-off:"

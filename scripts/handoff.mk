@@ -59,6 +59,9 @@ $(HANDOFF)/gds/cgt_cluster.gds: $(HANDOFF_CLUSTER)/final/cgt_cluster.gds
 $(HANDOFF)/abstract/%: $(HANDOFF_TILE)/abstract/%
 	$(call handoff_copy,$<)
 
+$(HANDOFF)/abstract/cgt_cluster%: $(HANDOFF_CLUSTER)/abstract/cgt_cluster%
+	$(call handoff_copy,$<)
+
 # The netlists are those that sign-off writes from the final DEF, which the
 # flat runs read with the parasitics. They hold the connections of the
 # flow's own netlists, with pins and declarations in another order.
@@ -78,6 +81,8 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 
 HANDOFF_DESIGN := $(addprefix $(HANDOFF)/,gds/cgt_tile.gds gds/cgt_cluster.gds \
   abstract/cgt_tile.lef abstract/cgt_tile_SS.lib abstract/cgt_tile_TT.lib abstract/cgt_tile_FF.lib \
+  abstract/cgt_cluster.lef abstract/cgt_cluster_SS.lib abstract/cgt_cluster_TT.lib \
+  abstract/cgt_cluster_FF.lib \
   netlist/cgt_tile.v netlist/cgt_cluster.v \
   $(foreach level,cgt_tile cgt_cluster,$(foreach corner,SS TT FF,spef/$(level)_$(corner).spef)) \
   $(foreach level,cgt_tile cgt_cluster,$(foreach mode,func shift,sdc/$(level).$(mode).sdc)))
@@ -145,6 +150,7 @@ HANDOFF_REPORTS := $(HANDOFF_BUDGETS) $(HANDOFF_CLOCK) $(HANDOFF)/reports/latenc
 HANDOFF_ORIGINS = \
   --origin 'gds/cgt_tile.gds|tile-final|final, streamed from the final DEF|$(HANDOFF_TILE)/final/cgt_tile.gds' \
   --origin 'gds/cgt_cluster.gds|cluster-final|final, streamed with the tile GDS|$(HANDOFF_CLUSTER)/final/cgt_cluster.gds' \
+  --origin 'abstract/cgt_cluster*|cluster-abstract|abstract of the final stage|$(HANDOFF_CLUSTER)/abstract/cgt_cluster{stem}' \
   --origin 'abstract/*|tile-abstract|abstract of the $(TILE_ABSTRACT_FROM) stage|$(HANDOFF_TILE)/abstract/{stem}' \
   --origin 'netlist/*.v|$(SIGNOFF_OUT)/{stem}/report.json|sign-off export of the final DEF|$(SIGNOFF_OUT)/{stem}/layout/final.v' \
   --origin 'spef/cgt_tile_*.spef|$(SIGNOFF_OUT)/cgt_tile/report.json|sign-off extraction of the final DEF|$(SIGNOFF_OUT)/cgt_tile/parasitics/{stem}.spef' \
@@ -163,7 +169,7 @@ HANDOFF_ORIGINS = \
 $(HANDOFF)/MANIFEST.txt $(HANDOFF)/MANIFEST.csv &: $(HANDOFF_DESIGN) $(HANDOFF_REPORTS) \
     scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) $(HANDOFF_ORIGINS) \
-	  --judged 'gds/*' 'abstract/*' 'sdc/*' \
+	  --judged 'gds/*' 'abstract/cgt_tile*' 'sdc/*' \
 	  --signoff $(SIGNOFF_OUT)/cgt_tile/report.json $(SIGNOFF_OUT)/cgt_cluster/report.json \
 	  --flat $(addprefix $(FLAT)/,$(FLAT_RUNS)) $(if $(filter 1,$(HANDOFF_ALLOW_STALE)),--allow-stale)
 
@@ -174,7 +180,7 @@ $(HANDOFF)/MANIFEST.txt $(HANDOFF)/MANIFEST.csv &: $(HANDOFF_DESIGN) $(HANDOFF_R
 # The flat check is run by a second make, because flat.mk chooses the
 # sign-off netlists and parasitics when it is read, and only once both
 # sign-off runs have left them.
-handoff: tile-final tile-abstract cluster-final $(SIGNOFF_OUT)/cgt_tile/report.json \
+handoff: tile-final tile-abstract cluster-final cluster-abstract $(SIGNOFF_OUT)/cgt_tile/report.json \
     $(SIGNOFF_OUT)/cgt_cluster/report.json
 	@$(MAKE) --no-print-directory handoff-folder
 
