@@ -118,6 +118,21 @@ $(HANDOFF)/reports/ir_drop.txt: $(IR_REPORTS) scripts/ir_sum.py
 	@python3 scripts/ir_sum.py $(IR_REPORTS) >> $@.new || (cat $@.new; exit 1)
 	@mv $@.new $@
 
+# Pins by edge with their budgets, from the final DEF. doc-pins writes the
+# same table into the integration notes.
+PIN_TABLE = python3 scripts/pin_table.py --def $(HANDOFF_CLUSTER)/final/cgt_cluster.def \
+  --sdc constraints/cgt_cluster.func.sdc constraints/cgt_cluster.shift.sdc \
+  --limits signoff/cgt_cluster.limits.toml
+
+$(HANDOFF)/reports/pins.txt $(HANDOFF)/reports/pins.csv &: $(HANDOFF_CLUSTER)/final/cgt_cluster.def \
+    scripts/pin_table.py constraints/cgt_cluster.func.sdc constraints/cgt_cluster.shift.sdc \
+    signoff/cgt_cluster.limits.toml
+	$(PIN_TABLE) --text $(HANDOFF)/reports/pins.txt --csv $(HANDOFF)/reports/pins.csv
+
+# The DEF is not a prerequisite, so that the notes never rebuild a stage.
+doc-pins:
+	$(PIN_TABLE) --doc doc/integration.rst
+
 # Path reports of the flat runs, setup at SS and hold at FF
 HANDOFF_SETUP_RUNS := func_SS shift_SS
 HANDOFF_HOLD_RUNS  := func_FF shift_FF
@@ -138,6 +153,7 @@ $(HANDOFF)/timing/flat_check.rpt: flat-check
 	  cat $(FLAT)/summary.rpt; } > $@
 
 HANDOFF_REPORTS := $(HANDOFF_BUDGETS) $(HANDOFF_CLOCK) $(HANDOFF)/reports/latency.txt \
+  $(HANDOFF)/reports/pins.txt $(HANDOFF)/reports/pins.csv \
   $(HANDOFF)/reports/ir_drop.txt $(HANDOFF)/timing/flat_check.rpt \
   $(foreach run,$(HANDOFF_SETUP_RUNS),$(HANDOFF)/timing/$(run)_setup.txt) \
   $(foreach run,$(HANDOFF_HOLD_RUNS),$(HANDOFF)/timing/$(run)_hold.txt)
@@ -164,7 +180,8 @@ HANDOFF_ORIGINS = \
   --origin 'clock/clock.txt|handoff|flat timing, by handoff_clock.py|' \
   --origin 'clock/flops_*.csv|handoff|flat timing, by handoff_clock.py|' \
   --origin 'reports/latency.txt|handoff|flat timing, by handoff_latency.py|' \
-  --origin 'reports/ir_drop.txt|ir-sum|sign-off reports of both levels|'
+  --origin 'reports/ir_drop.txt|ir-sum|sign-off reports of both levels|' \
+  --origin 'reports/pins.*|handoff|final DEF, by pin_table.py|'
 
 $(HANDOFF)/MANIFEST.txt $(HANDOFF)/MANIFEST.csv &: $(HANDOFF_DESIGN) $(HANDOFF_REPORTS) \
     scripts/handoff_manifest.py FORCE
@@ -187,4 +204,4 @@ handoff: tile-final tile-abstract cluster-final cluster-abstract $(SIGNOFF_OUT)/
 handoff-folder: flat-check $(HANDOFF)/MANIFEST.txt
 	@echo "handoff: $(HANDOFF), files and checksums in $(HANDOFF)/MANIFEST.txt"
 
-.PHONY: handoff handoff-folder
+.PHONY: handoff handoff-folder doc-pins
