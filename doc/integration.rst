@@ -11,43 +11,111 @@ jayapura-cgt cluster: integration notes
 1 Hand-off views
 ================
 
-The cluster is handed over as the views below, each built by make from the
-repository.
+cgt_cluster is a hardened block of 612 x 324 um in ASAP7 that contains eight
+cgt_tile instances about a central spine. It routes on M1 to M7, runs clk at
+850 MHz and reg_clk at 100 MHz, and is fed through its M7 straps. The chip
+chains 32 clusters from west to east, with the east halo link of each
+cluster facing the west link of the next.
 
-=========================== ==================================================
-View                        Content
-=========================== ==================================================
-GDS                         cgt_cluster with the eight cgt_tile instances
-LEF                         abstract of cgt_cluster, pins and M7 straps
-Liberty                     timing views at SS, TT and FF
-netlist                     the routed Verilog netlist of both levels
-SPEF                        extracted parasitics of both levels
-SDC                         constraints by mode (func, shift)
-tile abstract               LEF and Liberty of cgt_tile
-budget set                  the tile's port budgets, in its constraints
-=========================== ==================================================
+The cluster is handed over as the views in the following table, each built
+by make from the repository.
+
+============== ================ ================================================
+View           Make target      Content
+============== ================ ================================================
+GDS            cluster-final    cgt_cluster with the eight cgt_tile instances
+LEF            cluster-abstract abstract of cgt_cluster, signal pins and M7
+                                supply straps
+Liberty        cluster-abstract timing views at SS, TT and FF, functional mode
+netlist        handoff          the final netlist of each level, as sign-off
+                                writes it
+SPEF           handoff          extracted parasitics of each level
+SDC            committed        constraints of each level by mode (func, shift)
+tile abstract  tile-abstract    LEF and Liberty of cgt_tile
+budget set     committed        the tile's port budgets, in its constraints
+pin table      handoff          the pins by edge with their budgets (section 3)
+============== ================ ================================================
+
+The LEF and Liberty of the cluster are written from the final database on
+extracted wires, with the tiles read as their own views as in the cluster's
+flow, one corner a session. They are written from the functional
+constraints without their driving cells, so that no arc contains the delay
+of a port driver. The LEF obstructs every layer from M1 to M7 over the whole
+die, so the chip routes over the cluster on M8 and M9 only.
+
+A few arcs of the views written from the FMA_PIPES = 3 build are shown in
+the following table, in ps from the clk pin. Each value is the rising edge
+at the sharpest input slew and the least load.
+
+======================================== ========= ======= =======
+Arc                                      SS        TT      FF
+======================================== ========= ======= =======
+clk, minimum period                      1,085.8   768.7   594.9
+clk, clock tree path, min                470.7     372.0   311.9
+clk, clock tree path, max                566.4     445.1   373.3
+noc_in_data[0], setup                    -317.4    -259.5  -224.8
+noc_in_data[0], hold                     419.0     334.1   285.7
+halo_w_rx_data[0], setup                 -284.5    -246.9  -221.4
+halo_w_rx_data[0], hold                  387.7     322.7   283.0
+halo_e_tx_data[0], clock to output, max  612.6     472.7   391.2
+halo_e_tx_data[0], clock to output, min  590.3     456.6   378.3
+red_tx_data[0], clock to output, max     724.6     546.8   444.5
+======================================== ========= ======= =======
+
+A negative setup means that the input may arrive after the edge at the clk
+pin, because the flops that capture it are clocked through the cluster's
+tree.
 
 2 Clocks
 ========
 
-clk enters at the north-west corner of the cluster and reg_clk on the north
-edge. The port budgets of the interface specification count from the mean
-clock arrival over every flop of the cluster, the tiles' flops included, not
-from the clk pin. That mean lies 560.1 ps after the clk pin at SS and
-352.9 ps at FF (run cluster-09, the eco stage's estimate on the layout
-tool's extraction). The top's own registers are clocked about 27 ps earlier
-at SS (533.1 ps), so the top's layout is repaired against the later mean
-(the eco stage of the top's flow). The sign-off command, which reads the
-tiles as their views, counts the top's port budgets from the mean at the
-top's own registers; the top meets both.
+clk enters on M7 at the north-west corner (x 0.080 um on the north edge)
+and reg_clk on the north edge (x 274.256 um). The two clocks are
+asynchronous. Inside the cluster clk runs down the west margin to the spine,
+along the spine to its middle and out to the eight tile clock pins
+(jayapura-cgt cluster: specification, section 8.3).
 
-The chip must therefore clock the registers at the other end of the NoC
-port, the cluster halo links and the reduction link so that their mean
-arrival equals that mean, within the skew that the chip's own budget
-allows. The flat timing reports of the
-cluster give that arrival at each corner. A chip that clocks these registers
-at the clk pin instead sees the output budgets shortened by the whole
-insertion delay and the input hold margins lengthened by it.
+The port budgets count from the mean clock arrival over every flop of the
+cluster, the tiles' flops included, not from the clk pin. The chip must
+therefore clock its registers at the other end of the NoC port, the halo
+links and the reduction link so that their mean arrival after the clk pin
+equals that mean. The latency assumed and the spread of the flops' arrivals
+are shown in the following table, in ps after the clk pin.
+
+======================================= =========== ============ ============
+Figure                                  SS          TT           FF
+======================================= =========== ============ ============
+mean over every flop (latency assumed)  541.7       TBD func_TT  355.7
+mean over the top's registers           508.7       TBD func_TT  335.9
+tile clock pins, late arrival           341.9 to    TBD func_TT  TBD func_FF
+                                        348.3
+every flop, late arrival                528.5 to    TBD func_TT  TBD func_FF
+                                        599.5
+======================================= =========== ============ ============
+
+The means are those of the eco stage of the FMA_PIPES = 3 layout, on the
+router's extraction with the tiles as their views, and the arrivals at SS
+are those of its final stage, with the 5% derate. Both count from a clk pin
+driven by a BUFx2_ASAP7_75t_R, as the constraints assume. Entries marked
+TBD are placeholders, to be filled by the flow owner from the flat timing
+of the FMA_PIPES = 3 sign-off netlists and parasitics (``make flat-timing``,
+runs func_TT and func_FF), whose clock report the hand-off folder holds as
+clock/clock.txt. That run will also replace the eco stage's means at SS and
+FF by flat figures.
+
+The top's layout is repaired against the mean over every flop. The sign-off
+command reads the tiles as their views and counts the top's port budgets
+from the mean at the top's own registers, and the top meets both. The
+register port counts from the mean arrival of reg_clk at its own flops in
+the same way.
+
+A chip register that is clocked d ps earlier than the mean takes d ps from
+each output budget of the cluster, and brings its data d ps earlier to the
+cluster's inputs, which their minimum budget of 0 does not allow for. One
+clocked d ps later takes d ps from each input budget and from the hold of
+each output. A chip that clocks these registers at the clk pin would
+therefore shorten the output budgets by the whole insertion delay and leave
+the inputs short of hold by about as much.
 
 3 Pins and budgets
 ==================
@@ -116,20 +184,68 @@ VSS M7    113    0.544 5.400 5.320   610.120 4.311  321.039 2
 
 .. pin table end
 
+The east link's pins lie at the same y as the matching pins of the west
+link (halo_e_tx_data[k] at the y of halo_w_rx_data[k], and so for every
+signal and credit), so the halo links between neighbouring clusters run
+straight on M4. The pins of a link stand 0.192 um apart. The NoC lanes lie
+on the south edge under their tile columns, and the register port near the
+middle of the north edge. The budgets assume a BUFx2_ASAP7_75t_R driving
+every input and a load of 10 fF on every output, with transitions within
+250 ps.
+
 4 Links
 =======
 
-The east link of one cluster connects to the west link of the next, port to
-port (halo_e_tx_* to halo_w_rx_* and back). Both ends are on clk and need no
-synchroniser. The west link of the first cluster and the east link of the
-last are set as boundaries in CTRL, and so are both links of a cluster that
-runs alone. A link that is not a boundary must have a partner whose up level
-is driven.
+4.1 Halo links
+--------------
 
-The reduction network receives one flit on red_tx after each INIT and
-ITERATE sweep of every cluster and must answer each cluster with one flit of
-the global sums on red_rx. Every cluster must receive the same sums, because
-the stop decision is taken in each cluster from them.
+The east link of one cluster connects to the west link of the next, port to
+port (halo_e_tx_* to halo_w_rx_* and halo_e_rx_* to halo_w_tx_*). Both ends
+run on clk and need no synchroniser. A flit carries two points of the edge
+column of one tile, and halo_*_tx_row names the tile row. A sender may have
+as many flits outstanding as it holds credits, and each receiver grants 4
+credits once it sees its partner's up level high (jayapura-cgt cluster:
+interface, sections 4.1 and 4.2).
+
+The boundary bits of CTRL for each position in the chain are shown in the
+following table. CTRL resets to 0x0000000E, which sets all three bits, so
+every cluster starts as one that runs alone, and the host must clear them
+before the first START (jayapura-cgt cluster: interface, section 2.2).
+
+================ ================== ================== ============
+Cluster          WEST_BOUNDARY (2)  EAST_BOUNDARY (3)  LOOPBACK (1)
+================ ================== ================== ============
+first (west end) 1                  0                  0
+inner            0                  0                  0
+last (east end)  0                  1                  0
+alone            1                  1                  1
+================ ================== ================== ============
+
+Both ends of a link must be boundaries, or neither. A boundary link sends no
+flits, grants no credits, ignores its inputs and drives its up level low.
+The inputs of the unconnected links at the two ends of the chain must be
+tied to 0. A START while a link that is not a boundary has its partner down
+runs no sweep and ends at once with STATUS.LINK_LOST, so both clusters of a
+link must be out of reset and configured before either starts a solve.
+
+Read from the views of both clusters with no wire between them and both clk
+pins clocked together, the worst halo path between neighbouring clusters has
+about 82 ps of hold margin at FF and 610 ps of setup margin at SS. The skew
+between the clk pins of two neighbouring clusters, with the receiving
+cluster clocked later, must stay well inside that hold margin.
+
+4.2 Reduction link
+------------------
+
+After each INIT and ITERATE sweep the cluster sends its sums as one pulse of
+red_tx_valid, with D in red_tx_data bits 63:32 and G in bits 31:0, both
+binary32. With CTRL.LOOPBACK clear it then waits for one pulse of
+red_rx_valid with the global sums in the same format, and ignores a pulse
+while none is awaited (jayapura-cgt cluster: interface, section 5). The
+network must add the sums of all 32 clusters and return the same pair, bit
+for bit, to every cluster, because each cluster takes its stop decision from
+them. Both directions have their pins on the west edge (section 3), and the
+round trip that an iteration allows is given in section 5.
 
 5 Reduction network latency
 ===========================
@@ -150,20 +266,133 @@ network (run margin-01).
 6 Resets
 ========
 
-rst_n and reg_rst_n may be asserted and released at any time. Each clock must
-run for at least four of its cycles while its reset is asserted, because
-both the assertion and the release are synchronised. The handshake outputs
-are low after the third edge of their clock after the pin falls. In scan mode (scan_mode
-high) both synchronisers are bypassed, so that the tester controls reset
-directly.
+rst_n resets the core domain (clk) and reg_rst_n the register port domain
+(reg_clk). Both are active low and may be asserted and released at any time,
+in either order and without relation to their clocks, because each domain
+synchronises both edges in two flops. The wire from each pin to its
+synchroniser is bounded to one clk period (1,176 ps) and has no hold check.
+Each clock must run for at least four of its cycles while its reset is
+asserted. The handshake outputs of a domain are low from the third edge of
+its clock after the pin falls until the third edge after it rises. The state
+of every port during each reset is given in the interface specification
+(jayapura-cgt cluster: interface, section 6).
+
+The chip can release the two resets in either order. A register access made
+while the core is still in reset is acknowledged only after the core leaves
+reset, and is then carried out. A halo link starts once both of its ends are
+out of reset and no longer set as boundaries, because a receiver grants
+credits only after it sees its partner's up level. The clusters of a chain
+can therefore leave reset in any order. The usual sequence is as follows:
+
+1. Assert rst_n and reg_rst_n with both clocks running, for at least four
+   cycles of each.
+2. Release both resets.
+3. Write CTRL of every cluster with its boundary and loopback bits
+   (section 4.1).
+4. Load the planes through the NoC port and start the solve on every
+   cluster.
+
+A core reset during a solve aborts it and takes the cluster's up levels low,
+so its neighbours end their own solves with STATUS.LINK_LOST. The clusters
+of a chain should therefore be reset together, or only between solves. With
+scan_mode high both synchronisers are bypassed and each domain's reset
+follows its pin, so that the tester controls reset directly.
 
 7 Scan
 ======
 
-The cluster has 19 scan chains (interface specification, section 1). Scan
-shift runs both clocks at 10 ns with scan_en and scan_mode high.
+The cluster has 19 scan chains, each in one clock domain. Chains 0 to 15 run
+through the tiles (chain 2 t + m is chain m of tile t), chains 16 and 17
+through the top's clk flops and chain 18 through its reg_clk flops. Every
+flop is a scan flop, and the kit's scan flops drive only QN, so each flop
+inverts what it passes on. The chains traced in the final netlists of the
+FMA_PIPES = 3 build (scripts/scan_sim/scan_chains.py) are shown in the
+following table.
 
-8 Hand-off folder
+========== ==================== ======= ============== ======================
+Chains     Through              Clock   Flops          At scan_out
+========== ==================== ======= ============== ======================
+0 to 15    tile t, two chains   clk     3,833 each     inverted
+16         top                  clk     3,788          as shifted in
+17         top                  clk     3,785          inverted
+18         top, register port   reg_clk 88             as shifted in
+========== ==================== ======= ============== ======================
+
+The test mode pins are scan_en and scan_mode, both on the south edge with
+the chains' pins (section 3). Shift runs both clocks at 10 ns (100 MHz) with
+scan_en and scan_mode high and both resets held high, as the shift mode
+constraints set them. The two clocks stay asynchronous in shift, and no
+chain mixes them. scan_in and scan_out have budgets of 2,000 ps in shift,
+counted from the mean arrival of the chain's clock, and 530 ps in the
+functional mode, where they are timed too. The longest chain takes 3,833
+shift cycles, which is 38.3 us at 100 MHz.
+
+scan_en is also the test enable of every clock gate, so the gates pass the
+clock while the chains shift. scan_mode bypasses both reset synchronisers.
+Both pins must be held low in functional operation.
+
+The shift simulation through every chain (``make scan-sim``) last ran on the
+FMA_PIPES = 2 netlists. Its result on the FMA_PIPES = 3 sign-off netlists is
+a placeholder (TBD), to be filled by the flow owner from ``make scan-sim``
+once the current sign-off runs have written their netlists.
+
+8 Power
+=======
+
+The cluster has one supply pair, VDD and VSS, at 0.63 V at SS, 0.7 V at TT
+and 0.77 V at FF. Its supply pins are the M7 straps of section 3, 0.544 um
+wide at a pitch of 5.4 um for each net, VDD and VSS alternating 2.7 um apart
+over the whole core, tiles included. The grid of each level is shown in the following
+table.
+
+===== ====== ============================================ ======== ========
+Level Layer  Use                                          Width    Pitch
+===== ====== ============================================ ======== ========
+tile  M1, M2 rails along the cell rows                    0.018 um 0.54 um
+tile  M5     straps                                       0.12 um  2.16 um
+tile  M6     straps, the tile's supply pins               0.288 um 4.32 um
+top   M1, M2 rails along the cell rows                    0.018 um 0.54 um
+top   M5     straps in the spine and channels             0.12 um  1.44 um
+top   M6     straps in the spine and channels             0.288 um 2.16 um
+top   M7     straps over the whole core, crossing the     0.544 um 5.4 um
+             tiles' M6 straps, the cluster's supply pins
+===== ====== ============================================ ======== ========
+
+The chip feeds the cluster from its M8 straps where they cross the M7
+straps of their net. The grid is sized for M8 straps that run east to west
+every 50 um for each net, VDD and VSS 25 um apart, with vias to every M7
+strap that they cross. The floorplan writes these feed points (VDD.vsrc and
+VSS.vsrc in the floorplan stage's folder), VDD at y = 29.32 + 50 k um and
+VSS at y = 54.32 + 50 k um from the die's south edge. A chip grid of at
+least that density is assumed.
+
+The static drop limit of 3% a rail is shared as 1% in the tile and 2% in
+the top, because the drops of the two levels add. Sign-off computes each
+level's drop with ideal supplies at the level's own supply pins, so the
+drop of the chip's grid down to the M7 straps is not included, and must be
+held within the chip's own budget. The grids of both levels are sized for
+3 mW for each 256x64 SRAM and 2 mW for each 64x64 SRAM on top of the cells'
+power, which is 20 mW a tile and 160 mW a cluster.
+
+The measured drop and power are shown in the following table. The figures
+of the FMA_PIPES = 3 build are placeholders, to be filled by the flow owner
+from the sign-off runs of both levels now running, whose drop ``make ir-sum``
+adds and the hand-off folder holds as reports/ir_drop.txt. The figures of
+the FMA_PIPES = 2 layout are those of the runs named.
+
+================================= ============================= ===================
+Figure                            FMA_PIPES = 3 build           FMA_PIPES = 2
+================================= ============================= ===================
+static drop in the tile           TBD (sign-off of cgt_tile)    0.476% (tile-12)
+static drop at the top            TBD (sign-off of cgt_cluster) 0.510% (cluster-09)
+sum, VDD and VSS                  TBD (make ir-sum)             0.986% and 0.943%
+                                                                (flat-04)
+power of the tile at the workload TBD (sign-off of cgt_tile)    50.1 mW (tile-12)
+power of the cluster with tiles   TBD (sign-off of cgt_cluster) 409.6 mW
+                                                                (cluster-09)
+================================= ============================= ===================
+
+9 Hand-off folder
 =================
 
 ``make handoff`` builds both levels to GDS, runs the whole sign-off command on
@@ -216,3 +445,37 @@ the changed files.
 
 The cluster's own LEF and Liberty views of section 1 are not built by any
 make target yet, so the folder does not hold them.
+
+10 Known limitations
+====================
+
+The limitations known at hand-off are listed below.
+
+- The FMA_PIPES = 3 build is not yet signed off. Its sign-off runs, the flat
+  timing, the scan shift simulation and the drop sum give the figures marked
+  TBD. At its final stage the top met setup with +90 ps at SS and hold with
+  +11 ps at FF, on the router's extraction with the tiles as their views.
+- The latest flop is clocked 599.5 ps after the clk pin at SS at the final
+  stage, 0.5 ps inside the insertion limit of 600 ps. The flat timing of the
+  sign-off netlists judges it.
+- The SRAMs (fakeram_256x64 and fakeregfile_64x64) are the kit's abstract
+  models. They have no layout, so their cells are empty in the GDS and the
+  chip must merge real macros with the same pins, and their timing views are
+  typical only, so paths through them, their power and their drop are
+  estimates.
+- The cluster's Liberty views are of the functional mode only. Path
+  exceptions given with -to or -through are left out of them, so rst_n and
+  reg_rst_n appear as synchronous inputs with a setup arc to their clock.
+  The chip should treat both as asynchronous (section 6). scan_en and
+  scan_mode carry no arc.
+- The views hold no port driver, so their clock tree arcs lie about 17 ps
+  below the arrivals of section 2 at SS, which count from a clk pin driven
+  by a BUFx2_ASAP7_75t_R (tile clock pins at 330.7 ps in the views against
+  347.8 ps at the final stage).
+- No test patterns are handed over. The chains are checked by the shift
+  simulation alone.
+- No metal fill is inserted. The rows are filled with filler and decap
+  cells.
+- DRC at sign-off runs on sampled windows (372 of the top's 1,860 windows in
+  cluster-09), and LVS traces metal and vias to the cells' pins without
+  extracting devices, because the kit has no LVS deck.
