@@ -87,3 +87,27 @@ check-demos:
 	KIT_LEFS="$(KIT_LEFS)" python3 scripts/check_demos.py --build $(or $(BUILD),build)
 
 .PHONY: check-demos
+
+# =============================================================================
+# Cells of the top by class
+# =============================================================================
+
+# Reads the built stages of the top and builds none of them. The slack tables
+# come from the final database, one session for each mode and corner.
+CELLS := $(or $(BUILD),build)/cells
+CELL_SESSIONS := func_FF func_SS shift_FF shift_SS
+
+$(CELLS)/cells_%.tsv: $(or $(BUILD),build)/cgt_cluster/final/cgt_cluster.odb scripts/cell_slack.tcl
+	@mkdir -p $(CELLS)
+	BUILD_DIR=$(or $(BUILD),build)/cgt_cluster BLOCK_VIEWS="cgt_tile $(or $(BUILD),build)/cgt_tile/abstract" \
+	  CELL_MODE=$(word 1,$(subst _, ,$*)) CELL_CORNER=$(word 2,$(subst _, ,$*)) CELL_DIR=$(CELLS) \
+	  CELL_DATABASE=$< $(LAYOUT_RUN) scripts/cell_slack.tcl > $(CELLS)/slack_$*.log 2>&1 \
+	  || (tail -20 $(CELLS)/slack_$*.log; exit 1)
+
+cell-classes: $(foreach session,$(CELL_SESSIONS),$(CELLS)/cells_$(session).tsv)
+	python3 scripts/cell_classes.py --build $(or $(BUILD),build)/cgt_cluster \
+	  --tile-lef $(or $(BUILD),build)/cgt_tile/abstract/cgt_tile.lef \
+	  --slack $^ --pin-margins $(or $(BUILD),build)/cgt_cluster/eco \
+	  --json $(CELLS)/classes.json --cells $(CELLS)/cells.tsv
+
+.PHONY: cell-classes
