@@ -42,3 +42,4 @@ cluster-09,2026-12-21,27d55de,cgt_cluster,signoff,0.000,0.000,0.011,,0,32317,527
 flat-04,2026-12-21,27d55de,cgt_cluster,flat,0.000,0.000,0.009,,,,,sign-off netlists and parasitics of tile-12 and cluster-09: FLAT CHECK PASS; setup +21.1 ps SS; hold +8.6 ps FF; insertion 581.1 ps; skew 44.7 ps
 gap-01,2026-12-21,27d55de,cgt_cluster,flat,,,,,,,,tile port margins at the eco stage / sign-off views / flat (FMA_PIPES 2): worst hold loss 18.2 ps (psum outputs); margins per class derived
 margin-01,2026-12-21,b1170d0,cgt_cluster,bench,,,,,,,,workload at stand-in latency L from 1 to 2000: iteration 1957 + L; 2048 met up to L = 91; word period 6 with four lanes (about -250 cycles) to go to review; shorter scalar chain (35 to 55) kept in reserve
+cells-01,2026-12-21,6ded55e,cgt_cluster,final,0.000,0.000,0.011,,,32202,5287.3,placed cells by class and stage (FMA_PIPES 3): 3084 delay cells; 450 untimed hold cells on scan_en; 512 of 539 register hold cells and 300 of 981 port input hold cells spare on extracted wires; 501 buffers on constant nets to the far ports
