@@ -97,6 +97,19 @@ $halo_ram setPlacementStatus FIRM
 # Rows and taps
 # =============================================================================
 
+# The spine-edge pins on M5 leave no room for the grid's vias to the top
+# row's upper rail, so along the pins that rail is fed only from its ends.
+# A clock buffer there drew 1.8% of drop on VSS, so the top row is removed.
+set top_row_low 0
+foreach row [$block getRows] {
+  set top_row_low [expr {max($top_row_low, [lindex [$row getOrigin] 1])}]
+}
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $top_row_low} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # Row pieces under 14 um beside a macro would get no tap, so they are cut.
 # The 1.5 um beside the halo SRAM keeps its M4 pins open to the router.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
