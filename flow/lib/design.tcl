@@ -65,11 +65,15 @@ proc read_constraints {sdc_files} {
 # Inputs that sign-off's modes hold by case analysis are left free in the
 # flow, with an input delay against clk, so that repair sees both values: the
 # scan enable then gets its buffer tree, and shift paths their hold repair.
+# The delay counts from the mean clock arrival, as every port budget does.
+# From the clk pin, the top's repair saw up to 254 ps of hold missing at the
+# flops' scan enables and gave them about 450 delay cells.
 proc free_case_inputs {inputs} {
+  set outside [at_mean_arrival clk]
   foreach {port delay} $inputs {
     unset_case_analysis [get_ports $port]
-    set_input_delay -clock clk -max $delay [get_ports $port]
-    set_input_delay -clock clk -min 0 [get_ports $port]
+    set_input_delay {*}$outside -max $delay [get_ports $port]
+    set_input_delay {*}$outside -min 0 [get_ports $port]
   }
 }
 
