@@ -55,13 +55,15 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup
 
 # Hold is repaired with the usual 5 ps on every end, but paths from tile
 # outputs and port inputs wait for the eco stage's extracted wires
-# (flow/cgt_cluster/levels.tcl).
+# (flow/cgt_cluster/levels.tcl). The setup repair goes behind the deferral
+# too, because it mends hold on the way: ahead of it, it gave 460 delay cells
+# to those paths on global-route estimates.
 source flow/cgt_cluster/levels.tcl
 defer_level_hold
+repair_timing -setup
 repair_timing -hold -hold_margin 5
 read_constraints $func_sdc
 free_case_inputs $free_inputs
