@@ -211,7 +211,8 @@ class Cluster:
 
     # Solve
 
-    def solve(self, ctrl, tolerance, max_iter):
+    def solve(self, ctrl, tolerance, max_iter, network=None):
+        """network, when given, holds the global (g, d) answered on red_rx for each decision."""
         record = SolveRecord(ctrl=ctrl, tolerance=tolerance, max_iter=max_iter & 0xFFFF)
         self.status &= ~OUTCOME_BITS
 
@@ -243,6 +244,8 @@ class Cluster:
             d = scalar.collect([result.d_part for result in results])
             nonfinite |= fp32.nonfinite(g) or fp32.nonfinite(d)
             record.sums.append((g, d))
+            if network is not None and not ctrl & LOOPBACK:
+                g, d = network[len(record.sums) - 1]
             self.result_g = g
             self.result_d = d
 

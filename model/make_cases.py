@@ -93,6 +93,25 @@ def product_nan_field():
     return values
 
 
+# r near the top of the range at one point of tile 2 (local row 31, column 13)
+# makes INIT's w' = 4r infinite there and the neighbours' w' finite. The
+# network then answers with finite sums, a_0 = -0.5 and a second answer of
+# G = +0, so that the second ITERATE sweep runs with a = b = +0. Its z' and s'
+# at that point are fma(+0, inf, inf), inf x 0 in FMA pipe 0 with an addend
+# that is no NaN, and must give the canonical NaN.
+def overflow_r_field():
+    values = random_field(24)
+    values[cluster.grid_position(2, tile.COLUMNS * 31 + 13)] = 0x7F400000
+    return values
+
+
+OVERFLOW_NETWORK = [
+    (fp32.ONE, fp32.from_float(-2.0)),
+    (fp32.POSITIVE_ZERO, fp32.ONE),
+    (fp32.ONE, fp32.ONE),
+]
+
+
 def zero_block(values, x_range, y_range):
     for x in x_range:
         for y in y_range:
@@ -193,6 +212,7 @@ class Solve:
     tolerance: int
     max_iter: int
     loads: dict = field(default_factory=dict)
+    network: list = None
 
 
 @dataclass
@@ -264,11 +284,12 @@ def build_cases():
         ),
         Case(
             "special_values",
-            "deep cancellation, zeros, subnormal, infinite and NaN loads, inf x 0",
+            "deep cancellation, zeros, subnormal, infinite and NaN loads, inf x 0, network sums",
             [
                 Solve(0x0F, fp32.POSITIVE_ZERO, 1, cancel_loads(smooth_field(0.7), 0x0F)),
                 Solve(0x0E, fp32.POSITIVE_ZERO, 0, {"x": special_x_field(), "r": special_r_field()}),
                 Solve(0x0F, fp32.POSITIVE_ZERO, 0, {"x": zeros, "r": product_nan_field()}),
+                Solve(0x0D, fp32.MINUS_ONE, 2, {"x": zeros, "r": overflow_r_field()}, OVERFLOW_NETWORK),
             ],
         ),
     ]
@@ -344,7 +365,7 @@ def write_case(case):
         write_hex(directory / f"{prefix}loads.hex", [loaded], 2)
 
         # Solve and expected results
-        record = model.solve(solve.ctrl, solve.tolerance, solve.max_iter)
+        record = model.solve(solve.ctrl, solve.tolerance, solve.max_iter, solve.network)
         registers = model.registers()
         regs = [
             solve.ctrl,
@@ -360,6 +381,8 @@ def write_case(case):
         ]
         write_hex(directory / f"{prefix}regs.hex", regs, 8)
         write_hex(directory / f"{prefix}sums.hex", [(d << 32) | g for g, d in record.sums], 16)
+        if solve.network:
+            write_hex(directory / f"{prefix}network.hex", [(d << 32) | g for g, d in solve.network], 16)
         for plane in tile.PLANES:
             write_hex(directory / f"{prefix}plane_{plane}.hex", model_words(model, plane), 16)
         if case.west_table:
@@ -389,6 +412,8 @@ def write_table(rows):
         "  solveN_regs.hex     CTRL, TOL, MAX_ITER, STATUS bits 13:8, ITER, RESULT_G,",
         "                      RESULT_D, ALPHA, BETA, number of sums",
         "  solveN_sums.hex     {D, G} sent on red_tx after each INIT and ITERATE sweep",
+        "  solveN_network.hex  {D, G} answered on red_rx, where the network's sums are",
+        "                      not the cluster's own",
         "  solveN_plane_P.hex  every plane after the solve, index tile*256 + word",
         "Cases with connected links also hold west_nb.hex and east_nb.hex (the",
         "neighbour's point for tile row t and local row k at index t*32 + k) and",
