@@ -175,6 +175,8 @@ def check_channels(design, sizes, settings, rows, size, problems, figures):
     for box in keepouts:
         covering = [block for block in design.blockages if overlaps(block, box)]
         if entry and overlaps(entry, box):
+            covering = [block for block in covering
+                        if area(intersection(block, entry)) < area(block) - 1e-6]
             covering.append(entry)
         covered = sum(area(intersection(block, box)) for block in covering)
         if covered < area(box) - 1e-3:

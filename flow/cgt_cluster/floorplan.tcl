@@ -205,6 +205,12 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Until the clock tree step takes this blockage off, no other cell may stand
+# in the entry rows: the placer's buffer of the north-west tile's constant far
+# inputs landed there and drove 12 pins along the north margin at 420 ps of
+# slew. The taps at the rows' west end stay outside it.
+hard_blockage [expr {$entry_west + [$tap_master getWidth]}] $entry_low $entry_east $entry_high
+
 # =============================================================================
 # Column regions
 # =============================================================================
