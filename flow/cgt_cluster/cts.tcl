@@ -75,6 +75,31 @@ foreach row [$block getRows] {
 if {$entry_row eq ""} {
   error "no entry rows in the west margin"
 }
+
+# The entry rows' blockage comes off, now that the entry buffer goes in.
+set xs {}
+set ys {}
+foreach row [$block getRows] {
+  if {[string match entry_row_* [$row getName]]} {
+    set box [$row getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+}
+set entry_rows_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+  [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lassign $entry_rows_box west south east north
+  if {[$box xMin] >= $west && [$box yMin] >= $south && [$box xMax] <= $east && [$box yMax] <= $north} {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+if {$opened != 1} {
+  error "expected one blockage over the entry rows, found $opened"
+}
 set entry_x [to_um [expr {[lindex [$entry_row getOrigin] 0] + 2 * [[$entry_row getSite] getWidth]}]]
 set entry_y [to_um [lindex [$entry_row getOrigin] 1]]
 set net  [clock_buffer clk_entry $entry_cell $entry_x $entry_y $clock_net]
@@ -137,9 +162,12 @@ detailed_placement
 # Trunk wires
 # =============================================================================
 
-create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+# The detailed router tapers the whole of a net with a non-default rule to
+# the layer's own width (every trunk net of cluster-10), and the tree step then
+# priced a trunk that was 30 ps slower when extracted. The trunk keeps to the
+# top layers at their own width, so that the tree is balanced against the
+# wires as they are routed.
 foreach name [clock_trunk_nets] {
-  assign_ndr -ndr clock_trunk -net $name
   [$block findNet $name] setDoNotTouch 1
 }
 foreach inst [$block getInsts] {

@@ -116,13 +116,10 @@ proc free_reg_clk_enable {} {
 
 # The trunk runs from its first buffer at the west end of the spine to its
 # middle in hops of about trunk_step, and the tile tree from there to the
-# tile pins. Their wires are three times as wide and as far apart as the
-# layer's own, which cuts the wire delay of a 150 um hop from about 35 to
-# 15 ps at SS.
+# tile pins, on the two top layers.
 set entry_cell       BUFx16f_ASAP7_75t_$vt_main
 set trunk_cell       BUFx24_ASAP7_75t_$vt_main
 set trunk_step       150.0
-set trunk_rule       *3
 set trunk_layers     M6-M7
 
 # A column buffer in the middle of the spine under each column drives that
