@@ -43,3 +43,6 @@ flat-04,2026-12-21,27d55de,cgt_cluster,flat,0.000,0.000,0.009,,,,,sign-off netli
 gap-01,2026-12-21,27d55de,cgt_cluster,flat,,,,,,,,tile port margins at the eco stage / sign-off views / flat (FMA_PIPES 2): worst hold loss 18.2 ps (psum outputs); margins per class derived
 margin-01,2026-12-21,b1170d0,cgt_cluster,bench,,,,,,,,workload at stand-in latency L from 1 to 2000: iteration 1957 + L; 2048 met up to L = 91; word period 6 with four lanes (about -250 cycles) to go to review; shorter scalar chain (35 to 55) kept in reserve
 cells-01,2026-12-21,6ded55e,cgt_cluster,final,0.000,0.000,0.011,,,32202,5287.3,placed cells by class and stage (FMA_PIPES 3): 3084 delay cells; 450 untimed hold cells on scan_en; 512 of 539 register hold cells and 300 of 981 port input hold cells spare on extracted wires; 501 buffers on constant nets to the far ports
+pipes3-01,2026-12-21,1243e3c,cgt_tile,place,0.000,0.000,-0.011,,,37766,5880.3,FMA_PIPES 3: bench sweep 1792 reduction 204 iteration 2021; 35451 synthesised; 142 x 133 um at 54.0%; SS slack +62.7 ps (stencil adder, then FMA multipliers)
+tile-13,2026-12-21,7188f80,cgt_tile,signoff,0.000,0.000,0.004,,0,40634,6099.9,whole run: SIGNOFF FAIL; ir VSS 1.84% at the top row's rail; mutants 25 of 30; setup +52.4 ps
+cluster-10,2026-12-21,7188f80,cgt_cluster,signoff,0.000,0.000,0.011,,0,32202,5287.3,whole run: SIGNOFF FAIL; 12 far-port pins at 423 ps slew from a buffer in the entry rows; levels (tile-13 failed); setup +104.3 ps
