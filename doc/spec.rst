@@ -466,36 +466,43 @@ the signed-off layout at FMA_PIPES = 2. The allowance is the larger of 5 ps and 
 deviation of the class's loss, and the sum is rounded up to a whole ps. A
 class whose margin grows in flat timing keeps the allowance alone.
 
-Most of the hold loss on outputs, and the matching gain on inputs, comes
+Most of the hold loss on outputs, and the matching gain on inputs, came
 from the mean clock arrival at the tile's flops, from which a budget
-counts. The tile's views place it 9.5 ps later at FF, and 14 ps later at
-SS, than flat timing finds it. The shift cancels on the halo ports, whose
-paths run between two tiles, and of these the ports between neighbouring
-tiles in a row vary most.
+counts. The tile's views, then written from global-route estimates, placed
+it 9.5 ps later at FF, and 14 ps later at SS, than flat timing found it. The
+shift cancels on the halo ports, whose paths run between two tiles, and of
+these the ports between neighbouring tiles in a row vary most. The views
+are now written from the extracted final tile, which removes the shift, so
+the input classes that gained from it keep their worst loss without the
+gain: the 9.5 ps plus the allowance, rounded up (NoC 12 ps, scalar and
+control 10 ps). The output classes keep the margins measured with the
+shift, which now exceed their loss.
 
 A class is known by the tile pin's name. The losses seen and the margins kept
 are given in the following table, with hold at FF and setup at SS. A negative
 loss is a gain.
 
-==================================================== === ========= ========= ========== ==========
-Class (tile pin names)                               Dir Hold loss Hold kept Setup loss Setup kept
-==================================================== === ========= ========= ========== ==========
-NoC lanes (plane\_\*)                                in  -3.1 ps   5 ps      27.7 ps    34 ps
-halo to the next tile (halo_west\_\*, halo_east\_\*) in  13.9 ps   22 ps     22.6 ps    37 ps
-halo across the spine (halo_spine\_\*)               in  13.0 ps   18 ps     -2.6 ps    6 ps
-scalar broadcast (scalar\_\*)                        in  -5.8 ps   5 ps      22.8 ps    28 ps
-control (ctrl\_\*, rst_n)                            in  -4.5 ps   5 ps      20.1 ps    26 ps
-scan (scan_in, func)                                 in  -16.9 ps  5 ps      29.9 ps    35 ps
-NoC lanes (plane\_\*)                                out 15.3 ps   21 ps     -6.4 ps    5 ps
-halo to the next tile (halo_west\_\*, halo_east\_\*) out 14.5 ps   22 ps     18.8 ps    30 ps
-halo across the spine (halo_spine\_\*)               out 7.1 ps    13 ps     13.7 ps    20 ps
-partial sums (psum\_\*)                              out 18.2 ps   24 ps     -10.8 ps   5 ps
-control (ctrl\_\*)                                   out 16.2 ps   22 ps     -10.0 ps   5 ps
-scan (scan_out, func)                                out 17.8 ps   24 ps     -14.8 ps   11 ps
-==================================================== === ========= ========= ========== ==========
+==================================================== === ========= ========= ==========
+Class (tile pin names)                               Dir Hold loss Hold kept Setup loss
+==================================================== === ========= ========= ==========
+NoC lanes (plane\_\*)                                in  -3.1 ps   12 ps     27.7 ps
+halo to the next tile (halo_west\_\*, halo_east\_\*) in  13.9 ps   22 ps     22.6 ps
+halo across the spine (halo_spine\_\*)               in  13.0 ps   18 ps     -2.6 ps
+scalar broadcast (scalar\_\*)                        in  -5.8 ps   10 ps     22.8 ps
+control (ctrl\_\*, rst_n)                            in  -4.5 ps   10 ps     20.1 ps
+scan (scan_in, func)                                 in  -16.9 ps  5 ps      29.9 ps
+NoC lanes (plane\_\*)                                out 15.3 ps   21 ps     -6.4 ps
+halo to the next tile (halo_west\_\*, halo_east\_\*) out 14.5 ps   22 ps     18.8 ps
+halo across the spine (halo_spine\_\*)               out 7.1 ps    13 ps     13.7 ps
+partial sums (psum\_\*)                              out 18.2 ps   24 ps     -10.8 ps
+control (ctrl\_\*)                                   out 16.2 ps   22 ps     -10.0 ps
+scan (scan_out, func)                                out 17.8 ps   24 ps     -14.8 ps
+==================================================== === ========= ========= ==========
 
-The setup margin is the least that the repair may leave after a pad's delay,
-and a pad that would cut deeper is refused. The far halo port
+The repair refuses a pad that would leave less than 5 ps of setup margin
+after the pad's own 30 ps, and it refused none in the signed-off layout. The
+setup losses are covered by the budgets' own room, which flat timing judges
+on every port path. The far halo port
 (halo_far\_\*) is a boundary in this cluster and is never timed.
 
 Flat timing judges a tile output by every path from its driver. For 119
@@ -683,18 +690,29 @@ pins of lane c lie on the south edge under column c.
 8.3 Clock
 ---------
 
-The clock enters at the north-west corner and runs down the west margin to
-the spine, along the spine to its middle and out by a balanced tree to the
-eight tile clock pins, each in the middle of the tile's spine edge.
-Insertion must stay within 600 ps and skew within 100 ps at every flop of
-all eight tiles. Insertion is the late arrival at SS with the 5% derate from
-the clk port to a register's clock pin. The plan's split of 300 ps in the
-top and 250 ps in the tile cannot be reached, because the farthest tile pin
-lies about 710 um of wire from the north-west port and a 150 um hop of the
-wide M6 trunk takes about 65 ps at SS. The top's part is therefore about
-360 ps to the tile pins and the tile's about 220 ps. The trunk is built by
-the flow on wires of three times the normal width and spacing, and the top's
-own registers are balanced to the tile pin plus the tile's insertion.
+The clock enters at the north-west corner. An entry buffer (BUFx16f) stands
+in the entry rows under the clk pin and drives the wire down the west margin
+to the first trunk buffer at the spine's west end. The trunk runs along the
+spine to its middle in hops of about 150 um of BUFx24, and a balanced tree
+takes it from there to the eight tile clock pins, each in the middle of the
+tile's spine edge, through a branch buffer between each pair of columns and
+a column buffer under each column. Insertion must stay within 600 ps and
+skew within 100 ps at every flop of all eight tiles and the top, port
+registers included. Insertion is the arrival at SS from the clk pin to a
+register's clock pin, taken midway between its early and its late arrival,
+where the 5% derates of the two sides cancel. The late arrival alone is
+reported beside it.
+
+The plan's split of 300 ps in the top and 250 ps in the tile cannot be
+reached, because the farthest tile pin lies about 730 um of wire from the
+north-west pin. With the chip's driver (BUFx2 in the constraints) charging
+the 140 um of margin wire itself, the tile pins were reached 45 ps later at
+the tree step, which is why the entry buffer stands at the pin. The taller
+tile at three pipes added about 16 ps to the tile's own tree. The trunk and
+tile tree keep to M6 and M7 at the layers' own width, because the router
+tapers a non-default rule away along the whole net, and the tree step
+balances the top's registers against the tile pins plus the tile's
+insertion on those wires.
 
 8.4 Power
 ---------
