@@ -40,6 +40,19 @@ reset-sim:
 	@echo "reset-sim passed: no control output unknown, with data inputs defined and unknown"
 
 # =============================================================================
+# Clock gating check
+# =============================================================================
+
+# The bench's eleven tests with cgt_tb_gating bound into every tile. Each
+# test is compiled and run in one call, which takes a few seconds.
+GATING_RTL_DIR ?= rtl
+GATING_OUT     ?= $(or $(BUILD),build)/tb/gating
+
+gating-sim:
+	python3 scripts/gating_sim.py --rtl-dir $(GATING_RTL_DIR) --out $(GATING_OUT) \
+	  --simulator "$(SIM_RUN) $(call sim_options,$(THREADS),1)"
+
+# =============================================================================
 # SLVT share
 # =============================================================================
 
@@ -74,7 +87,7 @@ scan-sim:
 	$(call run_harness,$(CHECKS)/scan/cgt_cluster/files.f,scan_harness,,$(CHECKS)/scan/cgt_cluster/shift.log,SCAN SHIFT PASS)
 	@grep '^chain' $(CHECKS)/scan/cgt_cluster/shift.log
 
-.PHONY: reset-sim slvt-share ir-sum scan-sim
+.PHONY: reset-sim gating-sim slvt-share ir-sum scan-sim
 
 # =============================================================================
 # Failure demonstrations
