@@ -596,8 +596,10 @@ ci-early: ci-tile
 	$(MAKE) cluster-synth TILE_ABSTRACT_FROM=global
 	$(SIGNOFF) run -j $(THREADS) signoff/cgt_cluster.toml --early $(CLUSTER)/synth/cgt_cluster.v --out $(CI_SIGNOFF)/cgt_cluster.early
 
-ci: ci-model ci-bench ci-tile ci-early
-	@echo "ci: model, bench, tile flow through global placement, equivalence, floorplan and early checks passed"
+# The clock gating check runs the bench's eleven tests again with the check
+# bound into every tile, in about 15 seconds.
+ci: ci-model ci-bench gating-sim ci-tile ci-early
+	@echo "ci: model, bench, clock gating, tile flow through global placement, equivalence, floorplan and early checks passed"
 
 .PHONY: ci ci-model ci-bench ci-early
 
@@ -639,6 +641,7 @@ help:
 	@echo "  signoff            every level to GDS, the sign-off command and the own checks"
 	@echo "checks:"
 	@echo "  reset-sim          four-state reset simulation of the cluster RTL"
+	@echo "  gating-sim         bench tests with the clock gating check  $(BUILD)/tb/gating"
 	@echo "  scan-sim           scan shift through every chain of both levels"
 	@echo "  slvt-share         SLVT share of each level and of the assembled cluster"
 	@echo "  ir-sum             sum of the two levels' static drop per rail"
@@ -648,6 +651,6 @@ help:
 	@echo "hand-off:"
 	@echo "  handoff            GDS, views, netlists, SPEF, SDC, budgets and flat reports  $(BUILD)/handoff"
 	@echo "ci:"
-	@echo "  ci                 model tests, bench, tile flow, equivalence and early checks"
+	@echo "  ci                 model tests, bench, clock gating, tile flow, equivalence and early checks"
 
 .PHONY: help
