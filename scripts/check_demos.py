@@ -12,7 +12,8 @@ or if a good input that a demonstration starts from is missing.
 
 The inputs are the levels' final netlists, the placed DEFs of the global
 stage, the RTL and the two sign-off reports under the build folder. Every
-bad input is written under BUILD/demo.
+bad input is written under BUILD/demo, but for the clock gating check's,
+which is written with its logs under BUILD/gating_demo.
 """
 
 import argparse
@@ -54,6 +55,20 @@ def bad_reset_rtl(demo):
         raise ValueError(f"{path}: the reset of noc_out_valid was not found once")
     open(path, "w").write(text.replace(old, "      noc_out_valid <= noc_out_valid;\n"))
     return folder
+
+
+def bad_gating_rtl(folder):
+    """The FMA pipes' clock gate enabled in every cycle."""
+    rtl = os.path.join(folder, "rtl")
+    shutil.rmtree(rtl, ignore_errors=True)
+    shutil.copytree(need("rtl"), rtl)
+    path = os.path.join(rtl, "cgt_tile.sv")
+    text = open(path).read()
+    old = ".enable      (fma_clock_enable),"
+    if text.count(old) != 1:
+        raise ValueError(f"{path}: the enable of the FMA clock gate was not found once")
+    open(path, "w").write(text.replace(old, ".enable      (1'b1),"))
+    return rtl
 
 
 def bad_slvt_netlist(build, demo):
@@ -147,12 +162,17 @@ def main():
     build = args.build
     demo = os.path.join(build, "demo")
     os.makedirs(demo, exist_ok=True)
+    gating = os.path.join(build, "gating_demo")
+    os.makedirs(gating, exist_ok=True)
     make = ["make", "--no-print-directory", f"BUILD={build}"]
 
     demos = [
         ("reset-sim", lambda: make + ["reset-sim", f"RESET_RTL_DIR={bad_reset_rtl(demo)}",
                                       f"CHECKS={demo}/checks"],
          r"RESET SIM FAIL|noc_out_valid"),
+        ("gating-sim", lambda: make + ["gating-sim", f"GATING_RTL_DIR={bad_gating_rtl(gating)}",
+                                       f"GATING_OUT={gating}/sim"],
+         r"FMA clock runs between sweeps"),
         ("slvt-share", lambda: ["python3", "scripts/slvt_share.py", bad_slvt_netlist(build, demo)],
          r"FAIL: SLVT share"),
         ("ir-sum", lambda: make + ["ir-sum", "IR_REPORTS=" + " ".join([
@@ -181,7 +201,8 @@ def main():
 
     missed = 0
     for name, command, expected in demos:
-        log = os.path.join(demo, re.sub(r"\W+", "_", name) + ".log")
+        folder = gating if name == "gating-sim" else demo
+        log = os.path.join(folder, re.sub(r"\W+", "_", name) + ".log")
         try:
             code, text = run(command(), log)
         except (FileNotFoundError, ValueError, KeyError) as error:
