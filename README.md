@@ -90,8 +90,9 @@ Closed:
   the SLVT share and the sum of both levels' drop, each own check also seen
   to fail on a bad input (`make check-demos`).
 - CI: model tests, lock, design, bench, coverage and mutation checks, the
-  tile through global placement with its constraint, equivalence and
-  floorplan checks, and the early checks of both levels.
+  clock gating check, the tile through global placement with its
+  constraint, equivalence and floorplan checks, and the early checks of
+  both levels.
 
 Open:
 
@@ -147,9 +148,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design
-and bench checks and the mutation check of the cluster, the tile through
-global placement with its constraint, equivalence and floorplan checks, and
-the early constraint checks of both levels. It took 18 minutes from a fresh
+and bench checks and the mutation check of the cluster, the clock gating
+check (the bench's eleven tests with the check bound into every tile, about
+15 seconds), the tile through global placement with its constraint,
+equivalence and floorplan checks, and the early constraint checks of both
+levels. It took 18 minutes from a fresh
 clone at commit 48a3e1b (and at cd87b2f), at the default of 4 cores on
 this machine, most of it the mutation check.
 
