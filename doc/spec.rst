@@ -444,13 +444,14 @@ output minimum of -30 ps leaves hold to the tile, since the channels hold no
 cells. The scan budgets are the cluster's own (530 ps and 2 ns) plus the wire
 from the south-edge pin to the tile pin and the later clock of the top.
 
-The set was derived again for the 142 x 133 um tile. Every spine port lies
-on the tile's spine edge, whose length and distance from the spine did not
-change, and the spine keeps its height, so the longest spine wire is still
-about 150 um. The west and east halo pins moved with the datapath band but
-still face each other across the 12 um channels, and the far port stays a
-boundary. The budgets are therefore unchanged, and flat timing judges them
-in all eight placements.
+The set was derived again for the 151 x 125 um tile. Every spine port lies
+on the tile's spine edge, which faces the spine as before, and each column's
+stages stand in the band across the spine under that column, so a spine pin
+is at most half the tile's width and half the spine's height from its stage,
+about 100 um, within the 150 um that the budget allows. The west and east
+halo pins moved with the datapath band but still face each other across the
+12 um channels, and the far port stays a boundary. The budgets are therefore
+unchanged, and flat timing judges them in all eight placements.
 
 4.6.1 Margins kept at the top's repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -640,18 +641,19 @@ sharing a pin channel of 8 um kept free of cells::
 Starting utilization counts the cell area of the netlist at the floorplan,
 after the scan flops have replaced the plain ones, with the taps and the
 seven macros, over the core. At FMA_PIPES = 3 the netlist holds 35,444 cells
-and 7,666 flops, 5,671.5 um2 with the taps, beside 4,447.5 um2 of SRAMs. The
-SRAM row and the far-edge strip fix the width at 142 um, so the height
-follows from 54%::
+and 7,666 flops, 5,671.5 um2 with the taps, beside 4,447.5 um2 of SRAMs,
+which needs a core of about 18,740 um2 at 54%. The SRAM row sets a width of
+at least 124.5 um. The tile is made 151 um wide, so that it is no taller
+than the chip's NoC and register pins' wires allow (section 8.2)::
 
-   height = (5,671.5 + 4,447.5) / (0.54 x 142)  =  132.0 um, rounded to 133 um
+   height = (5,671.5 + 4,447.5) / (0.54 x 151)  =  124.1 um, rounded to 125 um
 
-The tile is therefore 142 x 133 um and starts at 54.0% of its 18,858.8 um2
-core. The outline goal holds the routed tile to the same rule, with its
-final cell area in place of the starting one, so that the outline is never
-larger than its cells and macros at 54%.
+The tile is therefore 151 x 125 um and starts at 54.0% of its 18,833.7 um2
+core, the top row removed (below). The outline goal holds the routed tile to
+the same rule, with its final cell area in place of the starting one, so
+that the outline is never larger than its cells and macros at 54%.
 
-The extra width leaves a strip of 17.5 um east of the SRAM row, which holds
+The extra width leaves a strip of 26.5 um east of the SRAM row, which holds
 the far-edge pins and the far port's registers, and the extra height widens
 the datapath band. Only the pin channels are kept free of cells. The datapath fills the band
 between the SRAM row and the spine edge, with the FMA pipes in the middle,
@@ -663,18 +665,22 @@ the channels.
 8.2 Cluster
 -----------
 
-The cluster is 612 x 324 um, a width of 1.89 times its height::
+The cluster is 648 x 308 um, a width of 2.10 times its height::
 
-   width  = 4 x 142 + 3 x 12 (channels) + 2 x 4 (margins)  = 612 um
-   height = 2 x 133 + 50 (spine) + 2 x 4 (margins)          = 324 um
+   width  = 4 x 151 + 3 x 12 (channels) + 2 x 4 (margins)  = 648 um
+   height = 2 x 125 + 50 (spine) + 2 x 4 (margins)          = 308 um
 
-The width is set by the tile and the channels, so the taller tile at three
-FMA pipes lowers the ratio from 2.07 to 1.89, within the outline goal of 1.8
-to 2.2. Channels (11.792 um) and margins are rounded in the floorplan so
-that the tile origins lie on 0.432 um in x and the south row's on 2.16 um in
-y. A mirrored tile cannot have both its origin and its M4 pins on the 48 nm
-track grid, so the north row stands where its pins lie on the top's tracks,
-16 nm above that grid. The spine is 50.6 um high.
+The NoC pins on the south edge and the register port's on the north edge
+are joined to the spine by wires that cross a whole tile, driven by the
+chip's BUFx2. With a tile 133 um tall (142 um wide at the same area) those
+wires were about 137 um long and reached the spine's first cells at up to
+266 ps of slew at SS, against the 250 ps that the constraints allow, so the
+tile's extra area goes into its width. Channels (11.864 um) and margins are
+rounded in the floorplan so that the tile origins lie on 0.432 um in x and
+the south row's on 2.16 um in y. A mirrored tile cannot have both its
+origin and its M4 pins on the 48 nm track grid, so the north row stands
+where its pins lie on the top's tracks, 16 nm above that grid. The spine is
+50.0 um high.
 
 The margins hold no cells, except six rows at the north end of the west
 margin, 3.3 um wide, which hold the clock's entry buffer under the clk pin

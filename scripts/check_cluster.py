@@ -16,8 +16,8 @@ from check_floorplan import Design, overlaps, read_lef_sizes, read_settings
 
 # Specification, sections 8.2 and 8.3, and the interface specification,
 # section 1
-DIE_WIDTH_UM = 612.0
-DIE_HEIGHT_UM = 324.0
+DIE_WIDTH_UM = 648.0
+DIE_HEIGHT_UM = 308.0
 ASPECT_RATIO = 2.0
 ASPECT_TOLERANCE = 0.2
 SITE_UM = (0.054, 0.27)

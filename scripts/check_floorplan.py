@@ -14,8 +14,8 @@ from collections import defaultdict
 # =============================================================================
 
 # Specification, sections 4.5, 7.1 and 8.1
-DIE_WIDTH_UM = 142.0
-DIE_HEIGHT_UM = 133.0
+DIE_WIDTH_UM = 151.0
+DIE_HEIGHT_UM = 125.0
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 5.0
 PIN_CHANNEL_UM = 8.0

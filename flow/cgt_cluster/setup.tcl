@@ -63,8 +63,8 @@ proc virtual_tree {} {
 # =============================================================================
 
 # Two rows of four tiles about a spine, south row R0 and north row MX.
-set die_width       612.0
-set die_height      324.0
+set die_width       648.0
+set die_height      308.0
 set tile_columns    4
 set south_margin    4.32
 set spine_height    50.0

@@ -29,8 +29,8 @@ set report_corners {SS TT FF}
 # =============================================================================
 
 # Spine edge at the top, far edge at the bottom, in the tile's own frame.
-set die_width        142.0
-set die_height       133.0
+set die_width        151.0
+set die_height       125.0
 set target_util_pct  54
 set pin_channel      8.0
 set tap_distance     25
