@@ -84,6 +84,10 @@ foreach name [find_ports *] {
   if {$logic} {
     insert_buffer -net [$net getName] -buffer_cell $port_driver -buffer_name port_buffer \
       -net_name port_net
+
+    # The pin's net keeps its buffer alone. Unheld, a later setup repair
+    # moved a gate of the register port onto reg_addr[9] itself.
+    [$bterm getNet] setDoNotTouch 1
   }
 }
 
