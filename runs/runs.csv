@@ -46,3 +46,4 @@ cells-01,2026-12-21,6ded55e,cgt_cluster,final,0.000,0.000,0.011,,,32202,5287.3,p
 pipes3-01,2026-12-21,1243e3c,cgt_tile,place,0.000,0.000,-0.011,,,37766,5880.3,FMA_PIPES 3: bench sweep 1792 reduction 204 iteration 2021; 35451 synthesised; 142 x 133 um at 54.0%; SS slack +62.7 ps (stencil adder, then FMA multipliers)
 tile-13,2026-12-21,7188f80,cgt_tile,signoff,0.000,0.000,0.004,,0,40634,6099.9,whole run: SIGNOFF FAIL; ir VSS 1.84% at the top row's rail; mutants 25 of 30; setup +52.4 ps
 cluster-10,2026-12-21,7188f80,cgt_cluster,signoff,0.000,0.000,0.011,,0,32202,5287.3,whole run: SIGNOFF FAIL; 12 far-port pins at 423 ps slew from a buffer in the entry rows; levels (tile-13 failed); setup +104.3 ps
+cluster-11,2026-12-21,f78c259,cgt_cluster,signoff,0.000,0.000,,,,,,stopped: 11 slew misses up to 266 ps on port wires across the 133 um tile; reg_addr[9] met logic; floorplan changed to 151 x 125 um tiles
