@@ -280,12 +280,13 @@ estimate_parasitics -placement
 # Timing repair behind the trees
 # =============================================================================
 
-
-# Paths from tile outputs and port inputs take their hold repair in the eco
-# stage (flow/cgt_cluster/levels.tcl).
+# Paths through tile pins and from port inputs take their hold repair in the
+# eco stage (flow/cgt_cluster/levels.tcl). The setup repair goes behind the
+# deferral, because it mends hold on the way: ahead of it, it turned a buffer
+# on plane_addr of an outer column into a delay cell.
 source flow/cgt_cluster/levels.tcl
-repair_timing -setup
 defer_level_hold
+repair_timing -setup
 repair_timing -hold -hold_margin 5
 read_constraints $func_sdc
 free_case_inputs $free_inputs

@@ -68,15 +68,26 @@ set core_input_budgets {
 # less), so every path from a tile output or a port input to a register of
 # the top looks short of hold by about that much. Their hold repair waits for
 # the eco stage's extracted wires. The caller restores the constraints.
+# Paths into tile inputs wait too, because the eco stage pads them against
+# their budgets and keeps the setup budget: on estimates, the tree step's
+# repair had given plane_addr of the outer columns a delay cell that left
+# them 30 ps past their setup budget.
 proc defer_level_hold {} {
-  set tile_outputs [get_pins -quiet -filter "direction == output" \
-    [lmap inst [find_instances $::tile_master *] { string cat [$inst getName] /* }]]
+  set tile_pins [lmap inst [find_instances $::tile_master *] { string cat [$inst getName] /* }]
+  set tile_outputs [get_pins -quiet -filter "direction == output" $tile_pins]
+  set tile_inputs {}
+  foreach pin [get_pins -quiet -filter "direction == input" $tile_pins] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend tile_inputs $pin
+    }
+  }
   set inputs {}
   foreach {ports budget} $::core_input_budgets {
     lappend inputs {*}[get_ports $ports]
   }
   set_false_path -hold -through $tile_outputs
+  set_false_path -hold -through $tile_inputs
   set_false_path -hold -from $inputs
-  puts [format "hold repair of %d tile outputs and %d port inputs waits for the eco stage" \
-    [llength $tile_outputs] [llength $inputs]]
+  puts [format "hold repair of %d tile outputs, %d tile inputs and %d port inputs waits for the eco stage" \
+    [llength $tile_outputs] [llength $tile_inputs] [llength $inputs]]
 }
