@@ -125,7 +125,8 @@ foreach line [split $text \n] {
     if {$driver eq ""} {
       set driver [get_ports $name]
     }
-    set others [expr {[llength [flat_pins [flat_net $driver]]] / 2 - 1}]
+    # An output on no net has no load.
+    set others [expr {max(0, [llength [flat_pins [flat_net $driver]]] / 2 - 1)}]
     puts $out [format "%s %s loads %d value %s" $kind $name $others [logic_value $driver]]
   }
 }
