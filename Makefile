@@ -548,21 +548,17 @@ signoff-inputs: tile-synth tile-final tile-abstract cluster-synth cluster-final
 # =============================================================================
 
 # Every level from its sources to GDS, then the sign-off command on each level,
-# then the project's own checks. Each step runs even when one before it fails,
-# and the target fails if any did. The runs' input stamps are written first,
-# so that make handoff takes these runs as current.
-# The two levels are judged side by side, each with THREADS threads. The
-# cluster's levels check reads the tile's run and comes last, after its DRC,
-# which alone takes longer than the whole of the tile's run.
+# the tile first, then the project's own checks. Each step runs even when one
+# before it fails, and the target fails if any did. The runs' input stamps
+# are written first, so that make handoff takes these runs as current.
+# The cluster's levels check takes the tile's run as it stands when the
+# cluster's run starts, so the two cannot run side by side.
 signoff: signoff-inputs
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/cgt_tile.inputs.md5 \
 	  $(SIGNOFF_OUT)/cgt_cluster.inputs.md5 || status=1; \
-	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgt_tile.toml \
-	  > $(SIGNOFF_OUT)/cgt_tile.log 2>&1 & tile=$$!; \
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgt_tile.toml || status=1; \
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/cgt_cluster.toml || status=1; \
-	wait $$tile || status=1; \
-	cat $(SIGNOFF_OUT)/cgt_tile.log; \
 	$(MAKE) -k reset-sim scan-sim slvt-share ir-sum flat-check || status=1; \
 	exit $$status
 
