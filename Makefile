@@ -551,8 +551,9 @@ signoff-inputs: tile-synth tile-final tile-abstract cluster-synth cluster-final
 # the tile first, then the project's own checks. Each step runs even when one
 # before it fails, and the target fails if any did. The runs' input stamps
 # are written first, so that make handoff takes these runs as current.
-# The cluster's levels check takes the tile's run as it stands when the
-# cluster's run starts, so the two cannot run side by side.
+# Side by side, the cluster's levels check found no passing run of the tile,
+# although the tile's run had passed three minutes before it, so the tile's
+# run must end before the cluster's begins.
 signoff: signoff-inputs
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/cgt_tile.inputs.md5 \
