@@ -47,3 +47,5 @@ pipes3-01,2026-12-21,1243e3c,cgt_tile,place,0.000,0.000,-0.011,,,37766,5880.3,FM
 tile-13,2026-12-21,7188f80,cgt_tile,signoff,0.000,0.000,0.004,,0,40634,6099.9,whole run: SIGNOFF FAIL; ir VSS 1.84% at the top row's rail; mutants 25 of 30; setup +52.4 ps
 cluster-10,2026-12-21,7188f80,cgt_cluster,signoff,0.000,0.000,0.011,,0,32202,5287.3,whole run: SIGNOFF FAIL; 12 far-port pins at 423 ps slew from a buffer in the entry rows; levels (tile-13 failed); setup +104.3 ps
 cluster-11,2026-12-21,f78c259,cgt_cluster,signoff,0.000,0.000,,,,,,stopped: 11 slew misses up to 266 ps on port wires across the 133 um tile; reg_addr[9] met logic; floorplan changed to 151 x 125 um tiles
+tile-14,2026-12-21,4da67f3,cgt_tile,signoff,0.000,0.000,0.008,,0,40846,6114.5,whole run from a fresh clone: SIGNOFF PASS with 27 checks; 151 x 125 um; setup +57.8 ps (stencil adder); hold +7.8 ps; drop 0.484%
+flat-05,2026-12-21,67ab60b,cgt_cluster,flat,0.000,0.000,0.008,,,,,sign-off netlists and parasitics of tile-14 and cluster-12: FLAT CHECK PASS; setup +21.5 ps SS; hold +7.8 ps FF; insertion 584.7 ps; skew 44.2 ps; least port margin 7.3 ps
