@@ -710,11 +710,12 @@ where the 5% derates of the two sides cancel. The late arrival alone is
 reported beside it.
 
 The plan's split of 300 ps in the top and 250 ps in the tile cannot be
-reached, because the farthest tile pin lies about 730 um of wire from the
+reached, because the farthest tile pin lies about 750 um of wire from the
 north-west pin. With the chip's driver (BUFx2 in the constraints) charging
 the 140 um of margin wire itself, the tile pins were reached 45 ps later at
-the tree step, which is why the entry buffer stands at the pin. The taller
-tile at three pipes added about 16 ps to the tile's own tree. The trunk and
+the tree step, which is why the entry buffer stands at the pin. The tile at
+three pipes, 151 x 125 um, keeps the mean arrival of its own tree at
+218 ps at SS (tile-14, as at two pipes in tile-12). The trunk and
 tile tree keep to M6 and M7 at the layers' own width, because the router
 tapers a non-default rule away along the whole net, and the tree step
 balances the top's registers against the tile pins plus the tile's
@@ -742,15 +743,16 @@ ceilings are twice these. FMA_PIPES is set within 1 to 3. At two pipes no
 design reaches an iteration of 2,048 cycles (section 9.2), so the tile has
 three, and the measured counts replace the plan's, as the following table
 shows. The counts at two pipes are those of the runs tile-12 and cluster-09,
-which stay the record of the planned-size configuration.
+which stay the record of the planned-size configuration, and those at three
+pipes of tile-14 and cluster-12.
 
 ========================== =========== =========== ========== ==========
 Level                      Synthesised Placed      Ceiling    Plan
 ========================== =========== =========== ========== ==========
 tile, FMA_PIPES = 2        27,577      32,533      50,000     25,000
-tile, FMA_PIPES = 3        35,451      40,634      50,000     ..
-cluster top                22,767      32,202      34,000     17,000
-cluster in all, 3 pipes    306,375     357,274     434,000    217,000
+tile, FMA_PIPES = 3        35,444      40,846      50,000     ..
+cluster top                22,759      32,187      34,000     17,000
+cluster in all, 3 pipes    306,311     358,955     434,000    217,000
 ========================== =========== =========== ========== ==========
 
 The third pipe adds an FMA and a second stencil adder, which with their
