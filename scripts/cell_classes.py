@@ -275,7 +275,7 @@ def classify(short, name, master, first, netlist, synth_names):
         return f"hold cells, {path_class(netlist, name)}"
     if master.startswith("TIE"):
         return "tie cells"
-    if name.startswith(("load_slew", "wire", "split", "max_cap", "fanout")):
+    if name.startswith(("load_slew", "wire", "split", "max_cap", "max_length", "fanout")):
         return "slew, cap and fanout buffers"
     if name.startswith("rebuffer"):
         return "global placement buffers" if first == "global" else "timing buffers"
