@@ -11,8 +11,8 @@ jayapura-cgt cluster: integration notes
 1 Hand-off views
 ================
 
-cgt_cluster is a hardened block of 612 x 324 um in ASAP7 that contains eight
-cgt_tile instances about a central spine. It routes on M1 to M7, runs clk at
+cgt_cluster is a hardened block of 648 x 308 um in ASAP7 that contains eight
+cgt_tile instances of 151 x 125 um about a central spine. It routes on M1 to M7, runs clk at
 850 MHz and reg_clk at 100 MHz, and is fed through its M7 straps. The chip
 chains 32 clusters from west to east, with the east halo link of each
 cluster facing the west link of the next.
@@ -43,23 +43,24 @@ constraints without their driving cells, so that no arc contains the delay
 of a port driver. The LEF obstructs every layer from M1 to M7 over the whole
 die, so the chip routes over the cluster on M8 and M9 only.
 
-A few arcs of the views written from the FMA_PIPES = 3 build are shown in
-the following table, in ps from the clk pin. Each value is the rising edge
-at the sharpest input slew and the least load.
+A few arcs of the views written by ``make cluster-abstract`` from the final
+database of cluster-12's layout (commit 67ab60b) are shown in the following
+table, in ps from the clk pin. Each value is the rising edge at the
+sharpest input slew and the least load.
 
 ======================================== ========= ======= =======
 Arc                                      SS        TT      FF
 ======================================== ========= ======= =======
-clk, minimum period                      1,085.8   768.7   594.9
-clk, clock tree path, min                470.7     372.0   311.9
-clk, clock tree path, max                566.4     445.1   373.3
-noc_in_data[0], setup                    -317.4    -259.5  -224.8
-noc_in_data[0], hold                     419.0     334.1   285.7
-halo_w_rx_data[0], setup                 -284.5    -246.9  -221.4
-halo_w_rx_data[0], hold                  387.7     322.7   283.0
-halo_e_tx_data[0], clock to output, max  612.6     472.7   391.2
-halo_e_tx_data[0], clock to output, min  590.3     456.6   378.3
-red_tx_data[0], clock to output, max     724.6     546.8   444.5
+clk, minimum period                      1,101.2   774.4   603.2
+clk, clock tree path, min                503.1     392.8   327.5
+clk, clock tree path, max                557.6     435.8   365.9
+noc_in_data[0], setup                    -309.7    -254.1  -218.7
+noc_in_data[0], hold                     418.6     333.7   283.2
+halo_w_rx_data[0], setup                 -266.4    -236.7  -214.4
+halo_w_rx_data[0], hold                  380.2     318.7   280.0
+halo_e_tx_data[0], clock to output, max  654.6     499.0   408.7
+halo_e_tx_data[0], clock to output, min  629.5     480.8   394.3
+red_tx_data[0], clock to output, max     765.4     572.2   461.2
 ======================================== ========= ======= =======
 
 A negative setup means that the input may arrive after the edge at the clk
