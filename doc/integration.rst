@@ -81,28 +81,28 @@ cluster, the tiles' flops included, not from the clk pin. The chip must
 therefore clock its registers at the other end of the NoC port, the halo
 links and the reduction link so that their mean arrival after the clk pin
 equals that mean. The latency assumed and the spread of the flops' arrivals
-are shown in the following table, in ps after the clk pin.
+are shown in the following table, in ps after the clk pin. A flop's midway
+arrival lies halfway between its early and late arrival, as the insertion
+limit judges it.
 
-======================================= =========== ============ ============
-Figure                                  SS          TT           FF
-======================================= =========== ============ ============
-mean over every flop (latency assumed)  541.7       TBD func_TT  355.7
-mean over the top's registers           508.7       TBD func_TT  335.9
-tile clock pins, late arrival           341.9 to    TBD func_TT  TBD func_FF
-                                        348.3
-every flop, late arrival                528.5 to    TBD func_TT  TBD func_FF
-                                        599.5
-======================================= =========== ============ ============
+======================================= ============ ============ ============
+Figure                                  SS           TT           FF
+======================================= ============ ============ ============
+mean over every flop (latency assumed)  557.5        438.9        368.9
+mean over the top's registers           551.3        431.6        361.2
+every flop, midway arrival              540.5 to     421.9 to     352.0 to
+                                        584.7        458.4        385.6
+top's registers, midway arrival         540.5 to     421.9 to     352.0 to
+                                        574.4        448.6        374.8
+every flop, latest late arrival         624.2        488.6        410.2
+======================================= ============ ============ ============
 
-The means are those of the eco stage of the FMA_PIPES = 3 layout, on the
-router's extraction with the tiles as their views, and the arrivals at SS
-are those of its final stage, with the 5% derate. Both count from a clk pin
-driven by a BUFx2_ASAP7_75t_R, as the constraints assume. Entries marked
-TBD are placeholders, to be filled by the flow owner from the flat timing
-of the FMA_PIPES = 3 sign-off netlists and parasitics (``make flat-timing``,
-runs func_TT and func_FF), whose clock report the hand-off folder holds as
-clock/clock.txt. That run will also replace the eco stage's means at SS and
-FF by flat figures.
+The figures are those of the flat timing of the sign-off netlists and
+parasitics of tile-14 and cluster-12 (run flat-05), in the functional mode
+with the 5% derate, over the 68,957 flops and macros of both levels. They
+count from a clk pin driven by a BUFx2_ASAP7_75t_R, as the constraints
+assume. The hand-off folder holds the same figures for SS and FF as
+clock/clock.txt.
 
 The top's layout is repaired against the mean over every flop. The sign-off
 command reads the tiles as their views and counts the top's port budgets
