@@ -308,16 +308,16 @@ The cluster has 19 scan chains, each in one clock domain. Chains 0 to 15 run
 through the tiles (chain 2 t + m is chain m of tile t), chains 16 and 17
 through the top's clk flops and chain 18 through its reg_clk flops. Every
 flop is a scan flop, and the kit's scan flops drive only QN, so each flop
-inverts what it passes on. The chains traced in the final netlists of the
-FMA_PIPES = 3 build (scripts/scan_sim/scan_chains.py) are shown in the
+inverts what it passes on. The chains traced in the final netlists of
+tile-14 and cluster-12 (scripts/scan_sim/scan_chains.py) are shown in the
 following table.
 
 ========== ==================== ======= ============== ======================
 Chains     Through              Clock   Flops          At scan_out
 ========== ==================== ======= ============== ======================
 0 to 15    tile t, two chains   clk     3,833 each     inverted
-16         top                  clk     3,788          as shifted in
-17         top                  clk     3,785          inverted
+16         top                  clk     3,805          inverted
+17         top                  clk     3,768          as shifted in
 18         top, register port   reg_clk 88             as shifted in
 ========== ==================== ======= ============== ======================
 
@@ -334,10 +334,10 @@ scan_en is also the test enable of every clock gate, so the gates pass the
 clock while the chains shift. scan_mode bypasses both reset synchronisers.
 Both pins must be held low in functional operation.
 
-The shift simulation through every chain (``make scan-sim``) last ran on the
-FMA_PIPES = 2 netlists. Its result on the FMA_PIPES = 3 sign-off netlists is
-a placeholder (TBD), to be filled by the flow owner from ``make scan-sim``
-once the current sign-off runs have written their netlists.
+The shift simulation through every chain (``make scan-sim``) passed on these
+netlists in the sign-off run of flat-05. Each chain returned its 128 bits
+after exactly as many shift cycles as it has flops, with the polarity of
+the table, and both chains of the tile alone passed too.
 
 8 Power
 =======
