@@ -377,23 +377,25 @@ held within the chip's own budget. The grids of both levels are sized for
 3 mW for each 256x64 SRAM and 2 mW for each 64x64 SRAM on top of the cells'
 power, which is 20 mW a tile and 160 mW a cluster.
 
-The measured drop and power are shown in the following table. The figures
-of the FMA_PIPES = 3 build are placeholders, to be filled by the flow owner
-from the sign-off runs of both levels now running, whose drop ``make ir-sum``
-adds and the hand-off folder holds as reports/ir_drop.txt. The figures of
-the FMA_PIPES = 2 layout are those of the runs named.
+The measured drop and power are shown in the following table. The tile's
+figures are those of its sign-off run. The top's drop, the sum and the
+cluster's power are pending on the sign-off run of cluster-12, which judges
+the final layout with each tile counted at the power of its own run. ``make
+ir-sum`` then adds the drops of both runs, and the hand-off folder holds the
+sum as reports/ir_drop.txt. The sum that flat-05 quotes (0.620% and 0.546%)
+read an earlier run of the same layout that counted no power inside the
+tiles, so it is not given here.
 
-================================= ============================= ===================
-Figure                            FMA_PIPES = 3 build           FMA_PIPES = 2
-================================= ============================= ===================
-static drop in the tile           TBD (sign-off of cgt_tile)    0.476% (tile-12)
-static drop at the top            TBD (sign-off of cgt_cluster) 0.510% (cluster-09)
-sum, VDD and VSS                  TBD (make ir-sum)             0.986% and 0.943%
-                                                                (flat-04)
-power of the tile at the workload TBD (sign-off of cgt_tile)    50.1 mW (tile-12)
-power of the cluster with tiles   TBD (sign-off of cgt_cluster) 409.6 mW
-                                                                (cluster-09)
-================================= ============================= ===================
+================================= ====================== ==========
+Figure                            Value                  Run
+================================= ====================== ==========
+static drop in the tile, VDD      0.484%                 tile-14
+static drop in the tile, VSS      0.447%                 tile-14
+static drop at the top            pending                cluster-12
+sum, VDD and VSS                  pending                cluster-12
+power of the tile at the workload 51.7 mW                tile-14
+power of the cluster with tiles   pending                cluster-12
+================================= ====================== ==========
 
 9 Hand-off folder
 =================
