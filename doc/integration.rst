@@ -411,6 +411,8 @@ File                            Content
 gds/cgt_cluster.gds             the assembled cluster, filled, with the tile's
                                 GDS in each of the eight instances
 gds/cgt_tile.gds                the tile's own GDS
+abstract/cgt_cluster.lef        the cluster's abstract (section 1)
+abstract/cgt_cluster_CORNER.lib the cluster's timing views at SS, TT and FF
 abstract/cgt_tile.lef           the tile's abstract
 abstract/cgt_tile_CORNER.lib    the tile's timing views at SS, TT and FF
 netlist/LEVEL.v                 the final netlist of cgt_tile and cgt_cluster
@@ -441,15 +443,17 @@ files of a level are identical. The constraints source the sign-off
 command's sdc.tcl, whose at_mean_arrival gives the reference for the port
 budgets.
 
-The manifest checks that the GDS, LEF, Liberty and SDC files are those that
-sign-off judged, that the flat runs read the netlists and SPEF of the folder
-and that the cluster GDS holds the tile's GDS and its fill. Assembly fails
+The cluster's LEF and Liberty are built by ``make cluster-abstract`` from
+the final database, and ``make handoff`` copies them into the folder. No
+sign-off run reads them, so the manifest gives their origin only.
+
+The manifest checks that the GDS, the tile's LEF and Liberty and the SDC
+files are those that sign-off judged, that the flat runs read the netlists
+and SPEF of the folder and that the cluster GDS holds the tile's GDS and its
+fill. Assembly fails
 when a source of either sign-off run has changed since the run. With
 HANDOFF_ALLOW_STALE=1 the folder is assembled anyway and the manifest lists
 the changed files.
-
-The cluster's own LEF and Liberty views of section 1 are not built by any
-make target yet, so the folder does not hold them.
 
 10 Known limitations
 ====================
