@@ -450,41 +450,42 @@ sign-off run reads them, so the manifest gives their origin only.
 The manifest checks that the GDS, the tile's LEF and Liberty and the SDC
 files are those that sign-off judged, that the flat runs read the netlists
 and SPEF of the folder and that the cluster GDS holds the tile's GDS and its
-fill. Assembly fails
-when a source of either sign-off run has changed since the run. With
-HANDOFF_ALLOW_STALE=1 the folder is assembled anyway and the manifest lists
-the changed files.
+fill. Assembly fails when a source of either sign-off run has changed since
+the run. With HANDOFF_ALLOW_STALE=1 the folder is assembled anyway and the
+manifest lists the changed files.
 
 10 Known limitations
 ====================
 
 The limitations known at hand-off are listed below.
 
-- The FMA_PIPES = 3 build is not yet signed off. Its sign-off runs, the flat
-  timing, the scan shift simulation and the drop sum give the figures marked
-  TBD. At its final stage the top met setup with +90 ps at SS and hold with
-  +11 ps at FF, on the router's extraction with the tiles as their views.
-- The latest flop is clocked 599.5 ps after the clk pin at SS at the final
-  stage, 0.5 ps inside the insertion limit of 600 ps. The flat timing of the
-  sign-off netlists judges it.
+- The sign-off run of cluster-12 on the final layout has not yet ended, so
+  the top's static drop, the drop sum and the cluster's power are pending
+  (section 8). The tile is signed off (tile-14), and the flat timing and
+  the project's own checks of both levels have passed (flat-05).
+- Flat setup inside a tile reads about 36 ps below the tile's own run
+  (+21.5 ps in flat-05 against +57.8 ps in tile-14), because flat timing
+  launches the path on the whole of the cluster's clock path. The flat
+  figure is the one that holds in the chip.
 - The SRAMs (fakeram_256x64 and fakeregfile_64x64) are the kit's abstract
   models. They have no layout, so their cells are empty in the GDS and the
   chip must merge real macros with the same pins, and their timing views are
   typical only, so paths through them, their power and their drop are
   estimates.
-- The cluster's Liberty views are of the functional mode only. Path
-  exceptions given with -to or -through are left out of them, so rst_n and
-  reg_rst_n appear as synchronous inputs with a setup arc to their clock.
-  The chip should treat both as asynchronous (section 6). scan_en and
-  scan_mode carry no arc.
-- The views hold no port driver, so their clock tree arcs lie about 17 ps
-  below the arrivals of section 2 at SS, which count from a clk pin driven
-  by a BUFx2_ASAP7_75t_R (tile clock pins at 330.7 ps in the views against
-  347.8 ps at the final stage).
+- The cluster's Liberty views are of the functional mode only, and carry
+  none of the path exceptions given with -to or -through. rst_n and
+  reg_rst_n therefore appear as synchronous inputs with a setup arc to their
+  clock, and the chip should treat both as asynchronous (section 6).
+  scan_en and scan_mode carry no arc.
+- The views hold no port driver, and their clock arrivals lie below those
+  of section 2. The mean at the top's registers is 523.0 ps at SS and
+  342.5 ps at FF in the views, against 551.3 ps and 361.2 ps in flat-05.
 - No test patterns are handed over. The chains are checked by the shift
   simulation alone.
 - No metal fill is inserted. The rows are filled with filler and decap
   cells.
-- DRC at sign-off runs on sampled windows (372 of the top's 1,860 windows in
-  cluster-09), and LVS traces metal and vias to the cells' pins without
+- DRC at sign-off runs on sampled windows (42 of the tile's 208 windows in
+  tile-14), and LVS traces metal and vias to the cells' pins without
   extracting devices, because the kit has no LVS deck.
+- The static drop of each level is computed with ideal supplies at its own
+  supply pins, so the drop of the chip's grid is not included (section 8).
