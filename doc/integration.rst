@@ -12,10 +12,10 @@ jayapura-cgt cluster: integration notes
 ================
 
 cgt_cluster is a hardened block of 648 x 308 um in ASAP7 that contains eight
-cgt_tile instances of 151 x 125 um about a central spine. It routes on M1 to M7, runs clk at
-850 MHz and reg_clk at 100 MHz, and is fed through its M7 straps. The chip
-chains 32 clusters from west to east, with the east halo link of each
-cluster facing the west link of the next.
+cgt_tile instances of 151 x 125 um about a central spine. It routes on M1 to
+M7, runs clk at 850 MHz and reg_clk at 100 MHz, and is fed through its M7
+straps. The chip chains 32 clusters from west to east, with the east halo
+link of each cluster facing the west link of the next.
 
 The cluster is handed over as the views in the following table, each built
 by make from the repository.
