@@ -122,11 +122,11 @@ the inputs short of hold by about as much.
 ==================
 
 The pin table below is written by ``make doc-pins`` from the final DEF of
-cluster-12's layout (commit 67ab60b), and ``make handoff`` writes the same table into
-the hand-off folder (reports/pins.txt and reports/pins.csv). The script
-fails when a pin lies in no group, when the ports of a group differ in edge,
-layer, clock or budget, or when a functional budget differs from the
-cluster's limits.
+cluster-12's layout (commit 67ab60b), and ``make handoff`` writes the same
+table into the hand-off folder (reports/pins.txt and reports/pins.csv). The
+script fails when a pin lies in no group, when the ports of a group differ
+in edge, layer, clock or budget, or when a functional budget differs from
+the cluster's limits.
 
 .. pin table begin
 
