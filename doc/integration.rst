@@ -233,9 +233,9 @@ Read from the views of cluster-12's layout for both clusters, with no wire
 between them and both clk pins clocked together, the worst halo path between
 neighbouring clusters has about 100 ps of hold margin at FF
 (halo_w_tx_data[16] to halo_e_rx_data[16]) and 619 ps of setup margin at SS
-(halo_e_tx_up to halo_w_rx_up). The skew
-between the clk pins of two neighbouring clusters, with the receiving
-cluster clocked later, must stay well inside that hold margin.
+(halo_e_tx_up to halo_w_rx_up). The skew between the clk pins of two
+neighbouring clusters, with the receiving cluster clocked later, must stay
+well inside that hold margin.
 
 4.2 Reduction link
 ------------------
