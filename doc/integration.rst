@@ -377,25 +377,26 @@ held within the chip's own budget. The grids of both levels are sized for
 3 mW for each 256x64 SRAM and 2 mW for each 64x64 SRAM on top of the cells'
 power, which is 20 mW a tile and 160 mW a cluster.
 
-The measured drop and power are shown in the following table. The tile's
-figures are those of its sign-off run. The top's drop, the sum and the
-cluster's power are pending on the sign-off run of cluster-12, which judges
-the final layout with each tile counted at the power of its own run. ``make
-ir-sum`` then adds the drops of both runs, and the hand-off folder holds the
-sum as reports/ir_drop.txt. The sum that flat-05 quotes (0.620% and 0.546%)
+The measured drop and power of the sign-off runs of both levels are shown
+in the following table. The cluster's power is that of the workload at TT,
+with each tile counted at the power of its own run. ``make ir-sum`` adds the
+drops of both runs, and the hand-off folder holds the sum as
+reports/ir_drop.txt. The drop sum that flat-05 quotes (0.620% and 0.546%)
 read an earlier run of the same layout that counted no power inside the
-tiles, so it is not given here.
+tiles, and is replaced by the sum below.
 
-================================= ====================== ==========
-Figure                            Value                  Run
-================================= ====================== ==========
-static drop in the tile, VDD      0.484%                 tile-14
-static drop in the tile, VSS      0.447%                 tile-14
-static drop at the top            pending                cluster-12
-sum, VDD and VSS                  pending                cluster-12
-power of the tile at the workload 51.7 mW                tile-14
-power of the cluster with tiles   pending                cluster-12
-================================= ====================== ==========
+================================= ========== ======================
+Figure                            Value      Run
+================================= ========== ======================
+static drop in the tile, VDD      0.484%     tile-14
+static drop in the tile, VSS      0.447%     tile-14
+static drop at the top, VDD       0.471%     cluster-12
+static drop at the top, VSS       0.445%     cluster-12
+sum, VDD                          0.954%     tile-14 and cluster-12
+sum, VSS                          0.892%     tile-14 and cluster-12
+power of the tile at the workload 51.7 mW    tile-14
+power of the cluster with tiles   422.8 mW   cluster-12
+================================= ========== ======================
 
 9 Hand-off folder
 =================
@@ -459,10 +460,6 @@ manifest lists the changed files.
 
 The limitations known at hand-off are listed below.
 
-- The sign-off run of cluster-12 on the final layout has not yet ended, so
-  the top's static drop, the drop sum and the cluster's power are pending
-  (section 8). The tile is signed off (tile-14), and the flat timing and
-  the project's own checks of both levels have passed (flat-05).
 - Flat setup inside a tile reads about 36 ps below the tile's own run
   (+21.5 ps in flat-05 against +57.8 ps in tile-14), because flat timing
   launches the path on the whole of the cluster's clock path. The flat
@@ -485,7 +482,8 @@ The limitations known at hand-off are listed below.
 - No metal fill is inserted. The rows are filled with filler and decap
   cells.
 - DRC at sign-off runs on sampled windows (42 of the tile's 208 windows in
-  tile-14), and LVS traces metal and vias to the cells' pins without
-  extracting devices, because the kit has no LVS deck.
+  tile-14 and 403 of the top's 2,015 in cluster-12), and LVS traces metal
+  and vias to the cells' pins without extracting devices, because the kit
+  has no LVS deck.
 - The static drop of each level is computed with ideal supplies at its own
   supply pins, so the drop of the chip's grid is not included (section 8).
