@@ -15,8 +15,11 @@ flat-05: both levels at three pipes, flat and own checks
 cluster-12 (the layout of commit 67ab60b, tile of 4da67f3) and timed both
 levels flat in func and shift at SS, TT and FF, one session each. `make
 signoff` of the same clone ran the four-state reset simulation, the scan
-shift through every chain, the SLVT share and the drop sum. The flat check
-ended::
+shift through every chain and the SLVT share, and `make ir-sum` summed the
+drops of tile-14 and cluster-12. The drop sum that `make signoff` printed
+first (0.620% and 0.546%) read the top's run before cluster-12, whose
+levels check had failed and which counted no power inside the tiles. The
+flat check ended::
 
    FLAT CHECK PASS
 
@@ -36,8 +39,8 @@ late arrival at SS, same flop             ..           624.2 ps     ..
 skew at SS over every flop                44.7 ps      44.2 ps      100 ps
 least tile port margin (all placements)   0.4 ps       7.3 ps       0
 partial-sum and scalar latencies          3 stages     3 stages     3 cycles
-drop sum, VDD and VSS                     0.986%,      0.620%,      3%
-                                          0.943%       0.546%
+drop sum, VDD and VSS                     0.986%,      0.954%,      3%
+                                          0.943%       0.892%
 SLVT share, each level and in all         0%           0%           35%
 scan chains shifted                       21           21           every one
 ========================================= ============ ============ ==========
