@@ -751,8 +751,8 @@ Level                      Synthesised Placed      Ceiling    Plan
 ========================== =========== =========== ========== ==========
 tile, FMA_PIPES = 2        27,577      32,533      50,000     25,000
 tile, FMA_PIPES = 3        35,444      40,846      50,000     ..
-cluster top                22,759      32,187      34,000     17,000
-cluster in all, 3 pipes    306,311     358,955     434,000    217,000
+cluster top                22,776      32,187      34,000     17,000
+cluster in all, 3 pipes    306,328     358,955     434,000    217,000
 ========================== =========== =========== ========== ==========
 
 The third pipe adds an FMA and a second stencil adder, which with their
