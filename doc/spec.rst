@@ -501,7 +501,10 @@ scan (scan_out, func)                                out 17.8 ps   24 ps     -14
 ==================================================== === ========= ========= ==========
 
 The repair refuses a pad that would leave less than 5 ps of setup margin
-after the pad's own 30 ps, and it refused none in the signed-off layout. The
+after the pad's own 30 ps, and it refused none in the signed-off layout. On
+that layout at three pipes, flat timing found the least margin of every
+class above zero, the least of all 7.3 ps of input hold at FF on a NoC
+input, which kept 12 ps at the repair (run flat-05). The
 setup losses are covered by the budgets' own room, which flat timing judges
 on every port path. The far halo port
 (halo_far\_\*) is a boundary in this cluster and is never timed.
