@@ -62,16 +62,19 @@ DR-8    serious  At FMA_PIPES = 3 a point issues every 3  The stencil has ceil(4
                  adder need 4.                            a word every 7 cycles, not 6, because    test at FMA_PIPES 1, 2 and 3
                                                           of the lane dependence.                  (sweeps of 4,096, 2,048 and 1,792
                                                                                                    cycles, bit-exact to the model)
-DR-9    serious  An iteration at FMA_PIPES = 2 takes the  None within six planes: every update     FIGURE iteration_cycles and
-                 sweep plus the scalar gap, 2,274 cycles, needs the scalars of the sweep before.   reduction_cycles of the workload
-                 against the 2,048 of the requirements.   The gap is budgeted at 236 cycles (the
-                                                          scalar unit's chain takes 106, not the
-                                                          planned 96) and bounded at 2,304. The
-                                                          README reports the figure against
-                                                          2,048.
-DR-10   serious  Six SRAMs of 16.72 um in three facing    Pin channels of about 8 um. The tile is  floorplan check in CI
-                 pairs need 124.3 um, wider than the      142 x 119 um, because the placed
-                 planned 125 um tile with any margin.     netlist started at 63% in 132 x 109 um.
+DR-9    serious  An iteration at FMA_PIPES = 2 takes the  None within six planes at FMA_PIPES = 2: FIGURE iteration_cycles and
+                 sweep plus the scalar gap, 2,274 cycles, every update needs the scalars of the    reduction_cycles of the workload
+                 against the 2,048 of the requirements.   sweep before, and the gap took the       (cluster-12); run margin-01
+                                                          iteration to 2,279 cycles. FMA_PIPES = 3
+                                                          brings the sweep to 1,792 and the
+                                                          iteration to 2,021 cycles, within 2,048
+                                                          for a chip reduction round trip of up to
+                                                          91 cycles.
+DR-10   serious  Six SRAMs of 16.72 um in three facing    Pin channels of about 8 um. At FMA_PIPES floorplan check in CI
+                 pairs need 124.3 um, wider than the      = 3 the tile is 151 x 125 um, 54% at the
+                 planned 125 um tile with any margin.     floorplan, made wider rather than taller
+                                                          so that the pin wires across it stay
+                                                          short.
 DR-11   serious  In a 25 um spine about 706 nets cross    NoC lane c has its pins under column c   global route of the top, congestion
                  the middle against about 680 tracks.     and its registers in that column's part  map in the run record
                                                           of the spine. The spine is 50 um.

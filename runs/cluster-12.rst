@@ -79,7 +79,7 @@ by its stencil adder and FMA multipliers; the spine's stages keep more than
 
 DRC ran on 403 of the 2,015 windows that the sign-off command draws. LVS
 traced metal and vias to the cells' pins. The mutation draw leaves nine
-survivors, listed in tb/README.rst with their reasons; the clock gating check
+survivors, listed with their reasons in the testbench description; the clock gating check
 that catches the clock-gate mutant among them runs outside the sign-off
 bench. The power inside the tiles rests on the tile's typical-only SRAM
 views and the macro power the configuration states.

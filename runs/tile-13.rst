@@ -40,7 +40,7 @@ The mutation draw at three pipes differs from that of two pipes. The bench
 gained a solve whose network sums make FMA pipe 0 take infinity times zero,
 and a solve in which both neighbours answer late, so that the second point
 of a ring word meets a read of that word (commits 09c223b and 724b559). The
-draw then catches 26 of 30 and 17 of 20 (tb/README.rst).
+draw then catches 26 of 30 and 17 of 20 (testbench description, section 6).
 
 3 Not checked
 =============
