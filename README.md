@@ -35,8 +35,9 @@ from a report, a review or a failing test, named in its commit message.
 handoff-01) and the cluster's own views build from these runs, but the
 release run, `make signoff` and then `make handoff` from a fresh clone of
 the release commit with its figures compared against this table, has not
-run, nor has the sign-off command's release bars (`signoff run --release`)
-on the cluster.
+run. The sign-off command's release bars (`signoff run --release`) passed
+on both levels of the signed-off build (run release-00), which is not yet
+the release run.
 
 The specification's targets against the measured results are shown in the
 following table. Each figure names the run that gave it; runs.csv in
