@@ -53,3 +53,4 @@ cells-02,2026-12-21,67ab60b,cgt_cluster,final,0.000,0.000,0.011,,,32187,5265.7,c
 cluster-12,2026-12-21,67ab60b,cgt_cluster,signoff,0.000,0.000,0.009,,0,32187,5265.7,whole run after tile-14 in the same clone: SIGNOFF PASS with 28 checks (levels and goals included); 648 x 308 um (2.10); setup +107.1 ps; hold +9.4 ps; drop 0.471%
 handoff-01,2026-12-21,aa89894,cgt_cluster,handoff,,,,,,,,make handoff from the build of tile-14 / cluster-12 / flat-05: 41 files; manifest checks the GDS, views and SDC against sign-off and the netlists and SPEF against flat timing
 release-00,2026-12-22,67ab60b,cgt_cluster,release,0.000,0.000,0.009,,0,32187,5265.7,signoff run --release on the build of tile-14 and cluster-12: SIGNOFF PASS on both levels (28 and 29 checks); record checks within 2% of runs/signoff.csv
+clock-01,2026-12-21,812f669,cgt_cluster,cts,,,,,,,,clock trials: tile tree options gain at most 10 ps; entry buffer at the pin takes 45 ps off the tile pins; trunk at the layers' own width (skew 75 to 37 ps); 150 um hops kept
