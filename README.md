@@ -31,13 +31,21 @@ same limits files.
 3, and rtl/ has not changed since. A later change to rtl/ needs a reason
 from a report, a review or a failing test, named in its commit message.
 
-**Release 1.0** is not stated yet. The hand-off folder (`make handoff`, run
-handoff-01) and the cluster's own views build from these runs, but the
-release run, `make signoff` and then `make handoff` from a fresh clone of
-the release commit with its figures compared against this table, has not
-run. The sign-off command's release bars (`signoff run --release`) passed
-on both levels of the signed-off build (run release-00), which is not yet
-the release run.
+**Release 1.0** is this state of the design: the commit that adds the
+[release notes](doc/release.rst) is the release commit, tagged release-1.0.
+Its design files are those of the runs in the table below; only records,
+documents, the own checks' scripts and the order of the two sign-off runs
+in the Makefile changed after commit 67ab60b. The release run, `make
+signoff` under the sign-off command's release bars and then `make handoff`,
+from a fresh clone of the release commit on an empty build folder, is
+recorded as run release-01 in a commit after the release commit, with its
+figures compared against this table. The release bars had passed on both levels of the
+signed-off build before (run release-00).
+
+The hand-off folder is built, not committed: `make handoff` builds both
+levels from the sources, runs the sign-off command where an input changed,
+and assembles build/handoff with a manifest that ties each file to its run
+(integration notes, section 9; run handoff-01).
 
 The specification's targets against the measured results are shown in the
 following table. Each figure names the run that gave it; runs.csv in
@@ -109,7 +117,8 @@ Closed:
 
 Open:
 
-- Release 1.0 and its release run, as above.
+- The release run of release 1.0 (release-01) is recorded after the
+  release commit, as above.
 - The chip reduction network may take at most 91 cycles for its round trip,
   since an iteration takes 1,957 cycles plus the network's round trip. A
   word period of 6 cycles would gain about 250 cycles and is the first
@@ -141,6 +150,8 @@ Open:
 - [Integration notes](doc/integration.rst): hand-off views and folder,
   pins and budgets, the clock latency that the port budgets assume, the
   chip reduction network, resets, links, scan and power.
+- [Release notes](doc/release.rst): what release 1.0 holds, what is open
+  and the runs behind it.
 - [Testbench](tb/README.rst): the runs of the self-checking testbench.
 - [Runs](runs/): the run table and a record of each run that decided
   something.
@@ -172,12 +183,20 @@ mutation check.
 minutes), runs the sign-off command on the tile and then on the cluster,
 and runs the project's own checks (four-state reset simulation, scan shift
 through every chain, SLVT share, the sum of both levels' static drop and
-flat timing across both levels). With SIGNOFF_FLAGS=--record it also writes
-the runs' figures to runs/signoff.csv, against which later runs' record
-check compares. On this machine the tile's whole run (tile-14) took 40
+flat timing across both levels). To rebuild and sign off again, as the
+release run does, from a clean checkout:
+
+    make THREADS=8 SIGNOFF_FLAGS=--release signoff
+    make THREADS=8 handoff
+
+Under the release bars an open item fails, and the record check compares
+the runs' figures with runs/signoff.csv (within 2%, a slack within 2% of
+the period). With SIGNOFF_FLAGS=--record the runs write their figures to
+runs/signoff.csv instead. The stages' databases came out the same at seven
+and at fourteen threads. On this machine the tile's whole run (tile-14) took 40
 minutes at seven threads beside another run, and the cluster's (cluster-12)
 26 minutes at twelve, most of it DRC, the RTL check and the mutation
-draws. `make handoff`, after it, assembles the
-hand-off folder build/handoff with its manifest (integration notes,
-section 9); `make check-demos` runs each own check once on a bad input,
-where each must fail. `make help` lists every target.
+draws. `make handoff`, after it, assembles the hand-off folder
+build/handoff with its manifest from those runs without running them again
+(integration notes, section 9); `make check-demos` runs each own check once
+on a bad input, where each must fail. `make help` lists every target.
