@@ -82,7 +82,9 @@ release-00   the sign-off command's release bars on that build: SIGNOFF PASS
              on both levels, the record checks within 2% of runs/signoff.csv
 release-01   the release run: make signoff with the release bars, then make
              handoff, from a fresh clone of the release commit on an empty
-             build folder
+             build folder at fourteen threads; SIGNOFF PASS on both levels
+             (28 and 29 checks), every own check passing, every figure the
+             same as tile-14, cluster-12 and flat-05
 ============ =================================================================
 
 The figures of the targets table in the README come from tile-14,

@@ -54,3 +54,4 @@ cluster-12,2026-12-21,67ab60b,cgt_cluster,signoff,0.000,0.000,0.009,,0,32187,526
 handoff-01,2026-12-21,aa89894,cgt_cluster,handoff,,,,,,,,make handoff from the build of tile-14 / cluster-12 / flat-05: 41 files; manifest checks the GDS, views and SDC against sign-off and the netlists and SPEF against flat timing
 release-00,2026-12-22,67ab60b,cgt_cluster,release,0.000,0.000,0.009,,0,32187,5265.7,signoff run --release on the build of tile-14 and cluster-12: SIGNOFF PASS on both levels (28 and 29 checks); record checks within 2% of runs/signoff.csv
 clock-01,2026-12-21,812f669,cgt_cluster,cts,,,,,,,,clock trials: tile tree options gain at most 10 ps; entry buffer at the pin takes 45 ps off the tile pins; trunk at the layers' own width (skew 75 to 37 ps); 150 um hops kept
+release-01,2026-12-22,334e69a,cgt_cluster,release,0.000,0.000,0.009,,0,32187,5265.7,release run: fresh clone of release-1.0 with make signoff under the release bars then make handoff at 14 threads: SIGNOFF PASS on both levels (28 and 29 checks); own checks pass; every figure equal to the README

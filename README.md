@@ -31,21 +31,26 @@ same limits files.
 3, and rtl/ has not changed since. A later change to rtl/ needs a reason
 from a report, a review or a failing test, named in its commit message.
 
-**Release 1.0** is this state of the design: the commit that adds the
-[release notes](doc/release.rst) is the release commit, tagged release-1.0.
+**Release 1.0** is stated at the release commit 334e69a (tag
+release-1.0), the commit that adds the [release notes](doc/release.rst).
 Its design files are those of the runs in the table below; only records,
 documents, the own checks' scripts and the order of the two sign-off runs
-in the Makefile changed after commit 67ab60b. The release run, `make
-signoff` under the sign-off command's release bars and then `make handoff`,
-from a fresh clone of the release commit on an empty build folder, is
-recorded as run release-01 in a commit after the release commit, with its
-figures compared against this table. The release bars had passed on both levels of the
-signed-off build before (run release-00).
+in the Makefile changed after commit 67ab60b. The release run (run
+release-01) cloned that commit afresh onto an empty build folder and ran
+`make signoff` under the sign-off command's release bars, then `make
+handoff`, at fourteen threads: SIGNOFF PASS on the tile (28 checks) and on
+the cluster (29 checks, levels, goals and the record check included), every
+own check passing, and the hand-off folder assembled with a clean tree. Its
+figures equal every figure of the table below, and its databases,
+netlists, views and parasitics are the same, byte for byte, as those of
+tile-14 and cluster-12 (the GDS files differ only where the stream writes
+its dates). What stays open is
+listed under Closed and open.
 
 The hand-off folder is built, not committed: `make handoff` builds both
 levels from the sources, runs the sign-off command where an input changed,
 and assembles build/handoff with a manifest that ties each file to its run
-(integration notes, section 9; run handoff-01).
+(integration notes, section 9; runs handoff-01 and release-01).
 
 The specification's targets against the measured results are shown in the
 following table. Each figure names the run that gave it; runs.csv in
@@ -106,6 +111,8 @@ Closed:
   holding the tile's; full scan at both levels (21 chains shifted in
   simulation); the clock entry buffer at the pin, the trunk and trees
   within the insertion and skew limits; the two fixed latencies.
+- Release 1.0 and its release run from a fresh clone (release-01), with
+  the hand-off folder built by `make handoff`.
 - Sign-off: SIGNOFF PASS on both levels, flat timing across both levels in
   both modes at SS and FF, the four-state reset simulation, the scan shift,
   the SLVT share and the sum of both levels' drop, each own check also seen
@@ -117,8 +124,6 @@ Closed:
 
 Open:
 
-- The release run of release 1.0 (release-01) is recorded after the
-  release commit, as above.
 - The chip reduction network may take at most 91 cycles for its round trip,
   since an iteration takes 1,957 cycles plus the network's round trip. A
   word period of 6 cycles would gain about 250 cycles and is the first
