@@ -112,7 +112,68 @@ spef       6     373 MB
 timing     10    2.2 MB
 ========== ===== ======
 
-4 Not checked
+4 Excerpts of the hand-off reports
+==================================
+
+Short excerpts of the reports in build/handoff follow; the files hold the
+rest. Times are in ps.
+
+budgets/budgets.txt, the budgets in func, and the worst margin of the spine
+inputs at SS in each placement::
+
+   interface  mode    in_max  in_min  out_max  out_min
+   spine      func       450       0      450        0
+   halo       func       615       0      615      -30
+   scan       func       800       0      800        0
+
+   group          bound  budget  u_tile_0  u_tile_1  u_tile_2  u_tile_3  u_tile_4  u_tile_5  u_tile_6  u_tile_7   worst  worst port
+   spine_inputs   max       450      22.7     192.8     187.7      64.8      25.4     182.7     194.8      68.4    22.7  plane_addr[0]
+   spine_inputs   min         0      42.8      46.3      43.3      58.6      55.9      46.1      47.1      71.3    42.8  plane_wdata[48]
+
+timing/func_SS_setup.txt and func_FF_hold.txt, the worst path of the core
+clock group::
+
+   clk u_tile_1/g_pipe_2.u_fma_2.subtract_2 -> u_tile_1/g_pipe_2.u_fma_2.sum_3[77]   setup +21.5
+   clk u_tile_0/u_fma_0.leading_zeros_4[0] -> u_tile_0/u_fma_0.sum_3[78]             hold   +7.8
+
+clock/clock.txt, func at SS, and the latency that the chip gives its link
+registers::
+
+   group       flops    mean  mid_min  mid_max   skew  late_max
+   u_tile_0     7673   566.0    559.5    584.7   25.2     624.2
+   top          7573   551.3    540.5    574.4   33.9     614.0
+   insertion, midway    584.7 ps at u_tile_0/u_halo.u_ram.u_regfile/rclk (limit 600)
+   skew                  44.2 ps from u_spine_plane_0.stage_out[59]$_DFF_P_/CLK to u_tile_0/u_halo.u_ram.u_regfile/rclk (limit 100)
+
+   run        flops  every_flop  top_flops  top_mean  offset
+   func_SS    68957       557.5       7573     551.3     6.2
+   func_FF    68957       368.9       7573     361.2     7.7
+
+reports/latency.txt, the first tile of each latency (setup at SS / hold at
+FF of each stage)::
+
+   latency  tile      starts  ends reached stages         stage 1         stage 2         stage 3  other
+   psum     u_tile_0      64    64      64      3   939.299/23.79  878.397/36.276  654.918/89.214  3
+   scalar   u_tile_0      64    64      64      3  676.952/72.438  695.038/61.853  917.729/23.169  3,4,5,6
+
+reports/ir_drop.txt::
+
+   rail           cgt_tile    cgt_cluster        sum    limit
+   VDD              0.484%         0.471%     0.954%       3%  ok
+   VSS              0.447%         0.445%     0.892%       3%  ok
+
+reports/pins.txt, three of its 27 groups::
+
+   core clock                 in  north M7    x 0.080   x 0.080   1    clock         ..                    ..
+   NoC load lane 0            in  south M7    x 57.936  x 77.392  64   clk           530                   0
+   register port inputs       in  north M7    x 284.112 x 363.984 50   reg_clk       4,000                 0
+
+The layout pictures of both levels are those in doc/img, drawn at commit
+474d138 from the placed and final DEF files of the build of tile-14 and
+cluster-12, which are the same as this run's.
+
+
+5 Not checked
 =============
 
 The lock check had no locked copy beside the fresh clone and was not
