@@ -7,7 +7,10 @@
 import math
 import random
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
+
+import sympy
 
 import cluster
 import fp32
@@ -203,6 +206,292 @@ def cancel_loads(r_values, ctrl):
 
 
 # =============================================================================
+# Cancellation depth
+# =============================================================================
+
+def exact_value(bits):
+    if fp32.is_zero(fp32.flush(bits)):
+        return Fraction(0)
+    integer, power = fp32.significand(bits)
+    return (-1 if fp32.sign_of(bits) else 1) * Fraction(integer) * Fraction(2) ** power
+
+
+def exact_bits(value):
+    """The binary32 of an exact rational, or None when rounding would change it."""
+    if value == 0:
+        return fp32.POSITIVE_ZERO
+    magnitude = abs(value)
+    power = magnitude.numerator.bit_length() - magnitude.denominator.bit_length() - 23
+    integer = magnitude / Fraction(2) ** power
+    while integer >= 1 << 24:
+        power += 1
+        integer /= 2
+    while integer < 1 << 23:
+        power -= 1
+        integer *= 2
+    if integer.denominator != 1 or not -149 <= power <= 104:
+        return None
+    bits = fp32.round_to_binary32(1 if value < 0 else 0, integer.numerator, power)
+    return bits if exact_value(bits) == value and bits & fp32.EXPONENT else None
+
+
+def floor_log2(value):
+    numerator, denominator = value.numerator, value.denominator
+    power = numerator.bit_length() - denominator.bit_length()
+    if Fraction(2) ** power > value:
+        power -= 1
+    return power
+
+
+def leading_position(a, b, c):
+    """
+    Leading bit of the exact a b + c, counted from the last bit of the
+    product of the two 24-bit significands (bit 0). None for a zero sum.
+    """
+    total = exact_value(a) * exact_value(b) + exact_value(c)
+    if total == 0:
+        return None
+    unit = fp32.significand(a)[1] + fp32.significand(b)[1]
+    return floor_log2(abs(total) / Fraction(2) ** unit)
+
+
+# =============================================================================
+# Deep cancellation in FMA pipe 0
+# =============================================================================
+
+# The network sets a_0 = -0.25 and b_1 = -1.3000001, whose significand is odd.
+# p'' = fma(b_1, p', r') of the second ITERATE sweep then meets p' = r and
+# r' = T, a value chosen next to -b_1 r, so that it cancels to a chosen depth.
+PIPE0_TOLERANCE = fp32.from_float(-2.0)
+PIPE0_NETWORK = [
+    (fp32.from_float(-1.0), fp32.from_float(4.0)),
+    (0x3FA66667, fp32.from_float(8.0)),
+    (fp32.ONE, fp32.ONE),
+]
+PIPE0_ALPHA = fp32.from_float(-0.25)
+PIPE0_BETA = 0xBFA66667
+
+# Leading bit of p'' from the product's last bit up to one below its top
+PIPE0_POSITIONS = range(0, 47)
+
+
+def pipe0_sites():
+    """
+    (k, j) of the cancel points of a tile by parity. A cancel point has its
+    helper one row nearer the spine and +0 on its other three sides.
+    """
+    odd = [(k, j) for k in range(1, 30, 4) for j in range(1, 14, 2)]
+    even = [(k, j) for k in range(3, 30, 4) for j in range(2, 15, 2)]
+    return odd, even
+
+
+def pipe0_operands(beta, position, generator):
+    """
+    r in [1, 2) and T in [r, 2r] such that beta r + T is exact up to its
+    rounding and has its leading bit at the given position.
+    """
+    beta_significand, _ = fp32.significand(beta)
+    candidates = []
+    if position <= 22:
+        for width in (48, 47):
+            cut = width - 24
+            if position >= cut - 1:
+                continue
+            inverse = pow(beta_significand, -1, 1 << cut)
+            remainders = list(range(1 << position, 1 << (position + 1)))
+            generator.shuffle(remainders)
+            for remainder in remainders[:64]:
+                base = remainder * inverse % (1 << cut)
+                candidates += [base + step * (1 << cut) for step in range(1 << (24 - cut))]
+    else:
+        candidates = [generator.randrange(1 << 23, 1 << 24) for _ in range(200)]
+
+    for r_significand in candidates:
+        if not (1 << 23) <= r_significand < (1 << 24):
+            continue
+        r = (127 << 23) | (r_significand & fp32.FRACTION)
+        product = exact_value(fp32.neg(beta)) * exact_value(r)
+        width = floor_log2(product) + 1
+        ulp = Fraction(2) ** (width - 24)
+        above = Fraction(65, 64) if position >= 40 else Fraction(3, 2)
+        target = product if position <= 22 else product + above * Fraction(2) ** (position - 46)
+        for offset in (0, 1, -1, 2):
+            t_value = (math.floor(target / ulp) + offset) * ulp
+            t = exact_bits(t_value)
+            if t is None or not exact_value(r) <= t_value <= 2 * exact_value(r):
+                continue
+            if leading_position(beta, r, t) == position:
+                return r, t
+    raise ValueError(f"no pipe 0 operands for position {position}")
+
+
+def pipe0_cancel_loads():
+    """r with a cancel point for every position at an even and an odd point of every tile."""
+    generator = random.Random(41)
+    r_values = constant_field(fp32.POSITIVE_ZERO)
+    expected = []
+    odd_sites, even_sites = pipe0_sites()
+    for tile_index in range(cluster.TILES):
+        for sites in (odd_sites, even_sites):
+            for position, (k, j) in zip(PIPE0_POSITIONS, sites):
+                r, t = pipe0_operands(PIPE0_BETA, position, generator)
+                r_exact = exact_value(r)
+                t_exact = exact_value(t)
+                helper = exact_bits(4 * (2 * r_exact - t_exact))
+                w = exact_bits(4 * (t_exact - r_exact))
+
+                # INIT gives w = 4r - helper, and the first ITERATE r' = r - a_0 w = T
+                assert helper is not None and w is not None
+                assert fp32.add(tile.times_four(r), fp32.neg(helper)) == w
+                assert fp32.fma(fp32.neg(PIPE0_ALPHA), w, r) == t
+
+                n = tile.COLUMNS * k + j
+                r_values[cluster.grid_position(tile_index, n)] = r
+                r_values[cluster.grid_position(tile_index, n - tile.COLUMNS)] = helper
+                expected.append((tile_index, n, fp32.fma(PIPE0_BETA, r, t)))
+    assert len(expected) == cluster.TILES * 2 * len(PIPE0_POSITIONS)
+    return {"r": r_values, "x": constant_field(fp32.POSITIVE_ZERO)}, expected
+
+
+def check_pipe0(loads, expected):
+    """The model's scalars and p'' at every cancel point are those of the construction."""
+    model = cluster.Cluster()
+    for plane, values in loads.items():
+        load_field(model, plane, values)
+    model.solve(0x0D, PIPE0_TOLERANCE, 2, PIPE0_NETWORK)
+    assert model.scalar_unit.beta == PIPE0_BETA
+    assert scalar.scalars(0, *PIPE0_NETWORK[0])[0] == PIPE0_ALPHA
+    for tile_index, n, value in expected:
+        assert model.planes[tile_index]["p"][n] == value
+
+
+# =============================================================================
+# Deep cancellation in FMA pipe 2
+# =============================================================================
+
+# In INIT each point adds d = fma(w', r, d) with w' = A r into its lane. The
+# sums of a cluster with both links boundaries are r^T A r up to rounding,
+# so no lane can end small next to its own terms. The neighbour clusters'
+# halo points are the exception, since they enter w' but add no product. On
+# column 0 of tiles 0 and 4 and column 15 of tiles 3 and 7, r is set at the
+# odd rows and the neighbour's point beside each sets w' = 4r - h freely, so
+# that each product cancels the lane to a chosen depth. Every other r is +0,
+# so each sum is that lane's last remainder and shows every step before it.
+PIPE2_LANES = {
+    0: ("west", [20, 15, 11, 7, 3, 18]),
+    3: ("east", [16, 14, 0, 8, 6]),
+    4: ("west", [22, 17, 13, 1, 9, 5]),
+    7: ("east", [21, 19, 12, 2, 10, 4]),
+}
+
+# Power of two of the last remainder of every lane, so that none hides another
+PIPE2_FINAL_POWER = -95
+
+
+def lane_point(lane, position, positive):
+    """
+    Candidates (r, h, result): r with the neighbour point h, so that
+    fma(4r - h, r, lane) cancels to the given position. positive asks for
+    a result above zero.
+    """
+    lane_significand, lane_power = fp32.significand(lane)
+    lane_sign = fp32.sign_of(lane)
+    for width in (48, 47):
+        cut = width - 24
+        if position >= cut - 1:
+            continue
+        unit = lane_power - cut
+        for magnitude in range(1 << position, min(1 << (position + 1), 1 << (cut - 1))):
+            for delta in (magnitude, -magnitude):
+                if positive and (delta if lane_sign else -delta) < 0:
+                    continue
+                total = (lane_significand << cut) + delta
+                if total.bit_length() != width:
+                    continue
+                for w_significand in sympy.divisors(total):
+                    r_significand = total // w_significand
+                    if not ((1 << 23) <= w_significand < (1 << 24) and (1 << 23) <= r_significand < (1 << 24)):
+                        continue
+                    for r_sign in (0, 1):
+                        w_sign = r_sign ^ lane_sign ^ 1
+                        for r_power in range((unit - 2) // 2 - 1, (unit - 2) // 2 + 2):
+                            r = exact_bits((-1) ** r_sign * Fraction(r_significand) * Fraction(2) ** r_power)
+                            w = exact_bits((-1) ** w_sign * Fraction(w_significand) * Fraction(2) ** (unit - r_power))
+                            if r is None or w is None:
+                                continue
+                            h = exact_bits(4 * exact_value(r) - exact_value(w))
+                            if h is None or fp32.add(tile.times_four(r), fp32.neg(h)) != w:
+                                continue
+                            result = fp32.fma(w, r, lane)
+                            if leading_position(w, r, lane) == position and exact_value(result) == \
+                                    exact_value(w) * exact_value(r) + exact_value(lane):
+                                yield r, h, result
+
+
+def pipe2_lane(positions):
+    """(r, h) of the odd rows of one lane: a start point, then one point for each position."""
+    drop = sum(47 - position for position in positions)
+    start_power = PIPE2_FINAL_POWER + drop
+    start_power += start_power % 2
+    start = fp32.round_to_binary32(0, 1, start_power // 2 - 1)
+    lane = fp32.fma(tile.times_four(start), start, fp32.POSITIVE_ZERO)
+
+    def extend(lane, remaining):
+        if not remaining:
+            return []
+        for tried, (r, h, result) in enumerate(lane_point(lane, remaining[0], len(remaining) == 1)):
+            rest = extend(result, remaining[1:])
+            if rest is not None:
+                return [(r, h)] + rest
+            if tried == 40:
+                break
+        return None
+
+    points = extend(lane, positions)
+    assert points is not None, f"no lane for positions {positions}"
+    return [(start, fp32.POSITIVE_ZERO)] + points
+
+
+def pipe2_cancel_loads():
+    """r and the neighbour tables of the pipe 2 lanes."""
+    r_values = constant_field(fp32.POSITIVE_ZERO)
+    tables = {"west": [[fp32.POSITIVE_ZERO] * tile.ROWS for _ in range(2)],
+              "east": [[fp32.POSITIVE_ZERO] * tile.ROWS for _ in range(2)]}
+    for tile_index, (side, positions) in PIPE2_LANES.items():
+        column = 0 if side == "west" else tile.COLUMNS - 1
+        for number, (r, h) in enumerate(pipe2_lane(positions)):
+            k = 2 * number + 1
+            r_values[cluster.grid_position(tile_index, tile.COLUMNS * k + column)] = r
+            tables[side][tile_index // cluster.TILE_COLUMNS][k] = h
+    return {"r": r_values}, tables
+
+
+def check_pipe2(loads, tables):
+    """Every lane step of the model cancels as built, and each sum is its lane's last remainder."""
+    model = cluster.Cluster(tables["west"], tables["east"])
+    for plane, values in loads.items():
+        load_field(model, plane, values)
+    record = model.solve(0x01, fp32.POSITIVE_ZERO, 0)
+    d_parts = []
+    for tile_index in range(cluster.TILES):
+        planes = model.planes[tile_index]
+        lane = [fp32.POSITIVE_ZERO, fp32.POSITIVE_ZERO]
+        for n in range(tile.POINTS):
+            r = planes["r"][n]
+            w = planes["w"][n]
+            if not fp32.is_zero(r):
+                steps = PIPE2_LANES[tile_index][1]
+                number = n // (2 * tile.COLUMNS)
+                assert number == 0 or leading_position(w, r, lane[n % 2]) == steps[number - 1]
+            lane[n % 2] = fp32.fma(w, r, lane[n % 2])
+        d_parts.append(fp32.add(lane[0], lane[1]))
+        if tile_index in PIPE2_LANES:
+            assert not fp32.is_zero(lane[0]) or not fp32.is_zero(lane[1])
+            assert abs(floor_log2(abs(exact_value(d_parts[-1]))) - PIPE2_FINAL_POWER) < 24
+    assert record.sums[0][1] == scalar.collect(d_parts)
+
+
+# =============================================================================
 # Cases
 # =============================================================================
 
@@ -246,6 +535,11 @@ def converge_tolerance(loads):
 def build_cases():
     zeros = constant_field(fp32.POSITIVE_ZERO)
     converge_loads = {"r": noise_field(5), "x": zeros}
+
+    pipe0_loads, pipe0_expected = pipe0_cancel_loads()
+    check_pipe0(pipe0_loads, pipe0_expected)
+    pipe2_loads, pipe2_tables = pipe2_cancel_loads()
+    check_pipe2(pipe2_loads, pipe2_tables)
     return [
         Case(
             "workload",
@@ -284,13 +578,17 @@ def build_cases():
         ),
         Case(
             "special_values",
-            "deep cancellation, zeros, subnormal, infinite and NaN loads, inf x 0, network sums",
+            "deep cancellation, zeros, subnormal, infinite and NaN loads, inf x 0, network sums, cancellation in pipes 0 and 2",
             [
                 Solve(0x0F, fp32.POSITIVE_ZERO, 1, cancel_loads(smooth_field(0.7), 0x0F)),
                 Solve(0x0E, fp32.POSITIVE_ZERO, 0, {"x": special_x_field(), "r": special_r_field()}),
                 Solve(0x0F, fp32.POSITIVE_ZERO, 0, {"x": zeros, "r": product_nan_field()}),
                 Solve(0x0D, fp32.MINUS_ONE, 2, {"x": zeros, "r": overflow_r_field()}, OVERFLOW_NETWORK),
+                Solve(0x0D, PIPE0_TOLERANCE, 2, pipe0_loads, PIPE0_NETWORK),
+                Solve(0x01, fp32.POSITIVE_ZERO, 0, pipe2_loads),
             ],
+            west_table=pipe2_tables["west"],
+            east_table=pipe2_tables["east"],
         ),
     ]
 
