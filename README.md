@@ -135,6 +135,11 @@ Open:
   [tb/README.rst](tb/README.rst). The clock gating check catches three of
   them but runs outside the sign-off bench, so the draws do not count it.
   One tile mutant is caught only by the neighbours run with seed 2.
+- A second draw of mutants (`--seed 2`, run review-01) catches only 20 of
+  30 in the tile's configuration, against the bar of 85%, though 18 of 20
+  of its control draw and 27 of 30 and 18 of 20 in the cluster's. The
+  bench's score depends on the draw; its survivors are getting new cases.
+  DRC found no marker in a second set of windows at either level.
 - Not checked in full: DRC is sampled by windows (42 of 208 in the tile,
   403 of 2,015 at the top); the RTL check leaves 180 compare points of the tile
   and 60 of the top on 20,000 random cycles; LVS traces metal to the cells'
