@@ -172,9 +172,11 @@ Open:
 
 The project needs the installed sign-off command `signoff` (version 1.6d),
 the ASAP7 platform of the open flow in `$FLOW_HOME`, Python 3 with numpy
-and pytest, and the synthesis, place-and-route, simulation and equivalence
-tools named in [tools/README.rst](tools/README.rst). `build/` holds every
-result and can be removed at any time.
+and pytest (and sympy for the case generator, model/make_cases.py, which
+writes the committed cases in tests/cases), and the synthesis,
+place-and-route, simulation and equivalence tools named in
+[tools/README.rst](tools/README.rst). `build/` holds every result and can
+be removed at any time.
 
 The test command, which CI runs, is:
 
