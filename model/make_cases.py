@@ -59,6 +59,16 @@ def random_field(seed):
     return field_from(lambda x, y: generator.uniform(-1.0, 1.0) * 2.0 ** generator.randint(-3, 3))
 
 
+# An even point of tile 1 whose x has the biased exponent 247, so that the
+# first stencil adder must still raise it by 2 for 4c
+EXPONENT_247_POINT = (20, 20)
+
+# At this point of tile 6, x = -1.5 * 2^125 gives q = -1.5 * 2^127 and
+# r = 1.5 * 2^127, so RESIDUAL's r' = fma(-1, q, r) in FMA pipe 1 rounds to
+# 1.5 * 2^128 and must overflow to +inf
+OVERFLOW_POINT = (44, 45)
+
+
 # The zero block in tile 3 gives q = +0 and r = +0 inside it, where RESIDUAL
 # forms r' = -q + r = +0 from a product of -0
 def special_x_field():
@@ -69,6 +79,8 @@ def special_x_field():
     values[(31, 10)] = 0x7F000000
     values[(40, 50)] = 0x7E400000
     values[(12, 31)] = 0xFE800000
+    values[EXPONENT_247_POINT] = 0x7BA00000
+    values[OVERFLOW_POINT] = 0xFE400000
     return values
 
 
@@ -77,7 +89,27 @@ def special_r_field():
     values[(50, 40)] = 0x007FFFFF
     values[(51, 40)] = 0x7FC12345
     values[(3, 60)] = fp32.INFINITY | fp32.SIGN
+    values[OVERFLOW_POINT] = 0x7F400000
     return values
+
+
+def check_special_points():
+    """The two points of solve 2 are placed and overflow as built."""
+    x_values = special_x_field()
+    r_values = special_r_field()
+    model = cluster.Cluster()
+    load_field(model, "x", x_values)
+    load_field(model, "r", r_values)
+    model.solve(0x0E, fp32.POSITIVE_ZERO, 0)
+
+    _, n = cluster.tile_point(*EXPONENT_247_POINT)
+    assert n % 2 == 0 and (x_values[EXPONENT_247_POINT] >> 23) & 0xFF == 247
+
+    # The sum 3 * 2^127 keeps a fraction, so only the range check makes it +inf
+    tile_index, n = cluster.tile_point(*OVERFLOW_POINT)
+    total = exact_value(r_values[OVERFLOW_POINT]) - 4 * exact_value(x_values[OVERFLOW_POINT])
+    assert total == 3 * Fraction(2) ** 127
+    assert model.planes[tile_index]["r"][n] == fp32.INFINITY
 
 
 # INIT forms d = fma(w', r, d) with w' = q. Around the infinite point of tile 1
@@ -492,6 +524,58 @@ def check_pipe2(loads, tables):
 
 
 # =============================================================================
+# Infinite multiplicand in FMA pipe 0
+# =============================================================================
+
+# r is 2^100 on a 5 x 5 block of tile 0 and +0 elsewhere, so INIT's w' and
+# the first ITERATE sweep's q are +0 at the block's centre. The network sets
+# b_1 = 2^30, which makes p'' = fma(b_1, r, r) overflow there while s'' and
+# r'' stay finite, and then b_2 = 2^-40, so that p''' = fma(b_2, +inf, r'')
+# takes an infinite operand next to a finite addend and must be +inf.
+BLOCK_TILE = 0
+BLOCK_CENTRE = (12, 6)
+BLOCK_VALUE = fp32.round_to_binary32(0, 1, 100)
+BLOCK_TOLERANCE = fp32.MINUS_ONE
+BLOCK_NETWORK = [
+    (fp32.ONE, fp32.from_float(4.0)),
+    (fp32.round_to_binary32(0, 1, 30), fp32.round_to_binary32(0, 1, 63)),
+    (fp32.round_to_binary32(0, 1, -10), fp32.round_to_binary32(0, 1, -17)),
+    (fp32.ONE, fp32.ONE),
+]
+
+
+def block_loads():
+    r_values = constant_field(fp32.POSITIVE_ZERO)
+    k_centre, j_centre = BLOCK_CENTRE
+    for k in range(k_centre - 2, k_centre + 3):
+        for j in range(j_centre - 2, j_centre + 3):
+            r_values[cluster.grid_position(BLOCK_TILE, tile.COLUMNS * k + j)] = BLOCK_VALUE
+    return {"r": r_values}
+
+
+def check_block(loads):
+    """After two ITERATE sweeps p is +inf and r finite at the centre, and b_2 is 2^-40."""
+    n = tile.COLUMNS * BLOCK_CENTRE[0] + BLOCK_CENTRE[1]
+    loads = dict(loads, x=constant_field(fp32.POSITIVE_ZERO))
+    model = cluster.Cluster()
+    for plane, values in loads.items():
+        load_field(model, plane, values)
+    model.solve(0x0D, BLOCK_TOLERANCE, 2, BLOCK_NETWORK)
+    planes = model.planes[BLOCK_TILE]
+    assert planes["p"][n] == fp32.INFINITY
+    assert planes["r"][n] == BLOCK_VALUE
+    assert model.scalar_unit.beta == fp32.round_to_binary32(0, 1, 30)
+
+    model = cluster.Cluster()
+    for plane, values in loads.items():
+        load_field(model, plane, values)
+    model.solve(0x0D, BLOCK_TOLERANCE, 3, BLOCK_NETWORK)
+    assert model.scalar_unit.beta == fp32.round_to_binary32(0, 1, -40)
+    assert not fp32.nonfinite(model.scalar_unit.alpha)
+    assert model.planes[BLOCK_TILE]["p"][n] == fp32.INFINITY
+
+
+# =============================================================================
 # Cases
 # =============================================================================
 
@@ -540,6 +624,9 @@ def build_cases():
     check_pipe0(pipe0_loads, pipe0_expected)
     pipe2_loads, pipe2_tables = pipe2_cancel_loads()
     check_pipe2(pipe2_loads, pipe2_tables)
+    check_special_points()
+    loads_of_block = block_loads()
+    check_block(loads_of_block)
     return [
         Case(
             "workload",
@@ -578,7 +665,7 @@ def build_cases():
         ),
         Case(
             "special_values",
-            "deep cancellation, zeros, subnormal, infinite and NaN loads, inf x 0, network sums, cancellation in pipes 0 and 2",
+            "deep cancellation, special loads, overflow, inf x 0, network sums, cancellation in pipes 0 and 2, infinite p",
             [
                 Solve(0x0F, fp32.POSITIVE_ZERO, 1, cancel_loads(smooth_field(0.7), 0x0F)),
                 Solve(0x0E, fp32.POSITIVE_ZERO, 0, {"x": special_x_field(), "r": special_r_field()}),
@@ -586,6 +673,7 @@ def build_cases():
                 Solve(0x0D, fp32.MINUS_ONE, 2, {"x": zeros, "r": overflow_r_field()}, OVERFLOW_NETWORK),
                 Solve(0x0D, PIPE0_TOLERANCE, 2, pipe0_loads, PIPE0_NETWORK),
                 Solve(0x01, fp32.POSITIVE_ZERO, 0, pipe2_loads),
+                Solve(0x0D, BLOCK_TOLERANCE, 3, loads_of_block, BLOCK_NETWORK),
             ],
             west_table=pipe2_tables["west"],
             east_table=pipe2_tables["east"],
