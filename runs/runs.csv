@@ -57,3 +57,4 @@ clock-01,2026-12-21,812f669,cgt_cluster,cts,,,,,,,,clock trials: tile tree optio
 release-01,2026-12-22,334e69a,cgt_cluster,release,0.000,0.000,0.009,,0,32187,5265.7,release run: fresh clone of release-1.0 with make signoff under the release bars then make handoff at 14 threads: SIGNOFF PASS on both levels (28 and 29 checks); own checks pass; every figure equal to the README
 review-01,2026-12-22,334e69a,cgt_cluster,review,,,,,0,,,signoff --seed 2 on the release build: DRC clean on 42 other tile windows and 403 other top windows; mutants tile 20 of 30 (FAIL against 85%) and 18 of 20; cluster 27 of 30 and 18 of 20
 bench-01,2026-12-22,5576dde,cgt_cluster,signoff,0.000,0.000,0.009,,0,32187,5265.7,make signoff under the release bars from a fresh clone after the FMA cancellation cases: SIGNOFF PASS on both levels (28 and 29 checks); FLAT CHECK PASS; mutants tile 27 of 30 and 17 of 20; cluster 26 of 30 and 16 of 20
+bench-02,2026-12-22,222c160,cgt_cluster,bench,,,,,,,,cases for the seed-2 survivors (exponent 247; pipe 1 overflow; infinite p into pipe 0): bench and gatesim pass on both levels; seed 1 unchanged (tile 27/30 17/20; cluster 26/30 16/20); tile seed 2 23 of 30 (FAIL against 85%); cluster seed 2 27/30 18/20
