@@ -47,6 +47,16 @@ tile-14 and cluster-12 (the GDS files differ only where the stream writes
 its dates). What stays open is
 listed under Closed and open.
 
+**After release 1.0** only the testbench, the case generator and its
+cases changed (commits 80d154d to 222c160), with six new cases in the
+special_values run for mutants that had survived. Commit 5576dde, with the
+first three, was signed off again in full from a fresh clone under the
+release bars (run bench-01: SIGNOFF PASS on both levels, every own check
+passing); the later cases were judged by the bench, coverage, mutation and
+gate-level checks of both levels (run bench-02). The coverage and mutation
+rows of the table come from bench-02, and every other figure from the runs
+it names, whose layouts are those of release 1.0.
+
 The hand-off folder is built, not committed: `make handoff` builds both
 levels from the sources, runs the sign-off command where an input changed,
 and assembles build/handoff with a manifest that ties each file to its run
@@ -84,9 +94,9 @@ estimates.
 | Routing layers | tile M6, top M7 | M6, M7 | yes | tile-14, cluster-12 |
 | Cells, tile (ceiling 50,000) | 50,000 | 35,444 synthesised, 40,846 placed | yes | tile-14 |
 | Cells, top (ceiling 34,000) | 34,000 | 22,776 synthesised, 32,187 placed | yes | cluster-12 |
-| Coverage of lines and branches | 90% | 98.9%, 98.5% (tile alone 99.6%, 99.1%) | yes | cluster-12, tile-14 |
-| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 26, 15 | yes | cluster-12 |
-| Mutants caught, tile's draw | 85% of 30, 70% of 20 | 26, 17 | yes | tile-14 |
+| Coverage of lines and branches | 90% | 99.1%, 98.7% (tile alone 99.6%, 99.1%) | yes | bench-02 |
+| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 26, 16 | yes | bench-02 |
+| Mutants caught, tile's draw | 85% of 30, 70% of 20 | 27, 17 | yes | bench-02 |
 | DRC and LVS, tile | no marker | passed (DRC on 42 of 208 windows) | yes | tile-14 |
 | DRC and LVS, cluster | no marker | passed (DRC on 403 of 2,015 windows) | yes | cluster-12 |
 
@@ -130,16 +140,19 @@ Open:
   change to make if the chip's network is slower (runs/margin-01.rst).
 - Cells are over the plan's budgets, though within the ceilings; the top's
   cells by class are in runs/cells-01.rst.
-- Mutation survivors: 4 of the tile's first draw, 3 of its control draw,
-  and 4 and 5 of the cluster's; each is listed with its reason in
+- Mutation survivors: 3 of the tile's draw, 3 of its control draw, and 4
+  and 4 of the cluster's; each is listed with its reason in
   [tb/README.rst](tb/README.rst). The clock gating check catches three of
   them but runs outside the sign-off bench, so the draws do not count it.
   One tile mutant is caught only by the neighbours run with seed 2.
-- A second draw of mutants (`--seed 2`, run review-01) catches only 20 of
-  30 in the tile's configuration, against the bar of 85%, though 18 of 20
-  of its control draw and 27 of 30 and 18 of 20 in the cluster's. The
-  bench's score depends on the draw; its survivors are getting new cases.
-  DRC found no marker in a second set of windows at either level.
+- A second draw of mutants (`--seed 2`) catches only 23 of 30 in the
+  tile's configuration (20 of 30 at release 1.0, run review-01), against
+  the bar of 85%, though 18 of 20 of its control draw and 27 of 30 and 18
+  of 20 in the cluster's (run bench-02). The bench's score depends on the
+  draw. Of the tile's seven survivors, five are reasoned unobservable at the
+  ports or out of the simulator's reach, one needs a sweep of over 63,487
+  cycles, and one a burst case that no run builds. DRC found no marker in a
+  second set of windows at either level (review-01).
 - Not checked in full: DRC is sampled by windows (42 of 208 in the tile,
   403 of 2,015 at the top); the RTL check leaves 180 compare points of the tile
   and 60 of the top on 20,000 random cycles; LVS traces metal to the cells'
