@@ -48,9 +48,9 @@ its dates). What stays open is
 listed under Closed and open.
 
 **After release 1.0** only the testbench, the case generator and its
-cases changed (commits 80d154d to 222c160), with six new cases in the
+cases changed (commits 80d154d to 222c160), with five new cases in the
 special_values run for mutants that had survived. Commit 5576dde, with the
-first three, was signed off again in full from a fresh clone under the
+first two, was signed off again in full from a fresh clone under the
 release bars (run bench-01: SIGNOFF PASS on both levels, every own check
 passing); the later cases were judged by the bench, coverage, mutation and
 gate-level checks of both levels (run bench-02). The coverage and mutation
