@@ -106,6 +106,10 @@ notes, section 10.
 - Mutation survivors: 4 of the tile's first draw and 3 of its control draw,
   4 and 5 of the cluster's, each with its reason. The clock gating check
   catches three of them outside the sign-off bench.
+- A second mutation draw (--seed 2, run review-01, after the release)
+  caught only 20 of the tile's 30 mutants on this release, against 85%,
+  and passed the cluster's bars. Cases added after the release raised it
+  to 23 of 30 (run bench-02).
 - DRC is sampled by windows; LVS traces metal without device extraction;
   180 compare points of the tile and 60 of the top rest on random cycles in
   the RTL check; the drop is computed with ideal supplies at the strap pins;
