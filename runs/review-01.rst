@@ -66,7 +66,23 @@ as a known weakness in the README and the testbench description, and the
 survivors get new bench cases, as for the first draw's. The signed-off
 verdicts of release 1.0 use the first draw, as the sign-off command does.
 
-4 Not checked
+4 A third draw of DRC windows
+=============================
+
+The drc check of both levels ran once more with seed 3 on the same build,
+the tile at four threads and the cluster at six. Both passed::
+
+   PASS  drc          3 of 3 items passed, 333 s
+         note: the deck ran on 42 of the die's 208 windows; --seed draws others
+   PASS  drc          3 of 3 items passed, 1692 s
+         note: the deck ran on 403 of the die's 2015 windows; --seed draws others
+
+Each draw picks its windows afresh, so the three draws may share some
+windows, and how many of the die's windows they covered together was not
+counted.
+
+5 Not checked
 =============
 
-No other check ran with seed 2, and seeds beyond 2 were not tried.
+No other check ran with seed 2, the mutants were not drawn with seed 3, and
+no seed beyond 3 was tried.

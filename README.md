@@ -151,8 +151,8 @@ Open:
   of 20 in the cluster's (run bench-02). The bench's score depends on the
   draw. Of the tile's seven survivors, five are reasoned unobservable at the
   ports or out of the simulator's reach, one needs a sweep of over 63,487
-  cycles, and one a burst case that no run builds. DRC found no marker in a
-  second set of windows at either level (review-01).
+  cycles, and one a burst case that no run builds. DRC found no marker in two
+  more draws of windows (seeds 2 and 3) at either level (review-01).
 - Not checked in full: DRC is sampled by windows (42 of 208 in the tile,
   403 of 2,015 at the top); the RTL check leaves 180 compare points of the tile
   and 60 of the top on 20,000 random cycles; LVS traces metal to the cells'
