@@ -44,8 +44,7 @@ own check passing, and the hand-off folder assembled with a clean tree. Its
 figures equal every figure of the table below, and its databases,
 netlists, views and parasitics are the same, byte for byte, as those of
 tile-14 and cluster-12 (the GDS files differ only where the stream writes
-its dates). What stays open is
-listed under Closed and open.
+its dates). What stays open is listed under Closed and open.
 
 **After release 1.0** only the testbench, the case generator and its
 cases changed (commits 80d154d to 222c160), with five new cases in the
