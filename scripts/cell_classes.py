@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # cell_classes.py
-# Counts the top's placed cells by class and stage
+# Counts a level's placed cells by class and stage
 # -----------------------------------------------------------------------------
-"""Counts the placed cells of the cluster top by class, stage by stage.
+"""Counts the placed cells of the top or the tile by class, stage by stage.
 
     python3 scripts/cell_classes.py --build build/cgt_cluster \
-        --tile-lef build/cgt_tile/abstract/cgt_tile.lef
+        --lef build/cgt_tile/abstract/cgt_tile.lef
+    python3 scripts/cell_classes.py --top cgt_tile --build build/cgt_tile \
+        --lef $(tclsh flow/lib/platform.tcl lefs)
 
 Fails when a file cannot be parsed, when a stage's netlist and DEF hold
 different cells, when a cell fits no class, or when the classes do not add
-up to the stage's total.
+up to the stage's total. The tile's final stage comes from route, so its
+eco column is left out where the build has no eco stage.
 """
 
 import argparse
@@ -21,14 +24,14 @@ import sys
 from pathlib import Path
 
 STAGES = ["floorplan", "global", "place", "cts", "route", "eco", "final"]
-TOP = "cgt_cluster"
 TILE = "cgt_tile"
 
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?=,\s*\.|$)", re.S)
 DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[[^\]]*\]\s*)?([^;]+);", re.M)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
+LEF_MACRO = re.compile(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\b", re.M | re.S)
 LEF_PIN = re.compile(r"^\s*PIN\s+(\S+)\s*\n\s*DIRECTION\s+(\w+)", re.M)
 
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
@@ -38,10 +41,7 @@ PHYSICAL = ("TAPCELL", "DECAP", "FILLER")
 # Class rows
 # =============================================================================
 
-PATHS = ["port inputs", "port outputs", "tile inputs", "tile outputs",
-         "register to register", "scan paths", "reset"]
-
-ROWS = [
+LOGIC_ROWS = [
     ("logic", "synthesised logic"),
     ("logic", "logic rebuilt by repair"),
     ("logic", "tie cells"),
@@ -52,17 +52,79 @@ ROWS = [
     ("repair", "global placement buffers"),
     ("repair", "slew, cap and fanout buffers"),
     ("repair", "timing buffers"),
-] + [("hold", f"hold cells, {path}") for path in PATHS] + [
-    ("eco", "eco pads, tile inputs"),
-    ("eco", "eco pads, tile outputs"),
-    ("clock", "trunk"),
-    ("clock", "tile tree"),
-    ("clock", "top tree, clk"),
-    ("clock", "top tree, gated clocks"),
-    ("clock", "top tree, reg_clk"),
-    ("clock", "balance delays"),
 ]
-ROW_NAMES = [name for _, name in ROWS]
+
+
+class Level:
+    """What sets one level's count apart: its blocks, path classes and tree."""
+
+    def __init__(self, top, blocks, apart, paths, block_paths, rows, clock_names,
+                 reset_ports, reset_sources, optional_stages=()):
+        self.top = top
+        self.blocks = blocks
+        self.apart = apart
+        self.paths = paths
+        self.block_inputs, self.block_outputs = block_paths
+        self.rows = LOGIC_ROWS + [("hold", f"hold cells, {path}") for path in paths] + rows
+        self.row_names = [name for _, name in self.rows]
+        self.clock_names = clock_names
+        self.reset_ports = reset_ports
+        self.reset_sources = reset_sources
+        self.optional_stages = optional_stages
+
+
+CLUSTER = Level(
+    top="cgt_cluster",
+    blocks={TILE: "tiles"},
+    apart=["taps", "fill and decap", "tiles"],
+    paths=["port inputs", "port outputs", "tile inputs", "tile outputs",
+           "register to register", "scan paths", "reset"],
+    block_paths=("tile inputs", "tile outputs"),
+    rows=[
+        ("eco", "eco pads, tile inputs"),
+        ("eco", "eco pads, tile outputs"),
+        ("clock", "trunk"),
+        ("clock", "tile tree"),
+        ("clock", "top tree, clk"),
+        ("clock", "top tree, gated clocks"),
+        ("clock", "top tree, reg_clk"),
+        ("clock", "balance delays"),
+    ],
+    clock_names=[
+        (re.compile(r"^clk_(entry|trunk_\d+|middle)_buffer$"), "trunk"),
+        (re.compile(r"^clk_(branch|column)_\d+_buffer$"), "tile tree"),
+        (re.compile(r"^clk_\w+_delay_\d+_buffer$"), "balance delays"),
+        (re.compile(r"^clk_top_buffer$|^clkbuf_.*_clk_top$"), "top tree, clk"),
+        (re.compile(r"^clkbuf_.*_reg_clk$"), "top tree, reg_clk"),
+        (re.compile(r"^clkbuf_"), "top tree, gated clocks"),
+    ],
+    reset_ports={"rst_n", "reg_rst_n"},
+    reset_sources=("u_reset_core.", "u_reset_reg.", "u_spine_reset_"),
+)
+
+# The tile's reset register (core_rst_n) starts its reset paths like the
+# rst_n port.
+TILE_LEVEL = Level(
+    top=TILE,
+    blocks={"fakeram_256x64": "macros", "fakeregfile_64x64": "macros"},
+    apart=["taps", "fill and decap", "macros"],
+    paths=["port inputs", "port outputs", "SRAM inputs", "SRAM outputs",
+           "register to register", "scan paths", "reset"],
+    block_paths=("SRAM inputs", "SRAM outputs"),
+    rows=[
+        ("clock", "clock tree"),
+        ("clock", "SRAM clock buffers"),
+    ],
+    clock_names=[
+        (re.compile(r"^clk(buf|load)_"), "clock tree"),
+        (re.compile(r"^clk_sram_buffer_\d+$"), "SRAM clock buffers"),
+    ],
+    reset_ports={"rst_n"},
+    reset_sources=("core_rst_n",),
+    optional_stages=("eco",),
+)
+
+LEVELS = {level.top: level for level in (CLUSTER, TILE_LEVEL)}
 
 
 def fail(message):
@@ -86,13 +148,23 @@ def read_def(path):
     return components
 
 
-def read_tile_directions(path):
-    directions = {}
-    for name, direction in LEF_PIN.findall(path.read_text()):
-        directions[name.split("[")[0]] = direction.lower()
-    if not directions:
-        fail(f"no pins read from {path}")
-    return directions
+def read_block_directions(paths, masters):
+    """Pin directions of each block master, from the LEFs that hold them."""
+    blocks = {}
+    for path in paths:
+        for master, body in LEF_MACRO.findall(path.read_text()):
+            if master not in masters:
+                continue
+            directions = {}
+            for name, direction in LEF_PIN.findall(body):
+                directions[name.split("[")[0]] = direction.lower()
+            if not directions:
+                fail(f"no pins read for {master} from {path}")
+            blocks[master] = directions
+    missing = sorted(set(masters) - set(blocks))
+    if missing:
+        fail(f"no LEF names {missing}")
+    return blocks
 
 
 def module_text(text, name, path):
@@ -119,8 +191,8 @@ def port_base(net):
 
 
 class Netlist:
-    def __init__(self, path, tile_directions):
-        text = module_text(path.read_text(), TOP, path)
+    def __init__(self, path, level, block_directions):
+        text = module_text(path.read_text(), level.top, path)
         self.ports = {}
         for direction, names in DECLARATION.findall(text):
             for name in names.split(","):
@@ -141,8 +213,8 @@ class Netlist:
             self.cells[name] = (master, pins)
             for pin, net in pins.items():
                 for part in split_nets(net):
-                    if master == TILE:
-                        output = tile_directions.get(pin) == "output"
+                    if master in block_directions:
+                        output = block_directions[master].get(pin) == "output"
                     else:
                         output = pin in OUTPUT_PINS
                     if output:
@@ -151,7 +223,8 @@ class Netlist:
                         self.loads[part].append((name, pin))
         for port, net in alias.items():
             self.loads[net].append((None, port))
-        self.tile_directions = tile_directions
+        self.level = level
+        self.block_directions = block_directions
 
     def is_pass(self, master):
         return master.startswith(("HB", "BUF"))
@@ -168,12 +241,8 @@ class Netlist:
 # Path classes
 # =============================================================================
 
-RESET_SOURCES = ("u_reset_core.", "\\u_reset_core.", "u_reset_reg.", "\\u_reset_reg.",
-                 "u_spine_reset_", "\\u_spine_reset_")
-
-
 def sources(netlist, net, limit=400):
-    """Start points of the fan-in cone of a net: ports, tile outputs, flops."""
+    """Start points of the fan-in cone of a net: ports, block outputs, flops."""
     found = set()
     seen = set()
     stack = [net]
@@ -191,8 +260,8 @@ def sources(netlist, net, limit=400):
             continue
         name, pin = driver
         master, pins = netlist.cells[name]
-        if master == TILE:
-            found.add(("tile", pin))
+        if master in netlist.block_directions:
+            found.add(("block", pin))
         elif master.startswith(("SDF", "DFF", "ICG")):
             found.add(("flop", name))
         elif master.startswith("TIE"):
@@ -212,34 +281,38 @@ def sinks(netlist, net, depth=0):
         master, pins = netlist.cells[name]
         if netlist.is_pass(master) and depth < 200:
             found += sinks(netlist, pins["Y"], depth + 1)
-        elif master == TILE:
-            found.append(("tile", pin))
+        elif master in netlist.block_directions:
+            found.append(("block", pin))
         elif master.startswith(("SDF", "DFF")):
             found.append(("flop", pin))
+        elif master.startswith("ICG"):
+            found.append(("gate", pin))
         else:
             found.append(("logic", pin))
     return found
 
 
 def path_class(netlist, name):
+    level = netlist.level
     master, pins = netlist.cells[name]
     starts = sources(netlist, pins["A"])
     ends = sinks(netlist, pins["Y"])
     start_ports = {value for kind, value in starts if kind == "port"}
     if (any(port.startswith("scan_") for port in start_ports)
-            or any(kind == "flop" and pin in ("SI", "SE") for kind, pin in ends)
-            or any(kind == "tile" and pin.startswith("scan_") for kind, pin in ends)):
+            or any(kind in ("flop", "gate") and pin in ("SI", "SE") for kind, pin in ends)
+            or any(kind == "block" and pin.startswith("scan_") for kind, pin in ends)):
         return "scan paths"
-    if (start_ports & {"rst_n", "reg_rst_n"}
-            or any(kind == "flop" and value.startswith(RESET_SOURCES) for kind, value in starts)
-            or any(kind == "tile" and pin == "rst_n" for kind, pin in ends)):
+    if (start_ports & level.reset_ports
+            or any(kind == "flop" and plain(value).startswith(level.reset_sources)
+                   for kind, value in starts)
+            or any(kind == "block" and pin == "rst_n" for kind, pin in ends)):
         return "reset"
-    if any(kind == "tile" for kind, _ in ends):
-        return "tile inputs"
+    if any(kind == "block" for kind, _ in ends):
+        return level.block_inputs
     if start_ports:
         return "port inputs"
-    if any(kind == "tile" for kind, _ in starts):
-        return "tile outputs"
+    if any(kind == "block" for kind, _ in starts):
+        return level.block_outputs
     if any(kind == "port" for kind, _ in ends):
         return "port outputs"
     return "register to register"
@@ -249,24 +322,14 @@ def path_class(netlist, name):
 # Classes
 # =============================================================================
 
-CLOCK_NAMES = [
-    (re.compile(r"^clk_(entry|trunk_\d+|middle)_buffer$"), "trunk"),
-    (re.compile(r"^clk_(branch|column)_\d+_buffer$"), "tile tree"),
-    (re.compile(r"^clk_\w+_delay_\d+_buffer$"), "balance delays"),
-    (re.compile(r"^clk_top_buffer$|^clkbuf_.*_clk_top$"), "top tree, clk"),
-    (re.compile(r"^clkbuf_.*_reg_clk$"), "top tree, reg_clk"),
-    (re.compile(r"^clkbuf_"), "top tree, gated clocks"),
-]
-
-
 def classify(short, name, master, first, netlist, synth_names):
-    for pattern, row in CLOCK_NAMES:
+    for pattern, row in netlist.level.clock_names:
         if pattern.match(short):
             return row
     if name.startswith("budget_pad"):
         pins = netlist.cells[name][1]
         ends = sinks(netlist, pins["Y"])
-        return "eco pads, tile inputs" if any(k == "tile" for k, _ in ends) else "eco pads, tile outputs"
+        return "eco pads, tile inputs" if any(k == "block" for k, _ in ends) else "eco pads, tile outputs"
     if name.startswith("port_buffer"):
         return "port buffers"
     if name.startswith("scan_out_"):
@@ -290,14 +353,14 @@ def classify(short, name, master, first, netlist, synth_names):
     return None
 
 
-def stage_counts(stage, folder, tile_directions, synth_names, first_seen):
-    components = read_def(folder / f"{TOP}.def")
-    netlist = Netlist(folder / f"{TOP}.v", tile_directions)
+def stage_counts(stage, folder, level, block_directions, synth_names, first_seen):
+    components = read_def(folder / f"{level.top}.def")
+    netlist = Netlist(folder / f"{level.top}.v", level, block_directions)
     physical = collections.Counter()
     placed = {}
     for name, master in components.items():
-        if master == TILE:
-            physical["tiles"] += 1
+        if master in level.blocks:
+            physical[level.blocks[master]] += 1
         elif master.startswith("TAPCELL"):
             physical["taps"] += 1
         elif master.startswith(PHYSICAL):
@@ -305,7 +368,7 @@ def stage_counts(stage, folder, tile_directions, synth_names, first_seen):
         else:
             placed[plain(name)] = master
     cells = {plain(name): (name, master) for name, (master, _) in netlist.cells.items()
-             if master != TILE}
+             if master not in level.blocks}
     if set(cells) != set(placed):
         only_def = sorted(set(placed) - set(cells))[:3]
         only_netlist = sorted(set(cells) - set(placed))[:3]
@@ -317,7 +380,7 @@ def stage_counts(stage, folder, tile_directions, synth_names, first_seen):
     for short, (name, master) in cells.items():
         first_seen.setdefault(short, stage)
         row = classify(short, name, master, first_seen[short], netlist, synth_names)
-        if row is None:
+        if row not in level.row_names:
             unclassed.append(f"{name} ({master})")
             continue
         counts[row] += 1
@@ -334,9 +397,10 @@ def stage_counts(stage, folder, tile_directions, synth_names, first_seen):
     return counts, physical, delay_paths, len(placed), rows
 
 
-def synth_cell_names(path, tile_directions):
-    netlist = Netlist(path, tile_directions)
-    return {plain(name) for name, (master, _) in netlist.cells.items() if master != TILE}
+def synth_cell_names(path, level, block_directions):
+    netlist = Netlist(path, level, block_directions)
+    return {plain(name) for name, (master, _) in netlist.cells.items()
+            if master not in level.blocks}
 
 
 # =============================================================================
@@ -476,7 +540,7 @@ def tile_pin_removable(netlist, rows, session, margins, tables):
     for pin, margin in margins.items():
         tile, port = pin.split("/")
         port_name = port.split("[")[0]
-        direction = netlist.tile_directions.get(port_name)
+        direction = netlist.block_directions[TILE].get(port_name)
         net = None
         if tile in by_plain:
             bits = split_nets(netlist.cells[by_plain[tile]][1].get(port_name, ""))
@@ -574,30 +638,42 @@ def slack_summary(netlist, rows, sessions, pin_margins=None, tables=None):
     return summary
 
 
-def print_slack(summary):
+def print_slack(summary, level):
     print()
     print(f"{'added cells, final':<32}{'cells':>7}{'untimed':>9}{'hold ps':>9}"
           f"{'setup ps':>10}{'setup>T/4':>11}{'margin':>8}{'removable':>11}")
-    for _, row in ROWS:
+    for _, row in level.rows:
         if row not in summary:
             continue
         entry = summary[row]
         hold = "" if entry["worst_hold_ps"] is None else f"{entry['worst_hold_ps']:.1f}"
         setup = "" if entry["worst_setup_ps"] is None else f"{entry['worst_setup_ps']:.1f}"
         margin = entry.get("hold_margin_ps", "")
+        removable = entry.get("removable", "")
+        removable = "" if removable == "" else f"{removable:,}"
         print(f"{row:<32}{entry['cells']:>7,}{entry['untimed']:>9,}{hold:>9}{setup:>10}"
-              f"{entry['setup_over_quarter_period']:>11,}{margin:>8}{entry.get('removable', ''):>11}")
+              f"{entry['setup_over_quarter_period']:>11,}{margin:>8}{removable:>11}")
+
+    # A total only where every hold class is judged at the same margin
+    holds = [entry for row, entry in summary.items() if row.startswith(("hold", "eco"))]
+    margins = {entry["hold_margin_ps"] for entry in holds}
+    if holds and len(margins) == 1 and not isinstance(next(iter(margins)), str):
+        cells = sum(entry["cells"] for entry in holds)
+        untimed = sum(entry["untimed"] for entry in holds)
+        removable = sum(entry["removable"] for entry in holds)
+        print(f"{'hold cells':<32}{cells:>7,}{untimed:>9,}{'':>30}{next(iter(margins)):>8}"
+              f"{removable:>11,}")
 
 
 # =============================================================================
 # Report
 # =============================================================================
 
-def print_table(stages, results, first_rows):
-    width = max(len(name) for name in ROW_NAMES) + 2
+def print_table(stages, results, first_rows, level):
+    width = max(len(name) for name in level.row_names) + 2
     print(f"{'class':<{width}}" + "".join(f"{stage:>10}" for stage in stages) + f"{'new at':>12}")
     group = None
-    for kind, name in ROWS:
+    for kind, name in level.rows:
         if kind != group:
             group = kind
         values = [results[stage]["classes"].get(name, 0) for stage in stages]
@@ -607,12 +683,12 @@ def print_table(stages, results, first_rows):
               + f"{first_rows.get(name, ''):>12}")
     totals = [results[stage]["cells"] for stage in stages]
     print(f"{'cells':<{width}}" + "".join(f"{value:>10,}" for value in totals))
-    for label in ("taps", "fill and decap", "tiles"):
+    for label in level.apart:
         values = [results[stage]["physical"].get(label, 0) for stage in stages]
         print(f"{label + ' (apart)':<{width}}" + "".join(f"{value:>10,}" for value in values))
     print()
     print(f"{'delay cells (HB) by path':<{width}}" + "".join(f"{stage:>10}" for stage in stages))
-    for path in PATHS:
+    for path in level.paths:
         values = [results[stage]["delay_paths"].get(path, 0) for stage in stages]
         print(f"{path:<{width}}" + "".join(f"{value:>10,}" for value in values))
     values = [sum(results[stage]["delay_paths"].values()) for stage in stages]
@@ -621,8 +697,11 @@ def print_table(stages, results, first_rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--build", type=Path, required=True, help="the top's build folder")
-    parser.add_argument("--tile-lef", type=Path, required=True)
+    parser.add_argument("--top", choices=sorted(LEVELS), default=CLUSTER.top,
+                        help="the level to count")
+    parser.add_argument("--build", type=Path, required=True, help="the level's build folder")
+    parser.add_argument("--lef", type=Path, nargs="+", required=True,
+                        help="LEFs of the blocks that the level places (tile or SRAMs)")
     parser.add_argument("--stages", nargs="+", default=STAGES)
     parser.add_argument("--json", type=Path)
     parser.add_argument("--cells", type=Path, help="class of every cell of the last stage")
@@ -634,32 +713,47 @@ def main():
                         help="the script whose hold_margins table sets each class's margin")
     args = parser.parse_args()
 
-    tile_directions = read_tile_directions(args.tile_lef)
-    synth_names = synth_cell_names(args.build / "synth" / f"{TOP}.v", tile_directions)
+    level = LEVELS[args.top]
+    if args.pin_margins and level is not CLUSTER:
+        fail("tile pin margins belong to the cluster top")
+    block_directions = read_block_directions(args.lef, level.blocks)
+    synth_names = synth_cell_names(args.build / "synth" / f"{level.top}.v", level,
+                                   block_directions)
     if not synth_names:
         fail("no cells read from the synthesised netlist")
+
+    # A missing stage folder fails, except for a stage that the level's build
+    # path may skip, whose column is left out.
+    stages = []
+    for stage in args.stages:
+        if (args.build / stage).is_dir():
+            stages.append(stage)
+        elif stage in level.optional_stages:
+            print(f"{stage}: no stage folder in {args.build}, column left out")
+        else:
+            fail(f"no stage folder {args.build / stage}")
 
     # Stages are read in flow order, so a name's first stage is known.
     first_seen = {}
     results = {}
-    for stage in args.stages:
+    for stage in stages:
         counts, physical, delay_paths, total, rows = stage_counts(
-            stage, args.build / stage, tile_directions, synth_names, first_seen)
+            stage, args.build / stage, level, block_directions, synth_names, first_seen)
         results[stage] = {"cells": total, "classes": dict(counts),
                           "physical": dict(physical), "delay_paths": dict(delay_paths)}
 
     # Stage at which each class of the last stage first appeared
-    last = args.stages[-1]
+    last = stages[-1]
     netlist_rows = collections.defaultdict(collections.Counter)
-    for stage in args.stages:
+    for stage in stages:
         for row in results[stage]["classes"]:
             netlist_rows[row][stage] = results[stage]["classes"][row]
     first_rows = {}
     for row, by_stage in netlist_rows.items():
         if by_stage.get(last):
-            first_rows[row] = next(stage for stage in args.stages if by_stage.get(stage))
+            first_rows[row] = next(stage for stage in stages if by_stage.get(stage))
 
-    print_table(args.stages, results, first_rows)
+    print_table(stages, results, first_rows, level)
     if args.cells:
         args.cells.parent.mkdir(parents=True, exist_ok=True)
         with args.cells.open("w") as out:
@@ -668,7 +762,7 @@ def main():
                 out.write("\t".join((name,) + values) + "\n")
     report = {"stages": results, "first_stage": first_rows}
     if args.slack:
-        last_netlist = Netlist(args.build / last / f"{TOP}.v", tile_directions)
+        last_netlist = Netlist(args.build / last / f"{level.top}.v", level, block_directions)
         pin_margins = tables = None
         if args.pin_margins:
             pin_margins = read_pin_margins(args.pin_margins / "tile_inputs.rpt")
@@ -677,7 +771,7 @@ def main():
         report["slack"] = slack_summary(last_netlist, rows, read_slack(args.slack),
                                         pin_margins, tables)
         report["slack_sessions"] = [path.stem for path in args.slack]
-        print_slack(report["slack"])
+        print_slack(report["slack"], level)
     if args.json:
         args.json.parent.mkdir(parents=True, exist_ok=True)
         args.json.write_text(json.dumps(report, indent=2) + "\n")

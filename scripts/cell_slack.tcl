@@ -1,9 +1,9 @@
 # -----------------------------------------------------------------------------
 # cell_slack.tcl
-# Slack and delay at the top's added cells
+# Slack and delay at a level's added cells
 # -----------------------------------------------------------------------------
 
-source flow/cgt_cluster/setup.tcl
+source $::env(CELL_SETUP)
 
 set corner    $::env(CELL_CORNER)
 set mode      $::env(CELL_MODE)
@@ -14,10 +14,10 @@ file mkdir $directory
 # Design
 # =============================================================================
 
-# One corner a session, as sign-off times the top, on the final database's
+# One corner a session, as sign-off times each level, on the final database's
 # own extraction.
 set ::clock_tree_built 1
-open_stage $corner $::env(CELL_DATABASE) constraints/cgt_cluster.$mode.sdc
+open_stage $corner $::env(CELL_DATABASE) constraints/$top.$mode.sdc
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 

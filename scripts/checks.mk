@@ -113,14 +113,36 @@ CELL_SESSIONS := func_FF func_SS shift_FF shift_SS
 $(CELLS)/cells_%.tsv: $(or $(BUILD),build)/cgt_cluster/final/cgt_cluster.odb scripts/cell_slack.tcl
 	@mkdir -p $(CELLS)
 	BUILD_DIR=$(or $(BUILD),build)/cgt_cluster BLOCK_VIEWS="cgt_tile $(or $(BUILD),build)/cgt_tile/abstract" \
+	  CELL_SETUP=flow/cgt_cluster/setup.tcl \
 	  CELL_MODE=$(word 1,$(subst _, ,$*)) CELL_CORNER=$(word 2,$(subst _, ,$*)) CELL_DIR=$(CELLS) \
 	  CELL_DATABASE=$< $(LAYOUT_RUN) scripts/cell_slack.tcl > $(CELLS)/slack_$*.log 2>&1 \
 	  || (tail -20 $(CELLS)/slack_$*.log; exit 1)
 
 cell-classes: $(foreach session,$(CELL_SESSIONS),$(CELLS)/cells_$(session).tsv)
 	python3 scripts/cell_classes.py --build $(or $(BUILD),build)/cgt_cluster \
-	  --tile-lef $(or $(BUILD),build)/cgt_tile/abstract/cgt_tile.lef \
+	  --lef $(or $(BUILD),build)/cgt_tile/abstract/cgt_tile.lef \
 	  --slack $^ --pin-margins $(or $(BUILD),build)/cgt_cluster/eco \
 	  --json $(CELLS)/classes.json --cells $(CELLS)/cells.tsv
 
-.PHONY: cell-classes
+# =============================================================================
+# Cells of the tile by class
+# =============================================================================
+
+# Reads the built stages of the tile and builds none of them. Its final stage
+# comes from route, so the table has no eco column. The SRAMs' pin directions
+# come from the platform's LEFs, as the flow reads them.
+TILE_CELLS := $(CELLS)/cgt_tile
+
+$(TILE_CELLS)/cells_%.tsv: $(or $(BUILD),build)/cgt_tile/final/cgt_tile.odb scripts/cell_slack.tcl
+	@mkdir -p $(TILE_CELLS)
+	BUILD_DIR=$(or $(BUILD),build)/cgt_tile CELL_SETUP=flow/cgt_tile/setup.tcl \
+	  CELL_MODE=$(word 1,$(subst _, ,$*)) CELL_CORNER=$(word 2,$(subst _, ,$*)) CELL_DIR=$(TILE_CELLS) \
+	  CELL_DATABASE=$< $(LAYOUT_RUN) scripts/cell_slack.tcl > $(TILE_CELLS)/slack_$*.log 2>&1 \
+	  || (tail -20 $(TILE_CELLS)/slack_$*.log; exit 1)
+
+cell-classes-tile: $(foreach session,$(CELL_SESSIONS),$(TILE_CELLS)/cells_$(session).tsv)
+	python3 scripts/cell_classes.py --top cgt_tile --build $(or $(BUILD),build)/cgt_tile \
+	  --lef $(KIT_LEFS) --slack $^ \
+	  --json $(TILE_CELLS)/classes.json --cells $(TILE_CELLS)/cells.tsv
+
+.PHONY: cell-classes cell-classes-tile
