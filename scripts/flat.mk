@@ -67,29 +67,44 @@ $(FLAT)/%.v: $(FLAT)/%.spef
 FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_CLUSTER_NETLIST) \
   $(sort $(foreach corner,SS TT FF,$(subst CORNER,$(corner),$(FLAT_TILE_SPEF) $(FLAT_CLUSTER_SPEF))))
 
+# $(1) mode, $(2) corner. The session's log lies beside its folder.
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(@D) \
+  FLAT_SDC=constraints/cgt_cluster.$(1).sdc \
+  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
+  FLAT_TILE_SPEF=$(subst CORNER,$(2),$(FLAT_TILE_SPEF)) \
+  FLAT_CLUSTER_SPEF=$(subst CORNER,$(2),$(FLAT_CLUSTER_SPEF)) \
+  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(@D).log 2>&1 \
+  || (tail -20 $(@D).log; echo "failed, see $(@D).log"; exit 1)
+
 $(FLAT)/%/latency.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/lib/design.tcl \
     flow/lib/platform.tcl constraints/cgt_cluster.func.sdc constraints/cgt_cluster.shift.sdc
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@echo "  flat timing $*"
-	@FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_DIR=$(@D) \
-	  FLAT_SDC=constraints/cgt_cluster.$(word 1,$(subst _, ,$*)).sdc \
-	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
-	  FLAT_TILE_SPEF=$(subst CORNER,$(word 2,$(subst _, ,$*)),$(FLAT_TILE_SPEF)) \
-	  FLAT_CLUSTER_SPEF=$(subst CORNER,$(word 2,$(subst _, ,$*)),$(FLAT_CLUSTER_SPEF)) \
-	  $(LAYOUT_RUN) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 \
-	  || (tail -20 $(FLAT)/$*.log; echo "failed, see $(FLAT)/$*.log"; exit 1)
+	@$(call flat_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+# Insertion is judged in a session of its own in func at SS, with every
+# derate removed. Its folder is no run of FLAT_RUNS, since it holds this
+# report alone.
+FLAT_INSERTION ?= $(FLAT)/func_SS_no_derate/insertion.rpt
+
+$(FLAT_INSERTION): $(FLAT_INPUTS) scripts/flat_timing.tcl flow/lib/design.tcl \
+    flow/lib/platform.tcl constraints/cgt_cluster.func.sdc
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@echo "  flat timing func_SS without derates"
+	@FLAT_DERATES=none $(call flat_session,func,SS)
 
 # =============================================================================
 # Targets
 # =============================================================================
 
-flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/latency.rpt)
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run)/latency.rpt) $(FLAT_INSERTION)
 	@echo "flat-timing: reports in $(FLAT), netlists $(FLAT_TILE_NETLIST) $(FLAT_CLUSTER_NETLIST)"
 
 flat-check: flat-timing
 	python3 scripts/flat_report.py --budgets $(FLAT_BUDGETS) --summary $(FLAT)/summary.rpt \
-	  $(addprefix $(FLAT)/,$(FLAT_RUNS))
+	  --insertion $(FLAT_INSERTION) $(addprefix $(FLAT)/,$(FLAT_RUNS))
 
 # One timing run at a time, as each loads the whole cluster.
 .NOTPARALLEL: flat-timing

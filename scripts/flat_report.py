@@ -70,8 +70,15 @@ RECORDS = {
     },
 }
 
+# The session without derates writes one report, in a folder of its own.
+INSERTION_RECORDS = {
+    "derate": r"derate (.+)",
+    "flop": rf"flop (\S+) {TIME} {TIME}",
+}
+INSERTION_RUN = ("func", "SS")
 
-def read_report(path, mode, corner, problems):
+
+def read_report(path, mode, corner, problems, patterns=None):
     """Records of one report by kind, or None where it can't be read."""
     if not path.is_file():
         problems.append(f"{path}: missing")
@@ -80,7 +87,7 @@ def read_report(path, mode, corner, problems):
     if not lines or lines[-1] != "end":
         problems.append(f"{path}: incomplete, no end line")
         return None
-    patterns = RECORDS[path.name]
+    patterns = patterns or RECORDS[path.name]
     records = {kind: [] for kind in patterns}
     header = {}
     for number, line in enumerate(lines[:-1], 1):
@@ -166,8 +173,9 @@ def check_clock(records, judged, problems, where):
         rows.append((group, len(flops), sum(middles) / len(middles), min(middles),
                      max(middles), slowest[2], slowest[0]))
 
-    # A flop's insertion is its arrival midway between early and late, where
-    # the derates of the two sides cancel, as sign-off takes it for budgets.
+    # Skew and the port budgets count from a flop's arrival midway between
+    # early and late, as sign-off takes it for budgets. The midway insertion
+    # is kept for information, as check_insertion judges the limit.
     every = [flop for flops in groups.values() for flop in flops]
     if not every:
         return {}, rows, None, None
@@ -176,14 +184,49 @@ def check_clock(records, judged, problems, where):
     insertion = (latest[0], latest[1])
     skew = latest[1] - earliest[1]
     if judged:
-        if insertion[1] > INSERTION_LIMIT_PS:
-            problems.append(f"{where}: insertion {insertion[1]:.1f} ps at {insertion[0]}, "
-                            f"limit {INSERTION_LIMIT_PS:.0f}")
         if skew > SKEW_LIMIT_PS:
             problems.append(f"{where}: skew {skew:.1f} ps between {earliest[0]} and "
                             f"{latest[0]}, limit {SKEW_LIMIT_PS:.0f}")
     means = {row[0]: row[2] for row in rows}
     return means, rows, insertion, (skew, earliest[0], latest[0])
+
+
+def check_insertion(records, clock_pins, problems, where):
+    """The latest late arrival without derates at every flop of clk, judged
+    against the limit, with the skew of those arrivals for information."""
+    if records is None:
+        problems.append(f"{where}: no clock arrival without derates, insertion not judged")
+        return None
+    derates = [text for text, in records["derate"]]
+    if derates != ["none"]:
+        problems.append(f"{where}: made with derates in force: {'; '.join(derates) or 'not stated'}")
+    flops = []
+    for pin, _, late in records["flop"]:
+        if late == "-":
+            problems.append(f"{where}: {pin} has no clock arrival")
+            continue
+        flops.append((pin, float(late)))
+    if clock_pins is not None and {pin for pin, *_ in records["flop"]} != clock_pins:
+        problems.append(f"{where}: {len(records['flop'])} flops, where clock.rpt of "
+                        f"{'_'.join(INSERTION_RUN)} holds {len(clock_pins)}")
+
+    groups = {}
+    for pin, late in flops:
+        groups.setdefault(group_of(pin), []).append((pin, late))
+    for group in TILES + ["top"]:
+        if group not in groups:
+            problems.append(f"{where}: no flop of {group} on clk")
+    if not flops:
+        return None
+    latest = max(flops, key=lambda flop: flop[1])
+    earliest = min(flops, key=lambda flop: flop[1])
+    if latest[1] > INSERTION_LIMIT_PS:
+        over = sum(1 for _, late in flops if late > INSERTION_LIMIT_PS)
+        count = f"{over} flops" if over > 1 else "1 flop"
+        problems.append(f"{where}: insertion without derates {latest[1]:.1f} ps at {latest[0]}, "
+                        f"{count} over the limit of {INSERTION_LIMIT_PS:.0f}")
+    worst = {group: max(late for _, late in members) for group, members in groups.items()}
+    return {"latest": latest, "earliest": earliest, "worst": worst}
 
 
 def port_margins(records, timing, means, entries, mode):
@@ -331,7 +374,44 @@ def fmt(value, digits=1):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
-def summarize_run(out, name, timing, clock, ports, latency, annotation):
+def summarize_clock(out, clock, skew_judged, no_derate):
+    """Group table and the insertion and skew figures, each marked judged or
+    shown. With no_derate, the late arrival without derates is judged."""
+    _, rows, insertion, skew = clock
+    worst = no_derate["worst"] if no_derate else {}
+    if rows:
+        out.append(f"{'group':10} {'flops':>6} {'mean_ps':>8} {'mid_min':>8} {'mid_max':>8} "
+                   f"{'late_max':>9} {'no_derate':>10}")
+        for group, count, mean, low, high, late, _ in rows:
+            out.append(f"{group:10} {count:6d} {mean:8.1f} {low:8.1f} {high:8.1f} {late:9.1f} "
+                       f"{fmt(worst.get(group)):>10}")
+        out.append("")
+
+    figures = []
+    if no_derate:
+        pin, late = no_derate["latest"]
+        figures.append(("insertion", "judged", late, "late, without derates", group_of(pin), pin))
+    if insertion:
+        slowest = max(rows, key=lambda row: row[5])
+        figures.append(("insertion", "shown", insertion[1], "midway, with derates",
+                        group_of(insertion[0]), insertion[0]))
+        figures.append(("insertion", "shown", slowest[5], "late, with derates", slowest[0], slowest[6]))
+        figures.append(("skew", "judged" if skew_judged else "shown", skew[0], "midway, with derates",
+                        "-", f"{skew[1]} to {skew[2]}"))
+    if no_derate:
+        (low_pin, low), (high_pin, high) = no_derate["earliest"], no_derate["latest"]
+        figures.append(("skew", "shown", high - low, "late, without derates", "-",
+                        f"{low_pin} to {high_pin}"))
+    if figures:
+        out.append(f"{'figure':10} {'status':7} {'ps':>7}  {'arrival':22} {'level':9} flop")
+        for kind, status, value, arrival, level, pins in figures:
+            out.append(f"{kind:10} {status:7} {value:7.1f}  {arrival:22} {level:9} {pins}")
+        out.append(f"limits: insertion {INSERTION_LIMIT_PS:.0f} ps at SS without derates, "
+                   f"skew {SKEW_LIMIT_PS:.0f} ps")
+        out.append("")
+
+
+def summarize_run(out, name, timing, clock, ports, latency, annotation, skew_judged, no_derate):
     out.append(f"{name}")
     out.append("-" * len(name))
     for kind, path in timing["input"]:
@@ -342,15 +422,7 @@ def summarize_run(out, name, timing, clock, ports, latency, annotation):
                f"in part: {annotation.get('partial', 0)}")
     out.append("")
 
-    means, rows, insertion, skew = clock
-    if rows:
-        out.append(f"{'group':10} {'flops':>6} {'mean_ps':>8} {'mid_min':>8} {'mid_max':>8} {'late_max':>9}")
-        for group, count, mean, low, high, late, _ in rows:
-            out.append(f"{group:10} {count:6d} {mean:8.1f} {low:8.1f} {high:8.1f} {late:9.1f}")
-        if insertion:
-            out.append(f"insertion {insertion[1]:.1f} ps at {insertion[0]}")
-            out.append(f"skew {skew[0]:.1f} ps, {skew[1]} to {skew[2]}")
-        out.append("")
+    summarize_clock(out, clock, skew_judged, no_derate)
 
     worst, untimed = ports
     out.append(f"{'tile':9} {'in_setup':>9} {'in_hold':>9} {'out_setup':>10} {'out_hold':>9}   "
@@ -385,6 +457,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--budgets", required=True, help="the tile's sign-off configuration")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--insertion", required=True, help="insertion.rpt of the session without derates")
     parser.add_argument("runs", nargs="+", help="run folders named MODE_CORNER")
     args = parser.parse_args()
 
@@ -396,6 +469,11 @@ def main():
         for corner in JUDGED_CORNERS:
             if f"{mode}_{corner}" not in given:
                 problems.append(f"no run of {mode} at {corner}")
+
+    insertion_path = Path(args.insertion)
+    insertion_where = insertion_path.parent.name
+    insertion_records = read_report(insertion_path, *INSERTION_RUN, problems, INSERTION_RECORDS)
+    insertion_judged = False
 
     for run in args.runs:
         folder = Path(run)
@@ -415,11 +493,25 @@ def main():
                 if float(slack) < 0:
                     problems.append(f"{where}: flat {check} slack {slack} ps")
         clock = check_clock(reports["clock.rpt"], judged and mode == "func", problems, where)
+        run_no_derate = None
+        if (mode, corner) == INSERTION_RUN and not insertion_judged:
+            pins = {pin for pin, *_ in reports["clock.rpt"]["flop"]}
+            run_no_derate = check_insertion(insertion_records, pins, problems, insertion_where)
+            insertion_judged = True
         ports = check_ports(reports["ports.rpt"], timing, clock[0], entries, mode, judged,
                             problems, where)
         latency = check_latency(reports["latency.rpt"], judged and mode == "func", problems, where)
         annotation = check_annotation(reports["annotation.rpt"], problems, where)
-        summarize_run(out, where, timing, clock, ports, latency, annotation)
+        summarize_run(out, where, timing, clock, ports, latency, annotation,
+                      judged and mode == "func", run_no_derate)
+
+    # Without a readable func_SS run the limit is still judged, on the
+    # report alone.
+    if not insertion_judged:
+        no_derate = check_insertion(insertion_records, None, problems, insertion_where)
+        out.append(insertion_where)
+        out.append("-" * len(insertion_where))
+        summarize_clock(out, ({}, [], None, None), False, no_derate)
 
     if problems:
         out.append(f"{len(problems)} problems")

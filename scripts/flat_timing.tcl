@@ -104,6 +104,59 @@ proc logic_value {pin} {
 }
 
 # =============================================================================
+# Clock arrival without derates
+# =============================================================================
+
+# Insertion is judged on the tree's delay at the corner, without the on-chip
+# variation that the derates add for setup and hold. With FLAT_DERATES=none
+# every derate read above is removed, those of the constraints and of the
+# SRAMs, and the session writes insertion.rpt alone. The timer's constraints
+# are written back and searched, so the log shows the derates before and after.
+proc derates_in_force {path} {
+  write_sdc $path
+  set in [open $path]
+  set lines [lsearch -all -inline [split [read $in] \n] "set_timing_derate *"]
+  close $in
+  file delete $path
+  return $lines
+}
+
+if {[info exists ::env(FLAT_DERATES)] && $::env(FLAT_DERATES) eq "none"} {
+  foreach line [derates_in_force $directory/derates.sdc] {
+    puts "derate read: $line"
+  }
+
+  unset_timing_derate
+  set remaining [derates_in_force $directory/derates.sdc]
+  foreach line $remaining {
+    puts "derate in force: $line"
+  }
+  if {![llength $remaining]} {
+    puts "derates in force: none"
+    set remaining none
+  }
+
+  set out [open $directory/insertion.rpt w]
+  puts $out "mode $mode"
+  puts $out "corner $corner"
+  foreach line $remaining {
+    puts $out "derate $line"
+  }
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {[finite $early] && [finite $late]} {
+      puts $out [format "flop %s %.3f %.3f" [get_full_name $pin] $early $late]
+    } else {
+      puts $out "flop [get_full_name $pin] - -"
+    }
+  }
+  puts $out end
+  close $out
+  exit
+}
+
+# =============================================================================
 # Parasitics
 # =============================================================================
 
