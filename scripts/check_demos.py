@@ -11,12 +11,13 @@ or if a good input that a demonstration starts from is missing.
     python3 scripts/check_demos.py --build build
 
 The inputs are the levels' final netlists, the placed DEFs of the global
-stage, the RTL and the two sign-off reports under the build folder. Every
-bad input is written under BUILD/demo, but for the clock gating check's,
-which is written with its logs under BUILD/gating_demo.
+stage, the RTL, the two sign-off reports and the flat timing reports under
+the build folder. Every bad input is written under BUILD/demo, but for the
+clock gating check's, which is written with its logs under BUILD/gating_demo.
 """
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -135,6 +136,31 @@ def bad_tile_def(build, demo):
     return path
 
 
+def bad_insertion_report(build, demo):
+    """The arrivals without derates with the first flop's late arrival at 605 ps."""
+    source = need(os.path.join(build, "flat", "func_SS_no_derate", "insertion.rpt"))
+    lines = open(source).read().splitlines()
+    first = next((number for number, line in enumerate(lines) if line.startswith("flop ")), None)
+    if first is None:
+        raise ValueError(f"{source}: no flop")
+    lines[first] = re.sub(r" \S+$", " 605.000", lines[first])
+    folder = os.path.join(demo, "flat_insertion")
+    os.makedirs(folder, exist_ok=True)
+    path = os.path.join(folder, "insertion.rpt")
+    open(path, "w").write("\n".join(lines) + "\n")
+    return path
+
+
+def flat_report(build, demo, insertion):
+    """The flat check on the good runs, with the given insertion report."""
+    reports = glob.glob(os.path.join(build, "flat", "*", "latency.rpt"))
+    runs = sorted(os.path.dirname(path) for path in reports)
+    if not runs:
+        raise FileNotFoundError(f"good input missing: {build}/flat/*/latency.rpt")
+    return ["python3", "scripts/flat_report.py", "--budgets", "signoff/cgt_tile.toml",
+            "--summary", f"{demo}/flat_summary.rpt", "--insertion", insertion] + runs
+
+
 def bad_cluster_def(build, demo):
     """The top's placed DEF with the column of tiles 1 and 5 moved 4 um east."""
     source = need(os.path.join(build, "cgt_cluster", "global", "cgt_cluster.def"))
@@ -197,6 +223,10 @@ def main():
                                       "--lef"] + os.environ["KIT_LEFS"].split() +
          ["--settings", "flow/cgt_cluster/setup.tcl", "--report", f"{demo}/cluster_check.rpt"],
          r"FAIL channel"),
+        ("flat insertion", lambda: flat_report(build, demo, bad_insertion_report(build, demo)),
+         r"insertion without derates 605\.0 ps at \S+, 1 flop over"),
+        ("flat insertion, report missing", lambda: flat_report(build, demo, f"{demo}/none/insertion.rpt"),
+         r"no clock arrival without derates"),
     ]
 
     missed = 0
