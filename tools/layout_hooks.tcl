@@ -50,3 +50,17 @@ if {$::flow_stage eq "route" && $::top eq "cgt_cluster"} {
 if {$::flow_stage in {clock_trunk route eco final} && [llength [info procs clock_trunk_nets]]} {
   set_net_routing -layers $::trunk_layers [clock_trunk_nets]
 }
+
+# =============================================================================
+# Hold cells beyond their margin
+# =============================================================================
+
+# After the top's eco stage and the tile's route stage take out the hold
+# cells that have slack beyond their margin, the repair that follows pads
+# only the ends that then miss the margin. By default it also pads ends
+# that meet it narrowly, and put back 392 of 745 cells taken out, for 7
+# ends that missed.
+if {($::flow_stage eq "eco" && $::top eq "cgt_cluster")
+    || ($::flow_stage eq "route" && $::top eq "cgt_tile")} {
+  set ::removal_hold_options {-hold_missed_only}
+}
