@@ -134,8 +134,8 @@ $(TILE)/cts/inputs.md5: $(TILE)/place/cgt_tile.odb flow/cgt_tile/cts.tcl $(TILE_
 $(TILE)/cts/cgt_tile.odb: $(TILE)/cts/inputs.md5
 	$(call logged,$(TILE)/cts/cts.log,$(TILE_ENV) $(LAYOUT_RUN) flow/cgt_tile/cts.tcl)
 
-$(TILE)/route/inputs.md5: $(TILE)/cts/cgt_tile.odb flow/cgt_tile/route.tcl $(TILE_SETUP) \
-    $(TILE_FUNC) FORCE
+$(TILE)/route/inputs.md5: $(TILE)/cts/cgt_tile.odb flow/cgt_tile/route.tcl flow/lib/hold_cells.tcl \
+    $(TILE_SETUP) $(TILE_FUNC) FORCE
 	$(write_stamp)
 
 $(TILE)/route/cgt_tile.odb: $(TILE)/route/inputs.md5
@@ -411,7 +411,7 @@ $(CLUSTER)/route/cgt_cluster.odb: $(CLUSTER)/route/inputs.md5
 # -----------------------------------------------------------------------------
 
 $(CLUSTER)/eco/inputs.md5: $(CLUSTER)/route/cgt_cluster.odb flow/cgt_cluster/eco.tcl \
-    flow/cgt_cluster/levels.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
+    flow/cgt_cluster/levels.tcl flow/lib/hold_cells.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
 	$(write_stamp)
 
 $(CLUSTER)/eco/cgt_cluster.odb: $(CLUSTER)/eco/inputs.md5

@@ -106,11 +106,26 @@ proc driver_of {net} {
   return ""
 }
 
-# Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
-# leaf and driven from the same net, so that it is clocked with the flops
-# around it. On that leaf itself its load delayed those flops by up to 30 ps.
-# The buffer and its net are named apart, because a netlist reader refuses a
-# cell that has the name of a net.
+# The net that drives a leaf's buffer, or the net some levels of buffers
+# above it, stopping at the root.
+proc net_above {driver levels root} {
+  set net [[$driver findITerm A] getNet]
+  for {set level 1} {$level < $levels && $net ne $root} {incr level} {
+    set upper [driver_of $net]
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      break
+    }
+    set net [[$upper findITerm A] getNet]
+  }
+  return $net
+}
+
+# Each SRAM clock pin gets a leaf buffer of its own (sram_clock_cell), in
+# the place of the nearest leaf's buffer in the tree. On that leaf itself
+# its load delayed those flops by up to 30 ps. The twin hangs sram_clock_lead levels of the tree above the leaf
+# (flow/cgt_tile/setup.tcl), so that the SRAM is clocked ahead of the flops
+# that write it. The buffer and its net are named apart, because a netlist
+# reader refuses a cell that has the name of a net.
 set index 0
 foreach {iterm net} $sram_clock_pins {
   set leaf [nearest_leaf_net $iterm $net]
@@ -119,17 +134,29 @@ foreach {iterm net} $sram_clock_pins {
     $iterm connect $net
     continue
   }
-  set twin [odb::dbInst_create $block [$driver getMaster] clk_sram_buffer_$index]
+  set twin [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_cell] \
+    clk_sram_buffer_$index]
   lassign [centre [$iterm getBBox]] x y
   $twin setLocation $x $y
   $twin setPlacementStatus PLACED
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm A] connect [net_above $driver $sram_clock_lead $net]
   set twin_net [odb::dbNet_create $block clk_sram_$index]
   $twin_net setSigType CLOCK
   [$twin findITerm Y] connect $twin_net
   $iterm connect $twin_net
   incr index
 }
+global_connect
+
+# =============================================================================
+# Scan chains by clock leaf
+# =============================================================================
+
+# Stitched by place alone, the tile's chains hopped between leaves of
+# different arrival at most flops, and shift-mode hold took 1,590 delay cells
+# on the scan inputs (release 1.0, route stage). The chains are stitched
+# again, leaf by leaf, now that the leaves exist, as at the top.
+scan_restitch_by_leaf $scan_clock [find_ports {scan_in*}] [find_ports {scan_out*}]
 global_connect
 
 # =============================================================================

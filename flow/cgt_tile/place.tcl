@@ -20,7 +20,7 @@ if {$step eq "global"} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_routing_layer-$max_routing_layer
 
-  global_placement -timing_driven -density 0.62
+  global_placement -timing_driven -density 0.62 -keep_resize_below_overflow 0
 
   set scan_inputs  [find_ports {scan_in*}]
   set scan_outputs [find_ports {scan_out*}]

@@ -38,6 +38,19 @@ global_route -end_incremental
 
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $stage_dir/drc.rpt
+
+# =============================================================================
+# Hold cells beyond their margin
+# =============================================================================
+
+# Every hold cell of the tile keeps the flow's 5 ps (flow/lib/hold_cells.tcl).
+proc hold_cell_margin {inst} {
+  return 5.0
+}
+extract_parasitics -ext_model_file $extraction_rules -for_timing
+source flow/lib/hold_cells.tcl
+remove_spare_hold_cells $stage_dir
+
 filler_placement $fill_cells
 global_connect
 check_placement

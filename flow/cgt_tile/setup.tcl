@@ -47,6 +47,21 @@ set scan_clock       clk
 set free_inputs      {scan_en 250}
 
 # =============================================================================
+# SRAM clock
+# =============================================================================
+
+# An SRAM's hold time is 50 ps, against about 10 ps at a flop, and its setup
+# on every input had over 300 ps to spare at SS (release 1.0 layout). Clocked
+# with the flops around it, it took a delay cell on most write data and
+# address pins (over 400). Its clock leaves the tree this many levels of
+# buffers above the leaf that lies nearest; 1 is the leaf's own net.
+set sram_clock_lead  2
+
+# The SRAM's own clock buffer drives its clock pin alone (25 fF). A copy of
+# the leaf's buffer, BUFx8 or BUFx12, spent clock power on that one load.
+set sram_clock_cell  BUFx4_ASAP7_75t_$vt_main
+
+# =============================================================================
 # Routing
 # =============================================================================
 
