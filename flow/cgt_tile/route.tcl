@@ -51,6 +51,38 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 source flow/lib/hold_cells.tcl
 remove_spare_hold_cells $stage_dir
 
+# =============================================================================
+# Input port hold
+# =============================================================================
+
+# Sign-off reads an input port's hold about 6 ps below this extraction: the
+# path from scan_in[0] kept 5.6 ps here and read -0.6 ps at FF in sign-off.
+# Input port paths under port_hold_margin get one delay cell ahead of the
+# flop, where setup has room for it.
+set inputs [lmap port [all_inputs -no_clocks] {
+  expr {[get_name $port] in [dict keys $free_inputs] ? [continue] : $port}
+}]
+set paths [find_timing_paths -from $inputs -path_delay min -group_path_count 5000 \
+  -endpoint_path_count 1 -slack_max $port_hold_margin]
+global_route -start_incremental
+set padded 0
+foreach path $paths {
+  set pin [get_property $path endpoint]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  if {$setup > $port_hold_setup_room} {
+    insert_buffer -buffer_cell $port_hold_cell -load_pins [list $pin] -buffer_name port_hold
+    incr padded
+  }
+}
+puts "input port hold: $padded of [llength $paths] ends under $port_hold_margin ps padded"
+detailed_placement
+global_route -end_incremental
+if {$padded} {
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $stage_dir/drc_port_hold.rpt
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement

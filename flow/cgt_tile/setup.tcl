@@ -46,6 +46,12 @@ set scan_clock       clk
 # Held at 0 in func and 1 in shift by the constraints, free in the flow.
 set free_inputs      {scan_en 250}
 
+# Hold kept on input port paths at the route stage, and the setup slack that
+# a path needs to take a delay cell for it
+set port_hold_margin     12.0
+set port_hold_setup_room 100.0
+set port_hold_cell       HB1xp67_ASAP7_75t_R
+
 # =============================================================================
 # SRAM clock
 # =============================================================================
