@@ -222,13 +222,18 @@ proc mean_arrivals {} {
   list $top_mean $tile_mean
 }
 
-# A buffer ahead of a load pin of a tree net, driven from that net.
-proc delay_ahead {iterm name} {
+# A buffer of the given cell ahead of a load pin of a tree net, driven from
+# that net.
+proc delay_ahead {iterm name cell} {
   set net [$iterm getNet]
   set box [$iterm getBBox]
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::balance_cell] ${name}_buffer]
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] ${name}_buffer]
   $inst setLocation [expr {[$box xMin] - [to_dbu 2.0]}] [$box yMin]
   $inst setPlacementStatus PLACED
+  # The load may be a buffer of the tile tree, which is held as built.
+  set load [$iterm getInst]
+  set held [$load isDoNotTouch]
+  $load setDoNotTouch 0
   $net setDoNotTouch 0
   $iterm disconnect
   [$inst findITerm A] connect $net
@@ -237,31 +242,104 @@ proc delay_ahead {iterm name} {
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   $iterm connect $output
+  $load setDoNotTouch $held
   $inst setDoNotTouch 1
   $output setDoNotTouch 1
 }
 
-# The top's tree comes out some 40 ps earlier or later from one placement to
-# the next, while the tiles follow the fixed trunk. The earlier side gets a
-# buffer ahead of its root, the top's or both branches, until the two means
-# lie within balance_tolerance.
-for {set round 0} {$round < $balance_rounds} {incr round} {
+# Takes a buffer of delay_ahead out again.
+proc undo_delay {iterm name} {
+  set inst [$::block findInst ${name}_buffer]
+  set net [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set load [$iterm getInst]
+  set held [$load isDoNotTouch]
+  $load setDoNotTouch 0
+  $net setDoNotTouch 0
+  $output setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  $iterm connect $net
+  $net setDoNotTouch 1
+  $load setDoNotTouch $held
+}
+
+# The root pins that a round delays: the top's, or both branches of the
+# tile tree.
+proc balance_pins {side} {
+  if {$side eq "top"} {
+    return [list [[$::block findInst clk_top_buffer] findITerm A] clk_top]
+  }
+  set pins {}
+  for {set pair 0} {$pair < $::tile_columns / 2} {incr pair} {
+    lappend pins [[$::block findInst clk_branch_${pair}_buffer] findITerm A] clk_branch_$pair
+  }
+  return $pins
+}
+
+# The miss of the top's mean from its aim, balance_lead ahead of the
+# tiles' mean
+proc balance_miss {} {
   lassign [mean_arrivals] top_mean tile_mean
   puts [format "balance: top registers %.1f ps, tile registers %.1f ps" $top_mean $tile_mean]
-  set gap [expr {$tile_mean - $top_mean}]
-  if {abs($gap) <= $balance_tolerance} {
+  expr {$tile_mean - $top_mean - $::balance_lead}
+}
+
+# The top's tree comes out some 40 ps earlier or later from one placement to
+# the next, while the tiles follow the fixed trunk. The earlier side gets a
+# buffer ahead of its root, the top's or both branches, until the top's mean
+# lies within balance_tolerance of its aim. Each round tries every cell of
+# balance_cells and keeps the one that comes nearest the aim, if it comes
+# nearer than none; a single cell's step of 25 ps left the top at 3 or 22 ps
+# ahead of the tiles, not at 13, and halving the tolerance made the rounds
+# swing between the two sides.
+set miss [balance_miss]
+for {set round 0} {$round < $balance_rounds && abs($miss) > $balance_tolerance} {incr round} {
+  set side [expr {$miss > 0 ? "top" : "tiles"}]
+  set best ""
+  set best_miss $miss
+  foreach cell $balance_cells {
+    foreach {iterm name} [balance_pins $side] {
+      delay_ahead $iterm ${name}_delay_$round $cell
+    }
+    estimate_parasitics -placement
+    set tried [balance_miss]
+    foreach {iterm name} [balance_pins $side] {
+      undo_delay $iterm ${name}_delay_$round
+    }
+    if {abs($tried) < abs($best_miss)} {
+      set best $cell
+      set best_miss $tried
+    }
+  }
+  if {$best eq ""} {
     break
   }
-  if {$gap > 0} {
-    delay_ahead [[$block findInst clk_top_buffer] findITerm A] clk_top_delay_$round
-  } else {
-    for {set pair 0} {$pair < $tile_columns / 2} {incr pair} {
-      delay_ahead [[$block findInst clk_branch_${pair}_buffer] findITerm A] clk_branch_${pair}_delay_$round
-    }
+  foreach {iterm name} [balance_pins $side] {
+    delay_ahead $iterm ${name}_delay_$round $best
   }
   global_connect
   estimate_parasitics -placement
+  set miss [balance_miss]
 }
+
+# The root buffer's size gives the finer steps.
+set root [$block findInst clk_top_buffer]
+set root_master [$root getMaster]
+foreach cell $balance_root_cells {
+  $root swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
+  set tried [balance_miss]
+  if {abs($tried) < abs($miss)} {
+    set miss $tried
+    set root_master [$root getMaster]
+  }
+}
+$root swapMaster $root_master
+estimate_parasitics -placement
+puts "balance: root [$root_master getName], [format %.1f $miss] ps from the aim"
 
 # =============================================================================
 # Scan chains by clock leaf

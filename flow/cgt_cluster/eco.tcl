@@ -33,7 +33,33 @@ set tiles [both_level_means eco]
 # spare against the budget. Where that is short, a buffer is put before the
 # pin, if its setup budget leaves room for the buffer's delay at SS.
 set budget_margin  5.0
-set pad_setup_cost 30.0
+
+# Pads by the hold they give at FF and the setup they cost at SS, in ps. A
+# BUFx2 pad raised a tile input's hold margin by 5.1 ps in the median
+# (trial X22 of runs/cells-04), not by its own 11 to 13 ps, since the wire
+# it splits off speeds its driver. The delay cells give their difference to
+# it in the kit's tables on about 10 fF more. Setup costs are the tables'
+# delays at SS plus 7 ps for the wire. A pin takes the first pad that covers
+# its shortfall and that its setup budget can pay for, or else the largest
+# that it can; with BUFx2 alone, 437 pins took a second pad (trial X22).
+set pads [list \
+  BUFx2_ASAP7_75t_$vt_main    5.0 30.0 \
+  HB2xp67_ASAP7_75t_$vt_main  9.0 38.0 \
+  HB3xp67_ASAP7_75t_$vt_main 15.0 49.0]
+
+proc choose_pad {shortfall setup} {
+  set chosen ""
+  foreach {cell gives costs} $::pads {
+    if {$setup - $costs < $::budget_margin} {
+      break
+    }
+    set chosen $cell
+    if {$gives >= $shortfall} {
+      break
+    }
+  }
+  return $chosen
+}
 
 proc input_budget {port} {
   if {[string match halo_* $port]} {
@@ -89,10 +115,10 @@ proc tile_input_margins {} {
 # (section 4.6, margins kept at the top's repair). The first pattern that
 # matches the tile's port name gives it.
 set hold_margins {
-  input  {halo_west_* 22.0 halo_east_* 22.0 halo_spine_* 18.0 plane_* 12.0
-          scalar_* 10.0 ctrl_* 10.0 rst_n 10.0 scan_* 5.0}
-  output {halo_west_* 22.0 halo_east_* 22.0 halo_spine_* 13.0 plane_* 21.0
-          psum_* 24.0 ctrl_* 22.0 scan_* 24.0}
+  input  {halo_west_* 12.0 halo_east_* 7.0 halo_spine_* 9.0 plane_* 12.0
+          scalar_* 14.0 ctrl_* 12.0 rst_n 12.0 scan_* 5.0}
+  output {halo_west_* 5.0 halo_east_* 5.0 halo_spine_* 5.0 plane_* 5.0
+          psum_* 13.0 ctrl_* 5.0 scan_* 5.0}
 }
 
 proc hold_margin {port direction} {
@@ -177,7 +203,8 @@ for {set round 1} {$round <= 2} {incr round} {
     if {$hold >= $needed || $name in $refused} {
       continue
     }
-    if {$setup - $pad_setup_cost < $budget_margin} {
+    set pad [choose_pad [expr {$needed - $hold}] $setup]
+    if {$pad eq ""} {
       lappend refused $name
       continue
     }
@@ -198,7 +225,7 @@ for {set round 1} {$round <= 2} {incr round} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    lappend padded [insert_buffer -buffer_cell $hold_buffer -load_pins $loads \
+    lappend padded [insert_buffer -buffer_cell $pad -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name budget_pad -net_name budget_pad]
   }
@@ -237,6 +264,60 @@ set_max_transition 200 [all_outputs]
 
 repair_routed_timing -setup_margin 5 -hold_margin 5 \
   -extract_args [list -ext_model_file $extraction_rules]
+
+# =============================================================================
+# Hold cells beyond their margin
+# =============================================================================
+
+# The margin of a cell's class at the top: 5 ps, or the largest margin of
+# the tile pins that its input is fed by and its output feeds, through
+# buffers and delay cells.
+proc hold_cell_margin {inst} {
+  set margin 5.0
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      break
+    }
+    set master [[$source getInst] getMaster]
+    if {[$master getName] eq $::tile_master} {
+      set margin [expr {max($margin, [hold_margin [[$source getMTerm] getName] output])}]
+      break
+    }
+    if {![string match HB* [$master getName]] && ![string match BUF* [$master getName]]} {
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  set nets [list [[$inst findITerm Y] getNet]]
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] eq $inst} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $::tile_master} {
+          set margin [expr {max($margin, [hold_margin [[$iterm getMTerm] getName] input])}]
+        } elseif {[string match HB* [$master getName]] || [string match BUF* [$master getName]]} {
+          lappend next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $margin
+}
+
+source flow/lib/hold_cells.tcl
+remove_spare_hold_cells $stage_dir
 
 read_constraints $func_sdc
 free_case_inputs $free_inputs

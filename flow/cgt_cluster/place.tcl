@@ -13,11 +13,96 @@ set step $::env(FLOW_STEP)
 # Global placement and stitch
 # =============================================================================
 
+# Synthesis ties every constant input of the eight tiles, such as the far
+# halo link that a cluster leaves open, to one tie cell of each value, a net
+# of about 300 pins over the whole die, which the placer buffered with 471
+# cells (release 1.0). Each tile's constant pins get tie cells of their own,
+# tie_fanout pins each at most. The far halo pins lie on the tile's outer
+# edge, 125 um from the spine's rows, and the repair gave each of them a
+# tie cell and a BUFx8 of its own (544 cells). A tie cell now drives one
+# buffer (tie_buffer_cell), which drives the group's pins, and both nets are
+# held whole. A buffer that the placer still puts on a constant net is taken
+# out, since a constant net has no slew or delay to mend.
+proc split_tie_nets {max_fanout} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $::tie_buffer_cell]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set groups [dict create]
+      foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isOutputSignal] && [[$load getMaster] getName] eq $::tile_master} {
+          dict lappend groups [$load getName] $iterm
+        }
+      }
+      dict for {tile iterms} $groups {
+        for {set first 0} {$first < [llength $iterms]} {incr first $max_fanout} {
+          set tie [odb::dbInst_create $block $master tie_${tile}_$count]
+          set tie_input [odb::dbNet_create $block tie_${tile}_${count}_input]
+          [$tie findITerm [[$output getMTerm] getName]] connect $tie_input
+          set buffer [odb::dbInst_create $block $buffer_master tie_${tile}_${count}_buffer]
+          [$buffer findITerm A] connect $tie_input
+          set tie_net [odb::dbNet_create $block tie_${tile}_${count}_net]
+          [$buffer findITerm Y] connect $tie_net
+          foreach iterm [lrange $iterms $first [expr {$first + $max_fanout - 1}]] {
+            $iterm disconnect
+            $iterm connect $tie_net
+          }
+          foreach object [list $tie $buffer $tie_input $tie_net] {
+            $object setDoNotTouch 1
+          }
+          incr count
+        }
+      }
+    }
+  }
+  puts "constant tile inputs: $count tie cells, each behind a buffer"
+}
+
+proc constant_net_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match BUF* [[$load getMaster] getName]]
+            && ![$load isDoNotTouch]} {
+          lappend found [$load getName]
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
 if {$step eq "global"} {
   set stage_dir $build_dir/global
   open_stage $flow_corners $build_dir/floorplan/$top.odb $func_sdc $free_inputs
   free_reg_clk_enable
   virtual_tree
+  split_tie_nets $tie_fanout
 
   # Options of the placer that only this tool has, such as a clock tree that
   # is not built yet, come from the hooks.
@@ -27,6 +112,20 @@ if {$step eq "global"} {
     -clock $min_routing_layer-$max_routing_layer
 
   global_placement -timing_driven -density $placement_density {*}$placement_options
+  if {$placement_buffers eq "none"} {
+    set rebuffers [lmap inst [[ord::get_db_block] getInsts] {
+      expr {[string match rebuffer* [$inst getName]] ? [$inst getName] : [continue]}
+    }]
+    puts "placement buffers: [llength $rebuffers] taken out for repair to put back where needed"
+    if {[llength $rebuffers]} {
+      remove_buffers [get_cells $rebuffers]
+    }
+  }
+  set buffers [constant_net_buffers]
+  puts "constant nets: [llength $buffers] buffers taken out"
+  if {[llength $buffers]} {
+    remove_buffers [get_cells $buffers]
+  }
 
   # Chains 16 and 17 share the top's clk flops from west to east, and chain
   # 18 takes the reg_clk flops.

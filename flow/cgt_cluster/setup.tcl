@@ -64,10 +64,10 @@ proc virtual_tree {} {
 
 # Two rows of four tiles about a spine, south row R0 and north row MX.
 set die_width       648.0
-set die_height      308.0
+set die_height      295.0
 set tile_columns    4
 set south_margin    4.32
-set spine_height    50.0
+set spine_height    37.0
 set max_channel     12.0
 set tap_distance    25
 set stage_band      8.0
@@ -127,11 +127,26 @@ set trunk_layers     M6-M7
 # top's, whose tree from the middle is the slower.
 set column_cell      BUFx16f_ASAP7_75t_$vt_main
 
-# Delay buffers that bring the top's registers and the tiles' level, to
-# within balance_tolerance ps of each other on average.
-set balance_cell      BUFx4_ASAP7_75t_$vt_main
-set balance_tolerance 15.0
-set balance_rounds    4
+# Delay buffers that bring the top's registers to balance_lead ps ahead of
+# the tiles' at SS, to within balance_tolerance ps on average. Each round
+# takes the cell of balance_cells that comes nearest. Driving the root's
+# large input, BUFx2 and BUFx4 differ by 2 ps, so the larger cells give the
+# shorter steps.
+set balance_cells     [list BUFx4_ASAP7_75t_$vt_main BUFx2_ASAP7_75t_$vt_main \
+                        BUFx8_ASAP7_75t_$vt_main BUFx16f_ASAP7_75t_$vt_main]
+set balance_tolerance 5.0
+set balance_rounds    6
+set balance_root_cells [list BUFx24_ASAP7_75t_$vt_main BUFx16f_ASAP7_75t_$vt_main \
+                         BUFx12f_ASAP7_75t_$vt_main BUFx10_ASAP7_75t_$vt_main]
+
+# The top's registers aim this much ahead of the tiles' at SS. The NoC and
+# scalar stages launch into tile inputs and the NoC and psum stages capture
+# tile outputs, so a later top pads inputs and an earlier one outputs. With
+# the top 23 ps ahead, the eco stage padded 586 tile inputs and 532 outputs
+# (runs/cells-04). Counted from that report, a top about 10 ps earlier at FF
+# (17 at SS, where the trees are 1.7 times slower) leaves some 880 pins to
+# pad, nearly all inputs.
+set balance_lead      34.0
 
 # The top's registers hang on one root in the middle of the spine. Its tree
 # may use the two largest buffers too.
@@ -155,10 +170,23 @@ proc clock_trunk_nets {} {
 # =============================================================================
 
 set placement_density 0.55
+set placement_buffers none
+
+# Pins on each tie cell of a tile's constant inputs, within the fan-out limit
+# of the constraints
+set tie_fanout      24
+set tie_buffer_cell BUFx4_ASAP7_75t_$vt_main
 
 # =============================================================================
 # Routing
 # =============================================================================
+
+# The top's signal wires are estimated on M4 and M5 before routing. On the
+# release 1.0 routed top, its 535 mm of signal wire averaged 23.5 ohm/um and
+# nets over 100 um lay 94% on M7 (13.0 ohm/um), against the kit's mean
+# estimate of 32.3 ohm/um, which made the placer buffer long runs that the
+# routed wires did not need.
+set signal_rc_layers {M4 M5}
 
 set min_routing_layer M2
 set max_routing_layer M7

@@ -41,6 +41,12 @@ proc set_kit_rc {} {
   # The kit's clock wire estimate is a thin layer at 51 ohm/um. The tree runs
   # on M5 at about 19, so it is estimated there.
   set_wire_rc -clock -layer M5
+
+  # A level may estimate its signal wires on the layers that its routed
+  # wires take (signal_rc_layers in its setup), in place of the kit's mean.
+  if {[info exists ::signal_rc_layers]} {
+    set_wire_rc -signal -layers $::signal_rc_layers
+  }
 }
 
 # =============================================================================
