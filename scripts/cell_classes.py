@@ -45,6 +45,7 @@ LOGIC_ROWS = [
     ("logic", "synthesised logic"),
     ("logic", "logic rebuilt by repair"),
     ("logic", "tie cells"),
+    ("logic", "buffers behind tie cells"),
     ("sequential", "scan flops"),
     ("sequential", "clock gates"),
     ("scan", "scan output buffers"),
@@ -322,6 +323,23 @@ def path_class(netlist, name):
 # Classes
 # =============================================================================
 
+def behind_tie(netlist, name):
+    """A buffer fed by a tie cell, directly or through other buffers."""
+    seen = set()
+    while name not in seen:
+        seen.add(name)
+        driver = netlist.driver(netlist.cells[name][1].get("A", ""))
+        if driver is None:
+            return False
+        name = driver[0]
+        master = netlist.cells[name][0]
+        if master.startswith("TIE"):
+            return True
+        if not master.startswith("BUF"):
+            return False
+    return False
+
+
 def classify(short, name, master, first, netlist, synth_names):
     for pattern, row in netlist.level.clock_names:
         if pattern.match(short):
@@ -334,10 +352,12 @@ def classify(short, name, master, first, netlist, synth_names):
         return "port buffers"
     if name.startswith("scan_out_"):
         return "scan output buffers"
-    if name.startswith("hold"):
+    if name.startswith(("hold", "port_hold")):
         return f"hold cells, {path_class(netlist, name)}"
     if master.startswith("TIE"):
         return "tie cells"
+    if master.startswith("BUF") and behind_tie(netlist, name):
+        return "buffers behind tie cells"
     if name.startswith(("load_slew", "wire", "split", "max_cap", "max_length", "fanout")):
         return "slew, cap and fanout buffers"
     if name.startswith("rebuffer"):
