@@ -119,3 +119,23 @@ reason = "the register port reset pin is asynchronous and both its edges pass a 
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port decodes word addresses, so the byte bits are not read"
+
+# =============================================================================
+# Goals of release 1.1
+# =============================================================================
+
+# Outline, placed cells and power at the workload against release 1.0
+# (199,584 um2, 32,187 cells, 422.845 mW)
+
+[[goal]]
+figure = "die_area_release_um2"
+value  = "die_area_um2"
+max    = 192000
+
+[[goal]]
+figure = "placed_cells"
+max    = 29000
+
+[[goal]]
+figure = "power_mw"
+max    = 422.845

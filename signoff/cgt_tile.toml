@@ -77,3 +77,18 @@ name      = "scan_*"
 modes     = ["shift"]
 input_ns  = [0.0, 2.27]
 output_ns = [0.0, 2.27]
+
+# =============================================================================
+# Goals of release 1.1
+# =============================================================================
+
+# Placed cells and power at the workload against release 1.0 (40,846 cells,
+# 51.7343 mW)
+
+[[goal]]
+figure = "placed_cells"
+max    = 39000
+
+[[goal]]
+figure = "power_mw"
+max    = 51.7343
