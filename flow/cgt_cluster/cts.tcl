@@ -185,12 +185,15 @@ estimate_parasitics -placement
 # =============================================================================
 
 # The builder balances the top's registers and clock gates from clk_top, and
-# builds reg_clk's tree in the register port.
+# builds reg_clk's tree in the register port. Its leaves take up to 32 flops
+# within 80 um. With the default reach, one placement of the 37 um spine
+# gave leaves of 16 flops and 491 buffers, another leaves of 32 and 360.
 if {![info exists ::layout_cts_options]} {
   set ::layout_cts_options {}
 }
 clock_tree_synthesis -root_buf $clock_root -buf_list $top_clock_buffers \
-  -sink_clustering_enable {*}$::layout_cts_options
+  -sink_clustering_enable -sink_clustering_size 32 -sink_clustering_max_diameter 80 \
+  {*}$::layout_cts_options
 
 foreach {iterm net} $tile_pins {
   $net setDoNotTouch 0

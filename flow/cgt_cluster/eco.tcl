@@ -271,8 +271,13 @@ repair_routed_timing -setup_margin 5 -hold_margin 5 \
 
 # The margin of a cell's class at the top: 5 ps, or the largest margin of
 # the tile pins that its input is fed by and its output feeds, through
-# buffers and delay cells.
+# buffers and delay cells. A run of hold cells that drives an output port
+# stays whole, since its last cell is the port's buffer: taken out, five
+# scan outputs were left driven by the tiles' pins.
 proc hold_cell_margin {inst} {
+  if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+    return 1e6
+  }
   set margin 5.0
   set net [[$inst findITerm A] getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -316,7 +321,11 @@ proc hold_cell_margin {inst} {
   return $margin
 }
 
+# The class margins already hold the losses to sign-off, and the repair
+# after the removal pads any end that then misses 5 ps, so no spare is kept
+# beyond them.
 source flow/lib/hold_cells.tcl
+set removal_spare 0.0
 remove_spare_hold_cells $stage_dir
 
 read_constraints $func_sdc

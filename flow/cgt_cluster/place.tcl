@@ -16,17 +16,34 @@ set step $::env(FLOW_STEP)
 # Synthesis ties every constant input of the eight tiles, such as the far
 # halo link that a cluster leaves open, to one tie cell of each value, a net
 # of about 300 pins over the whole die, which the placer buffered with 471
-# cells (release 1.0). Each tile's constant pins get tie cells of their own,
-# tie_fanout pins each at most. The far halo pins lie on the tile's outer
-# edge, 125 um from the spine's rows, and the repair gave each of them a
-# tie cell and a BUFx8 of its own (544 cells). A tie cell now drives one
-# buffer (tie_buffer_cell), which drives the group's pins, and both nets are
-# held whole. A buffer that the placer still puts on a constant net is taken
-# out, since a constant net has no slew or delay to mend.
-proc split_tie_nets {max_fanout} {
+# cells (release 1.0). Each tile's constant pins at its spine edge get tie
+# cells of their own, tie_fanout pins each at most. The far halo pins lie
+# on the tile's outer edge, 125 um of M7 from the spine's rows, with 10 fF
+# each: the repair gave each of them a tie cell and a BUFx8 of its own
+# (544 cells), and a buffer for 24 of them reached them at 1.18 ns of slew
+# at SS in sign-off. A tie cell for each tile now drives buffers of
+# tie_far_fanout pins each. These nets are held whole. A buffer that the
+# placer still puts on a constant net is taken out, since a constant net has
+# no delay to mend.
+proc spine_distance {iterm} {
+  set tile [[$iterm getInst] getBBox]
+  set edge [expr {[[$iterm getInst] getOrient] eq "MX" ? [$tile yMin] : [$tile yMax]}]
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  expr {abs($y - $edge) / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc hold_whole {objects} {
+  foreach object $objects {
+    $object setDoNotTouch 1
+  }
+}
+
+proc split_tie_nets {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::tie_buffer_cell]
-  set count 0
+  set ties 0
+  set buffers 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match TIE* [$master getName]]} {
@@ -36,35 +53,59 @@ proc split_tie_nets {max_fanout} {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
         continue
       }
-      set groups [dict create]
+      set pin [[$output getMTerm] getName]
+      set near [dict create]
+      set far [dict create]
       foreach iterm [[$output getNet] getITerms] {
         set load [$iterm getInst]
-        if {![$iterm isOutputSignal] && [[$load getMaster] getName] eq $::tile_master} {
-          dict lappend groups [$load getName] $iterm
+        if {[$iterm isOutputSignal] || [[$load getMaster] getName] ne $::tile_master} {
+          continue
+        }
+        if {[spine_distance $iterm] <= $::tie_reach} {
+          dict lappend near [$load getName] $iterm
+        } else {
+          dict lappend far [$load getName] $iterm
         }
       }
-      dict for {tile iterms} $groups {
-        for {set first 0} {$first < [llength $iterms]} {incr first $max_fanout} {
-          set tie [odb::dbInst_create $block $master tie_${tile}_$count]
-          set tie_input [odb::dbNet_create $block tie_${tile}_${count}_input]
-          [$tie findITerm [[$output getMTerm] getName]] connect $tie_input
-          set buffer [odb::dbInst_create $block $buffer_master tie_${tile}_${count}_buffer]
-          [$buffer findITerm A] connect $tie_input
-          set tie_net [odb::dbNet_create $block tie_${tile}_${count}_net]
-          [$buffer findITerm Y] connect $tie_net
-          foreach iterm [lrange $iterms $first [expr {$first + $max_fanout - 1}]] {
+
+      # Pins at the spine edge, straight on tie cells
+      dict for {tile iterms} $near {
+        for {set first 0} {$first < [llength $iterms]} {incr first $::tie_fanout} {
+          set tie [odb::dbInst_create $block $master tie_${tile}_$ties]
+          set tie_net [odb::dbNet_create $block tie_${tile}_${ties}_net]
+          [$tie findITerm $pin] connect $tie_net
+          foreach iterm [lrange $iterms $first [expr {$first + $::tie_fanout - 1}]] {
             $iterm disconnect
             $iterm connect $tie_net
           }
-          foreach object [list $tie $buffer $tie_input $tie_net] {
-            $object setDoNotTouch 1
-          }
-          incr count
+          hold_whole [list $tie $tie_net]
+          incr ties
         }
+      }
+
+      # Pins across the tile, a few to each buffer
+      dict for {tile iterms} $far {
+        set tie [odb::dbInst_create $block $master tie_${tile}_$ties]
+        set tie_net [odb::dbNet_create $block tie_${tile}_${ties}_net]
+        [$tie findITerm $pin] connect $tie_net
+        incr ties
+        for {set first 0} {$first < [llength $iterms]} {incr first $::tie_far_fanout} {
+          set buffer [odb::dbInst_create $block $buffer_master tie_${tile}_${buffers}_buffer]
+          [$buffer findITerm A] connect $tie_net
+          set buffer_net [odb::dbNet_create $block tie_${tile}_${buffers}_far]
+          [$buffer findITerm Y] connect $buffer_net
+          foreach iterm [lrange $iterms $first [expr {$first + $::tie_far_fanout - 1}]] {
+            $iterm disconnect
+            $iterm connect $buffer_net
+          }
+          hold_whole [list $buffer $buffer_net]
+          incr buffers
+        }
+        hold_whole [list $tie $tie_net]
       }
     }
   }
-  puts "constant tile inputs: $count tie cells, each behind a buffer"
+  puts "constant tile inputs: $ties tie cells, $buffers buffers to pins across the tile"
 }
 
 proc constant_net_buffers {} {
@@ -102,7 +143,7 @@ if {$step eq "global"} {
   open_stage $flow_corners $build_dir/floorplan/$top.odb $func_sdc $free_inputs
   free_reg_clk_enable
   virtual_tree
-  split_tie_nets $tie_fanout
+  split_tie_nets
 
   # Options of the placer that only this tool has, such as a clock tree that
   # is not built yet, come from the hooks.

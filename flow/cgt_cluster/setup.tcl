@@ -172,9 +172,13 @@ proc clock_trunk_nets {} {
 set placement_density 0.55
 set placement_buffers none
 
-# Pins on each tie cell of a tile's constant inputs, within the fan-out limit
-# of the constraints
+# Tie cells of the tiles' constant inputs: pins on a tie cell at the spine
+# edge, within the fan-out limit of the constraints, the reach from the
+# spine edge within which a pin is taken to lie at it, and the pins on each
+# buffer to the pins across the tile
 set tie_fanout      24
+set tie_reach       20.0
+set tie_far_fanout  2
 set tie_buffer_cell BUFx4_ASAP7_75t_$vt_main
 
 # =============================================================================
