@@ -367,7 +367,7 @@ estimate_parasitics -placement
 # on plane_addr of an outer column into a delay cell.
 source flow/cgt_cluster/levels.tcl
 defer_level_hold
-repair_timing -setup
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 5
 read_constraints $func_sdc
 free_case_inputs $free_inputs

@@ -328,6 +328,17 @@ source flow/lib/hold_cells.tcl
 set removal_spare 0.0
 remove_spare_hold_cells $stage_dir
 
+# A port input whose hold cells went drives its wire over the tile to the
+# spine with the chip's BUFx2 alone, and sign-off read noc_in_data[11] at
+# 289 ps of slew at SS against 250, so slew is repaired once more.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $stage_dir/drc_slew.rpt
+
 read_constraints $func_sdc
 free_case_inputs $free_inputs
 free_reg_clk_enable

@@ -206,18 +206,23 @@ estimate_parasitics -placement
 
 # An input that meets logic ahead of its port register, such as a valid
 # gated by the reset, gets a buffer of its own, as sign-off asks of every
-# port that switches.
+# port that switches. So does an output driven straight by a tile pin, such
+# as a tile's scan chain out, which the placer's buffers used to cover.
 set block [ord::get_db_block]
 foreach name [find_ports *] {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
-  if {$name in {clk reg_clk} || [$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+  if {$name in {clk reg_clk} || $net eq "NULL"} {
     continue
   }
   set logic 0
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+    if {[$bterm getIoType] eq "INPUT"} {
+      if {![$master isSequential] && ![string match BUF* [$master getName]]} {
+        set logic 1
+      }
+    } elseif {[$iterm isOutputSignal] && [$master getName] eq $tile_master} {
       set logic 1
     }
   }
@@ -237,7 +242,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-repair_timing -setup
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
 detailed_placement
 check_placement
 estimate_parasitics -placement

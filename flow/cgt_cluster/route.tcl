@@ -49,6 +49,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 file mkdir $stage_dir
 
+# The chip's BUFx2 drives each input on the south and north edges over
+# 130 um of M7 to the spine, and no cell can stand nearer the pin. Beside an
+# M7 strap such a wire read up to 288 ps of slew at SS in sign-off against
+# 250 (noc_in_data[255]), where one of the same length between straps read
+# 195 ps here, so these nets keep three times the spacing on M6 and M7.
+create_ndr -name port_wire -spacing {M6:M7 *3}
+set die [[ord::get_db_block] getDieArea]
+foreach port [all_inputs -no_clocks] {
+  set bterm [[ord::get_db_block] findBTerm [get_name $port]]
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin] + 1000 || [$box yMax] >= [$die yMax] - 1000} {
+    assign_ndr -ndr port_wire -net [[$bterm getNet] getName]
+  }
+}
+
 # Slew is repaired with 10% to spare, because extracted wires come out a few
 # ps slower at the ports than the global routes foretell.
 global_route -congestion_report_file $stage_dir/congestion.rpt
@@ -63,7 +78,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # to those paths on global-route estimates.
 source flow/cgt_cluster/levels.tcl
 defer_level_hold
-repair_timing -setup
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 5
 read_constraints $func_sdc
 free_case_inputs $free_inputs
