@@ -64,6 +64,25 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# The buffers to the tiles' far halo pins (flow/cgt_cluster/place.tcl) are
+# held from repair, so they are sized here, once placed, to tie_far_cell.
+# With the BUFx4 of placement, sign-off read up to 259 ps of slew at SS on
+# u_tile_0's far pins against 236.
+set far_master [[ord::get_db] findMaster $tie_far_cell]
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match tie_*_far [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+        $buffer setDoNotTouch 0
+        $buffer swapMaster $far_master
+        $buffer setDoNotTouch 1
+      }
+    }
+  }
+}
+detailed_placement
+
 # Slew is repaired with 10% to spare, because extracted wires come out a few
 # ps slower at the ports than the global routes foretell.
 global_route -congestion_report_file $stage_dir/congestion.rpt

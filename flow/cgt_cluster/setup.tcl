@@ -174,12 +174,14 @@ set placement_buffers none
 
 # Tie cells of the tiles' constant inputs: pins on a tie cell at the spine
 # edge, within the fan-out limit of the constraints, the reach from the
-# spine edge within which a pin is taken to lie at it, and the pins on each
-# buffer to the pins across the tile
+# spine edge within which a pin is taken to lie at it, the pins on each
+# buffer to the pins across the tile, and that buffer's cell at placement
+# and once placed
 set tie_fanout      24
 set tie_reach       20.0
 set tie_far_fanout  2
 set tie_buffer_cell BUFx4_ASAP7_75t_$vt_main
+set tie_far_cell    BUFx12f_ASAP7_75t_$vt_main
 
 # =============================================================================
 # Routing
