@@ -58,3 +58,8 @@ release-01,2026-12-22,334e69a,cgt_cluster,release,0.000,0.000,0.009,,0,32187,526
 review-01,2026-12-22,334e69a,cgt_cluster,review,,,,,0,,,signoff --seed 2 on the release build: DRC clean on 42 other tile windows and 403 other top windows; mutants tile 20 of 30 (FAIL against 85%) and 18 of 20; cluster 27 of 30 and 18 of 20
 bench-01,2026-12-22,5576dde,cgt_cluster,signoff,0.000,0.000,0.009,,0,32187,5265.7,make signoff under the release bars from a fresh clone after the FMA cancellation cases: SIGNOFF PASS on both levels (28 and 29 checks); FLAT CHECK PASS; mutants tile 27 of 30 and 17 of 20; cluster 26 of 30 and 16 of 20
 bench-02,2026-12-22,222c160,cgt_cluster,bench,,,,,,,,cases for the seed-2 survivors (exponent 247; pipe 1 overflow; infinite p into pipe 0): bench and gatesim pass on both levels; seed 1 unchanged (tile 27/30 17/20; cluster 26/30 16/20); tile seed 2 23 of 30 (FAIL against 85%); cluster seed 2 27/30 18/20
+cells-04,2026-12-22,d32dfc9,cgt_cluster,count,,,,,,28826,5064.1,both levels' placed cells by class at every stage: tile 38306 (release 1.0 40846) and top 28826 (32187); trials B1 to B9 at the top
+gap-02,2026-12-22,152b476,cgt_cluster,margins,,,,,,,,tile port losses from the eco stage to flat timing measured again: inputs lose 7.0 to 8.6 ps of hold at FF; every class positive in flat (least 5.8 ps)
+tile-15,2026-12-22,aed92c8,cgt_tile,signoff,0.000,0.000,0.005,,0,38306,5989.9,SIGNOFF PASS 28 checks with --record; goals placed_cells 38306 (at most 39000) and power 51.71 mW (at most 51.7343)
+cluster-13,2026-12-22,d32dfc9,cgt_cluster,signoff,0.000,0.000,0.004,,0,28826,5064.1,SIGNOFF PASS 29 checks with --record; 648 x 295 um (191160 um2); goals placed_cells 28826 (at most 29000) and power 422.75 mW (at most 422.845)
+flat-06,2026-12-22,d32dfc9,cgt_cluster,flat,,,-0.008,,,,,FLAT CHECK FAIL: insertion without derates 634.6 ps (600); flat hold -8.0 ps at halo_e_tx_data; u_tile_5 scan_in 4.7 ps over budget; reset, scan, SLVT and drop sum pass
