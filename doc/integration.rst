@@ -44,23 +44,24 @@ of a port driver. The LEF obstructs every layer from M1 to M7 over the whole
 die, so the chip routes over the cluster on M8 and M9 only.
 
 A few arcs of the views written by ``make cluster-abstract`` from the final
-database of cluster-12's layout (commit 67ab60b) are shown in the following
+database of cluster-13's layout (commit d32dfc9) are shown in the following
 table, in ps from the clk pin. Each value is the rising edge at the
-sharpest input slew and the least load.
+sharpest input slew and the least load, as read from the three Liberty
+files.
 
 ======================================== ========= ======= =======
 Arc                                      SS        TT      FF
 ======================================== ========= ======= =======
-clk, minimum period                      1,101.2   774.4   603.2
-clk, clock tree path, min                503.1     392.8   327.5
-clk, clock tree path, max                557.6     435.8   365.9
-noc_in_data[0], setup                    -309.7    -254.1  -218.7
-noc_in_data[0], hold                     418.6     333.7   283.2
-halo_w_rx_data[0], setup                 -266.4    -236.7  -214.4
-halo_w_rx_data[0], hold                  380.2     318.7   280.0
-halo_e_tx_data[0], clock to output, max  654.6     499.0   408.7
-halo_e_tx_data[0], clock to output, min  629.5     480.8   394.3
-red_tx_data[0], clock to output, max     765.4     572.2   461.2
+clk, minimum period                      1,137.0   787.0   614.2
+clk, clock tree path, min                502.3     394.4   327.4
+clk, clock tree path, max                595.0     470.8   397.3
+noc_in_data[0], setup                    -324.7    -266.7  -230.4
+noc_in_data[0], hold                     432.9     345.8   294.5
+halo_w_rx_data[0], setup                 -313.3    -266.3  -235.8
+halo_w_rx_data[0], hold                  418.9     343.8   298.2
+halo_e_tx_data[0], clock to output, max  657.7     501.4   411.0
+halo_e_tx_data[0], clock to output, min  631.8     482.7   396.7
+red_tx_data[0], clock to output, max     747.2     564.8   460.0
 ======================================== ========= ======= =======
 
 A negative setup means that the input may arrive after the edge at the clk
@@ -71,7 +72,7 @@ tree.
 ========
 
 clk enters on M7 at the north-west corner (x 0.080 um on the north edge)
-and reg_clk on the north edge (x 292.944 um). The two clocks are
+and reg_clk on the north edge (x 295.888 um). The two clocks are
 asynchronous. Inside the cluster clk runs down the west margin to the spine,
 along the spine to its middle and out to the eight tile clock pins
 (jayapura-cgt cluster: specification, section 8.3).
@@ -88,20 +89,22 @@ limit judges it.
 ======================================= ============ ============ ============
 Figure                                  SS           TT           FF
 ======================================= ============ ============ ============
-mean over every flop (latency assumed)  557.5        438.9        368.9
-mean over the top's registers           551.3        431.6        361.2
-every flop, midway arrival              540.5 to     421.9 to     352.0 to
-                                        584.7        458.4        385.6
-top's registers, midway arrival         540.5 to     421.9 to     352.0 to
-                                        574.4        448.6        374.8
-every flop, latest late arrival         624.2        488.6        410.2
+mean over every flop (latency assumed)  582.2        459.7        387.3
+mean over the top's registers           558.3        436.9        366.3
+every flop, midway arrival              545.5 to     428.0 to     355.2 to
+                                        624.5        495.5        419.1
+top's registers, midway arrival         545.5 to     428.0 to     355.2 to
+                                        580.4        450.0        374.8
+every flop, latest late arrival         666.3        528.1        446.3
 ======================================= ============ ============ ============
 
 The figures are those of the flat timing of the sign-off netlists and
-parasitics of tile-14 and cluster-12 (run flat-05), in the functional mode
+parasitics of tile-15 and cluster-13 (run flat-06), in the functional mode
 with the 5% derate, over the 68,957 flops and macros of both levels. They
 count from a clk pin driven by a BUFx2_ASAP7_75t_R, as the constraints
-assume. The hand-off folder holds the same figures for SS and FF as
+assume. This layout misses the insertion limit and the flat hold of the
+halo_e_tx_data outputs against this mean (flat-06), and is not released.
+The hand-off folder holds the same figures for SS and FF as
 clock/clock.txt.
 
 The top's layout is repaired against the mean over every flop. The sign-off
@@ -122,7 +125,7 @@ the inputs short of hold by about as much.
 ==================
 
 The pin table below is written by ``make doc-pins`` from the final DEF of
-cluster-12's layout (commit 67ab60b), and ``make handoff`` writes the same
+cluster-13's layout (commit d32dfc9), and ``make handoff`` writes the same
 table into the hand-off folder (reports/pins.txt and reports/pins.csv). The
 script fails when a pin lies in no group, when the ports of a group differ
 in edge, layer, clock or budget, or when a functional budget differs from
@@ -131,7 +134,7 @@ the cluster's limits.
 .. pin table begin
 
 .. Generated by scripts/pin_table.py from
-   build/cgt_cluster/final/cgt_cluster.def (648 x 308 um, sha256 62522a56),
+   build/cgt_cluster/final/cgt_cluster.def (648 x 295 um, sha256 52d7a4df),
    constraints/cgt_cluster.func.sdc, constraints/cgt_cluster.shift.sdc and
    signoff/cgt_cluster.limits.toml. Edit the script, not this text.
 
@@ -146,31 +149,31 @@ Group                      Dir Edge  Layer From      To        Pins Clock       
 ========================== === ===== ===== ========= ========= ==== ============= ===================== ===
 core clock                 in  north M7    x 0.080   x 0.080   1    clock         ..                    ..
 core reset                 in  north M7    x 3.600   x 3.600   1    asynchronous  ..                    ..
-register clock             in  north M7    x 292.944 x 292.944 1    clock         ..                    ..
-register reset             in  north M7    x 293.072 x 293.072 1    asynchronous  ..                    ..
+register clock             in  north M7    x 295.888 x 295.888 1    clock         ..                    ..
+register reset             in  north M7    x 310.096 x 310.096 1    asynchronous  ..                    ..
 register port inputs       in  north M7    x 284.112 x 363.984 50   reg_clk       4,000                 0
-register port outputs      out north M7    x 284.624 x 293.968 34   reg_clk       4,000                 0
-NoC handshake inputs       in  south M7    x 319.184 x 319.440 2    clk           530                   0
-NoC handshake outputs      out south M7    x 319.056 x 319.312 2    clk           530                   0
-NoC load lane 0            in  south M7    x 57.936  x 77.392  64   clk           530                   0
-NoC load lane 1            in  south M7    x 220.752 x 239.824 64   clk           530                   0
-NoC load lane 2            in  south M7    x 383.568 x 402.768 64   clk           530                   0
-NoC load lane 3            in  south M7    x 546.384 x 565.584 64   clk           530                   0
-NoC unload lane 0          out south M7    x 44.752  x 112.976 64   clk           530                   0
-NoC unload lane 1          out south M7    x 206.800 x 224.336 64   clk           530                   0
-NoC unload lane 2          out south M7    x 368.080 x 384.848 64   clk           530                   0
-NoC unload lane 3          out south M7    x 514.000 x 544.592 64   clk           530                   0
-west halo inputs           in  west  M4    y 147.900 y 160.668 68   clk           640                   0
-west halo outputs          out west  M4    y 147.804 y 160.764 68   clk           640                   0
-east halo inputs           in  east  M4    y 147.804 y 160.764 68   clk           640                   0
-east halo outputs          out east  M4    y 147.900 y 160.668 68   clk           640                   0
-reduction inputs           in  west  M4    y 161.436 y 167.676 65   clk           590                   0
-reduction outputs          out west  M4    y 141.084 y 147.228 65   clk           590                   0
-scan enable and mode       in  south M7    x 268.496 x 310.224 2    case analysis ..                    ..
+register port outputs      out north M7    x 284.624 x 310.352 34   reg_clk       4,000                 0
+NoC handshake inputs       in  south M7    x 319.056 x 319.440 2    clk           530                   0
+NoC handshake outputs      out south M7    x 319.184 x 319.312 2    clk           530                   0
+NoC load lane 0            in  south M7    x 58.064  x 77.776  64   clk           530                   0
+NoC load lane 1            in  south M7    x 221.008 x 239.440 64   clk           530                   0
+NoC load lane 2            in  south M7    x 384.208 x 402.768 64   clk           530                   0
+NoC load lane 3            in  south M7    x 546.640 x 565.712 64   clk           530                   0
+NoC unload lane 0          out south M7    x 46.800  x 66.128  64   clk           530                   0
+NoC unload lane 1          out south M7    x 206.032 x 225.616 64   clk           530                   0
+NoC unload lane 2          out south M7    x 368.080 x 387.408 64   clk           530                   0
+NoC unload lane 3          out south M7    x 517.456 x 545.872 64   clk           530                   0
+west halo inputs           in  west  M4    y 141.420 y 154.188 68   clk           640                   0
+west halo outputs          out west  M4    y 141.324 y 154.284 68   clk           640                   0
+east halo inputs           in  east  M4    y 141.324 y 154.284 68   clk           640                   0
+east halo outputs          out east  M4    y 141.420 y 154.188 68   clk           640                   0
+reduction inputs           in  west  M4    y 154.908 y 161.052 65   clk           590                   0
+reduction outputs          out west  M4    y 134.652 y 140.796 65   clk           590                   0
+scan enable and mode       in  south M7    x 309.328 x 310.736 2    case analysis ..                    ..
 scan inputs, clk chains    in  south M7    x 0.976   x 567.632 18   clk           530 func, 2,000 shift 0
 scan input, reg_clk chain  in  south M7    x 1.232   x 1.232   1    reg_clk       530 func, 2,000 shift 0
 scan outputs, clk chains   out south M7    x 79.184  x 568.144 18   clk           530 func, 2,000 shift 0
-scan output, reg_clk chain out south M7    x 323.664 x 323.664 1    reg_clk       530 func, 2,000 shift 0
+scan output, reg_clk chain out south M7    x 325.456 x 325.456 1    reg_clk       530 func, 2,000 shift 0
 ========================== === ===== ===== ========= ========= ==== ============= ===================== ===
 
 The supply pins are M7 straps that span the core from south to north, as the
@@ -179,8 +182,8 @@ following table shows. Shorter M7 shapes of the same nets are counted apart.
 === ===== ====== ===== ===== ======= ======= ====== ======= =======
 Net Layer Straps Width Pitch First x Last x  From y To y    Shorter
 === ===== ====== ===== ===== ======= ======= ====== ======= =======
-VDD M7    119    0.544 5.400 8.020   645.220 4.311  304.569 4
-VSS M7    119    0.544 5.400 5.320   642.520 4.311  304.569 4
+VDD M7    119    0.544 5.400 8.020   645.220 4.311  291.609 4
+VSS M7    119    0.544 5.400 5.320   642.520 4.311  291.609 4
 === ===== ====== ===== ===== ======= ======= ====== ======= =======
 
 .. pin table end
@@ -309,15 +312,18 @@ through the tiles (chain 2 t + m is chain m of tile t), chains 16 and 17
 through the top's clk flops and chain 18 through its reg_clk flops. Every
 flop is a scan flop, and the kit's scan flops drive only QN, so each flop
 inverts what it passes on. The chains traced in the final netlists of
-tile-14 and cluster-12 (scripts/scan_sim/scan_chains.py) are shown in the
-following table.
+tile-15 and cluster-13 (scripts/scan_sim/scan_chains.py) are shown in the
+following table. The tile's chains are stitched leaf by leaf after its
+clock tree, so its two chains differ in length (3,859 flops on chain 0 of
+the tile, 3,807 on chain 1).
 
 ========== ==================== ======= ============== ======================
 Chains     Through              Clock   Flops          At scan_out
 ========== ==================== ======= ============== ======================
-0 to 15    tile t, two chains   clk     3,833 each     inverted
-16         top                  clk     3,805          inverted
-17         top                  clk     3,768          as shifted in
+0 to 15    tile t, two chains   clk     3,859 and      inverted
+                                        3,807
+16         top                  clk     3,801          inverted
+17         top                  clk     3,772          as shifted in
 18         top, register port   reg_clk 88             as shifted in
 ========== ==================== ======= ============== ======================
 
@@ -327,15 +333,15 @@ scan_en and scan_mode high and both resets held high, as the shift mode
 constraints set them. The two clocks stay asynchronous in shift, and no
 chain mixes them. scan_in and scan_out have budgets of 2,000 ps in shift,
 counted from the mean arrival of the chain's clock, and 530 ps in the
-functional mode, where they are timed too. The longest chain takes 3,833
-shift cycles, which is 38.3 us at 100 MHz.
+functional mode, where they are timed too. The longest chain takes 3,859
+shift cycles, which is 38.6 us at 100 MHz.
 
 scan_en is also the test enable of every clock gate, so the gates pass the
 clock while the chains shift. scan_mode bypasses both reset synchronisers.
 Both pins must be held low in functional operation.
 
 The shift simulation through every chain (``make scan-sim``) passed on these
-netlists in the sign-off run of flat-05. Each chain returned its 128 bits
+netlists in the run of flat-06. Each chain returned its 128 bits
 after exactly as many shift cycles as it has flops, with the polarity of
 the table, and both chains of the tile alone passed too.
 
@@ -381,22 +387,43 @@ The measured drop and power of the sign-off runs of both levels are shown
 in the following table. The cluster's power is that of the workload at TT,
 with each tile counted at the power of its own run. ``make ir-sum`` adds the
 drops of both runs, and the hand-off folder holds the sum as
-reports/ir_drop.txt. The drop sum that flat-05 quotes (0.620% and 0.546%)
-read an earlier run of the same layout that counted no power inside the
-tiles, and is replaced by the sum below.
+reports/ir_drop.txt.
 
 ================================= ========== ======================
 Figure                            Value      Run
 ================================= ========== ======================
-static drop in the tile, VDD      0.484%     tile-14
-static drop in the tile, VSS      0.447%     tile-14
-static drop at the top, VDD       0.471%     cluster-12
-static drop at the top, VSS       0.445%     cluster-12
-sum, VDD                          0.954%     tile-14 and cluster-12
-sum, VSS                          0.892%     tile-14 and cluster-12
-power of the tile at the workload 51.7 mW    tile-14
-power of the cluster with tiles   422.8 mW   cluster-12
+static drop in the tile, VDD      0.484%     tile-15
+static drop in the tile, VSS      0.447%     tile-15
+static drop at the top, VDD       0.470%     cluster-13
+static drop at the top, VSS       0.444%     cluster-13
+sum, VDD                          0.954%     tile-15 and cluster-13
+sum, VSS                          0.891%     tile-15 and cluster-13
+power of the tile at the workload 51.71 mW   tile-15
+power of the cluster with tiles   422.75 mW  cluster-13
 ================================= ========== ======================
+
+The sign-off power of an SRAM is its own Liberty power at the workload plus
+the allowance that the specification's limits add to it, 3 mW for each
+256x64 and 2 mW for each 64x64 SRAM. The allowance covers the SRAMs'
+typical-only views, and it makes up 20 mW of each tile's figure. The split
+of the power at the workload is given in the following table. A chip's
+power budget should take the SRAM rows as the allowance-bearing estimate
+that they are, and the cell rows as computed from the extracted netlists.
+
+============================================== ========== ==========
+Part                                           Tile       Cluster
+============================================== ========== ==========
+SRAMs, Liberty power at the workload           19.28 mW   154.27 mW
+SRAMs, allowance of the limits                 20.00 mW   160.00 mW
+cells of the tile (clock tree included)        12.43 mW   99.42 mW
+cells of the top (clock tree included)         ..         9.07 mW
+total                                          51.71 mW   422.75 mW
+============================================== ========== ==========
+
+The tile's figures come from tile-15 (SRAM power 39.28 mW of 51.71 mW),
+and the cluster counts eight tiles at that figure (413.68 mW) and its own
+cells (9.07 mW) from cluster-13. Release 1.0 gave 51.73 mW and 422.85 mW,
+of which 39.28 mW and 314.2 mW were SRAMs.
 
 9 Hand-off folder
 =================
@@ -475,14 +502,14 @@ The limitations known at hand-off are listed below.
   clock, and the chip should treat both as asynchronous (section 6).
   scan_en and scan_mode carry no arc.
 - The views hold no port driver, and their clock arrivals lie below those
-  of section 2. The mean at the top's registers is 523.0 ps at SS and
-  342.5 ps at FF in the views, against 551.3 ps and 361.2 ps in flat-05.
+  of section 2. The mean at the top's registers is 523.8 ps at SS and
+  342.2 ps at FF in the views, against 558.3 ps and 366.3 ps in flat-06.
 - No test patterns are handed over. The chains are checked by the shift
   simulation alone.
 - No metal fill is inserted. The rows are filled with filler and decap
   cells.
 - DRC at sign-off runs on sampled windows (42 of the tile's 208 windows in
-  tile-14 and 403 of the top's 2,015 in cluster-12), and LVS traces metal
+  tile-15 and 390 of the top's 1,950 in cluster-13), and LVS traces metal
   and vias to the cells' pins without extracting devices, because the kit
   has no LVS deck.
 - The static drop of each level is computed with ideal supplies at its own

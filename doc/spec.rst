@@ -462,55 +462,49 @@ its own extraction, and flat timing then replaces the views by the tile's
 netlist and parasitics. A margin at the repair can therefore shrink by the
 time flat timing judges it. Each class of tile port keeps the worst loss
 from the repair's figure to flat timing's over every pin of the eight
-tiles, plus an allowance for a rebuilt layout. The losses were measured on
-the signed-off layout at FMA_PIPES = 2. The allowance is the larger of 5 ps and one standard
-deviation of the class's loss, and the sum is rounded up to a whole ps. A
-class whose margin grows in flat timing keeps the allowance alone.
+tiles, plus an allowance for a rebuilt layout, the larger of 5 ps and one
+standard deviation of the class's loss, rounded up to a whole ps. A class
+whose margin grows in flat timing keeps the allowance alone.
 
-Most of the hold loss on outputs, and the matching gain on inputs, came
-from the mean clock arrival at the tile's flops, from which a budget
-counts. The tile's views, then written from global-route estimates, placed
-it 9.5 ps later at FF, and 14 ps later at SS, than flat timing found it. The
-shift cancels on the halo ports, whose paths run between two tiles, and of
-these the ports between neighbouring tiles in a row vary most. The views
-are now written from the extracted final tile, which removes the shift, so
-the input classes that gained from it keep their worst loss without the
-gain: the 9.5 ps plus the allowance, rounded up (NoC 12 ps, scalar and
-control 10 ps). The output classes keep the margins measured with the
-shift, which now exceed their loss.
+The margins now kept were set from the losses of release 1.0 at three
+pipes plus 2 ps, and at least 5 ps. On the release 1.1 layout the losses
+were measured again (run gap-02). The input classes lost 7 to 9 ps, so the
+margins kept lie 1 ps under the rule on NoC and control inputs, and more on
+the halo and scan classes, whose pins need no pad. Flat timing left every
+pin of every class a positive margin, the least 5.8 ps on a control input.
 
-A class is known by the tile pin's name. The losses seen and the margins kept
-are given in the following table, with hold at FF and setup at SS. A negative
-loss is a gain.
+A class is known by the tile pin's name. The losses of gap-02 and the
+margins kept are given in the following table, with hold at FF and setup at
+SS. A negative loss is a gain.
 
 ==================================================== === ========= ========= ==========
 Class (tile pin names)                               Dir Hold loss Hold kept Setup loss
 ==================================================== === ========= ========= ==========
-NoC lanes (plane\_\*)                                in  -3.1 ps   12 ps     27.7 ps
-halo to the next tile (halo_west\_\*, halo_east\_\*) in  13.9 ps   22 ps     22.6 ps
-halo across the spine (halo_spine\_\*)               in  13.0 ps   18 ps     -2.6 ps
-scalar broadcast (scalar\_\*)                        in  -5.8 ps   10 ps     22.8 ps
-control (ctrl\_\*, rst_n)                            in  -4.5 ps   10 ps     20.1 ps
-scan (scan_in, func)                                 in  -16.9 ps  5 ps      29.9 ps
-NoC lanes (plane\_\*)                                out 15.3 ps   21 ps     -6.4 ps
-halo to the next tile (halo_west\_\*, halo_east\_\*) out 14.5 ps   22 ps     18.8 ps
-halo across the spine (halo_spine\_\*)               out 7.1 ps    13 ps     13.7 ps
-partial sums (psum\_\*)                              out 18.2 ps   24 ps     -10.8 ps
-control (ctrl\_\*)                                   out 16.2 ps   22 ps     -10.0 ps
-scan (scan_out, func)                                out 17.8 ps   24 ps     -14.8 ps
+NoC lanes (plane\_\*)                                in  7.0 ps    12 ps     4.2 ps
+halo to the next tile (halo_west\_\*)                in  8.2 ps    12 ps     5.7 ps
+halo to the next tile (halo_east\_\*)                in  8.2 ps    7 ps      5.7 ps
+halo across the spine (halo_spine\_\*)               in  7.6 ps    9 ps      -1.9 ps
+scalar broadcast (scalar\_\*)                        in  8.6 ps    14 ps     -2.4 ps
+control (ctrl\_\*, rst_n)                            in  7.1 ps    12 ps     -3.4 ps
+scan (scan_in, func)                                 in  -14.5 ps  5 ps      20.2 ps
+NoC lanes (plane\_\*)                                out -3.0 ps   5 ps      21.6 ps
+halo to the next tile (halo_west\_\*, halo_east\_\*) out 0.2 ps    5 ps      27.5 ps
+halo across the spine (halo_spine\_\*)               out -0.4 ps   5 ps      6.0 ps
+partial sums (psum\_\*)                              out -0.4 ps   13 ps     13.3 ps
+control (ctrl\_\*)                                   out 0.6 ps    5 ps      9.9 ps
+scan (scan_out, func)                                out 14.9 ps   5 ps      -9.2 ps
 ==================================================== === ========= ========= ==========
 
-The repair refuses a pad that would leave less than 5 ps of setup margin
-after the pad's own 30 ps, and it refused none in the signed-off layout. On
-that layout at three pipes, flat timing found the least margin of every
-class above zero, the least of all 7.3 ps of input hold at FF on a NoC
-input, which kept 12 ps at the repair (run flat-05). The
-setup losses are covered by the budgets' own room, which flat timing judges
-on every port path. The far halo port
-(halo_far\_\*) is a boundary in this cluster and is never timed.
+A pad is sized to the pin's shortfall: a BUFx2, an HB2xp67 or an HB3xp67,
+which raise hold at FF by about 5, 9 and 15 ps and cost about 30, 38 and
+49 ps of setup at SS. The repair takes the first that covers the shortfall
+and that leaves the pin 5 ps of its setup budget, or else the largest that
+does. The setup losses are covered by the budgets' own room, which flat
+timing judges on every port path. The far halo port (halo_far\_\*) is a
+boundary in this cluster and is never timed.
 
-Flat timing judges a tile output by every path from its driver. For 119
-partial-sum outputs the worst of these is the hold path back into the tile's
+Flat timing judges a tile output by every path from its driver. For 227
+partial-sum outputs in gap-02 the worst of these is the hold path back into the tile's
 own psum register, which holds its value, and not the path through the pin.
 The table counts the path through the pin alone, since the top's repair
 cannot change the other.
@@ -668,10 +662,11 @@ the channels.
 8.2 Cluster
 -----------
 
-The cluster is 648 x 308 um, a width of 2.10 times its height::
+The cluster is 648 x 295 um (191,160 um2), a width of 2.20 times its
+height::
 
    width  = 4 x 151 + 3 x 12 (channels) + 2 x 4 (margins)  = 648 um
-   height = 2 x 125 + 50 (spine) + 2 x 4 (margins)          = 308 um
+   height = 2 x 125 + 37 (spine) + 2 x 4 (margins)          = 295 um
 
 The NoC pins on the south edge and the register port's on the north edge
 are joined to the spine by wires that cross a whole tile, driven by the
@@ -682,8 +677,30 @@ tile's extra area goes into its width. Channels (11.864 um) and margins are
 rounded in the floorplan so that the tile origins lie on 0.432 um in x and
 the south row's on 2.16 um in y. A mirrored tile cannot have both its
 origin and its M4 pins on the 48 nm track grid, so the north row stands
-where its pins lie on the top's tracks, 16 nm above that grid. The spine is
-50.0 um high.
+where its pins lie on the top's tracks, 16 nm above that grid.
+
+The spine's height follows from what it must hold, as the following table
+shows. The figures come from the routed top of run cluster-13, whose
+spine is 37.02 um high (137 rows of 0.27 um).
+
+========================================== ============ ================
+Need                                       Figure       Height
+========================================== ============ ================
+top cells at 55% utilization               5,064 um2    14.2 um
+busiest cut across the spine, routed wires 738 of 2,171 12.6 um at 100%,
+                                           tracks       21.0 um at 60%
+cluster pins on the west and east edges    span 26.4 um 26.4 um
+width over height at most 2.2              648 um wide  36.6 um
+========================================== ============ ================
+
+The outline's bound on width over height decides: a spine under 36.6 um
+makes the cluster more than 2.2 times as wide as it is tall. The north
+row's origin lies on the 2.16 um grid (with the 16 nm above it), which
+leaves 37.02 um as the least spine height above that bound, and it holds the cells at 55% and the busiest cut's wires at 34% of
+its horizontal tracks. Across the spine, the routed wires take 8.3% of M3's
+tracks, 8.5% of M5's and 1.5% of M7's (scripts/spine_tracks.py, on the
+routed wires, since global routing reported no overflow). The NoC
+and register port wires over the tiles reach the spine at 137 um, as before.
 
 The margins hold no cells, except six rows at the north end of the west
 margin, 3.3 um wide, which hold the clock's entry buffer under the clk pin
@@ -707,10 +724,20 @@ takes it from there to the eight tile clock pins, each in the middle of the
 tile's spine edge, through a branch buffer between each pair of columns and
 a column buffer under each column. Insertion must stay within 600 ps and
 skew within 100 ps at every flop of all eight tiles and the top, port
-registers included. Insertion is the arrival at SS from the clk pin to a
-register's clock pin, taken midway between its early and its late arrival,
-where the 5% derates of the two sides cancel. The late arrival alone is
-reported beside it.
+registers included. Insertion is the latest arrival at SS from the clk pin
+to a register's clock pin with every derate at 1.0, taken in a timing
+session of its own. The midway between the early and the late arrival with
+the derates is reported beside it, and so is the late arrival with them.
+The midway is not the arrival without derates, because the early and late
+arrivals also differ by their wire loads: on release 1.0 the midway was
+584.7 ps and the arrival without derates 594.5 ps (run insertion-01).
+
+The top's registers are clocked ahead of the tiles' registers by the
+balance step of the tree, which aims at 34 ps at SS on placement estimates
+(32 ps in cluster-13's tree step). The NoC
+and psum stages that capture tile outputs then meet their hold budgets
+without pads, and the stages that launch into tile inputs take the pads
+instead, fewer of them (runs/cells-04).
 
 The plan's split of 300 ps in the top and 250 ps in the tile cannot be
 reached, because the farthest tile pin lies about 750 um of wire from the
@@ -740,28 +767,37 @@ the cells' power.
 9.1 Cells
 ---------
 
-The plan's cell budget was about 25,000 a tile and 17,000 at the top, so
-about 217,000 cells with 56 SRAMs as placed, and the specification's
+The plan's cell budget was about 25,000 a tile and 17,000 at the top,
+so about 217,000 cells with 56 SRAMs as placed, and the specification's
 ceilings are twice these. FMA_PIPES is set within 1 to 3. At two pipes no
 design reaches an iteration of 2,048 cycles (section 9.2), so the tile has
 three, and the measured counts replace the plan's, as the following table
 shows. The counts at two pipes are those of the runs tile-12 and cluster-09,
-which stay the record of the planned-size configuration, and those at three
-pipes of tile-14 and cluster-12.
+which stay the record of the planned-size configuration, those of release
+1.0 come from tile-14 and cluster-12, and those of release 1.1 from tile-15
+and cluster-13.
 
-========================== =========== =========== ========== ==========
-Level                      Synthesised Placed      Ceiling    Plan
-========================== =========== =========== ========== ==========
-tile, FMA_PIPES = 2        27,577      32,533      50,000     25,000
-tile, FMA_PIPES = 3        35,444      40,846      50,000     ..
-cluster top                22,776      32,187      34,000     17,000
-cluster in all, 3 pipes    306,328     358,955     434,000    217,000
-========================== =========== =========== ========== ==========
+============================ =========== =========== ========== ==========
+Level                        Synthesised Placed      Ceiling    Plan
+============================ =========== =========== ========== ==========
+tile, FMA_PIPES = 2          27,577      32,533      50,000     25,000
+tile, release 1.0            35,444      40,846      50,000     ..
+tile, release 1.1            35,444      38,306      50,000     ..
+cluster top, release 1.0     22,776      32,187      34,000     17,000
+cluster top, release 1.1     22,778      28,826      34,000     17,000
+cluster in all, release 1.0  306,328     358,955     434,000    217,000
+cluster in all, release 1.1  306,330     335,274     434,000    217,000
+============================ =========== =========== ========== ==========
 
 The third pipe adds an FMA and a second stencil adder, which with their
 operand registers and scan flops make about 7,900 cells a tile. The plan's
 estimate held neither the scan flops, a sixth of the tile's cells, nor the
-hold delay cells and link buffers that the top needs at its ports.
+hold delay cells and link buffers that the top needs at its ports. Release
+1.1 cut the placed overhead over synthesis by 47% in the tile and 36% at the
+top, class by class (runs/cells-04). The tile's delay cells on scan paths
+went with chains stitched leaf by leaf, and the top's placement buffers,
+constant-net buffers and most of its pads on tile outputs went at their
+causes (sections 8.2 and 8.3).
 
 9.2 Iteration time
 ------------------
