@@ -6,105 +6,101 @@ solves the five-point Poisson operator on a 64 x 64 subgrid with the
 pipelined (communication-hiding) form of CG. It holds eight copies of a
 hardened tile (cgt_tile, 151 x 125 um: six 256x64 plane SRAMs, one 64x64
 halo SRAM, three FP32 FMA pipes) around a central spine (cgt_cluster,
-648 x 308 um: NoC load and unload port, partial-sum collector, scalar unit,
+648 x 295 um: NoC load and unload port, partial-sum collector, scalar unit,
 sequencer, register port and two cluster halo links).
 
 ![placed cluster, tiles as blocks and the spine's cells](doc/img/cgt_cluster_placed.png)
 
 ## Status
 
-**Both levels are signed off at FMA_PIPES = 3**, the setting that meets an
-iteration of 2,048 cycles: the whole sign-off command ended SIGNOFF PASS on
-the routed tile (run tile-14, 27 checks) and on the routed cluster top with
-the tile's views and GDS in it (run cluster-12, 28 checks, the
-levels check included), and every goal of the specification's limits is
-met. Both runs came from a fresh clone on an empty build folder: the tile
-at commit 4da67f3, and the top rebuilt at commit 67ab60b with the hold of
-paths into tile inputs moved to the eco stage (the tile unchanged). The
-project's own checks all passed on the sign-off netlists and parasitics of
-those two runs (run flat-05). [signoff/pending](signoff/pending) holds no
-open item. The lock check has no locked copy beside a fresh clone and was
-not applicable there; in the working checkout `signoff lock` passes on the
-same limits files.
+**Release 1.0** (tag release-1.0, commit 334e69a) is the signed-off release:
+648 x 308 um, 358,955 placed cells, every target of its table met at
+SIGNOFF PASS on both levels and in the own checks (runs tile-14,
+cluster-12, flat-05, release-01). It stays buildable from its tag.
 
-**RTL freeze** is declared again at commit 1243e3c, which set FMA_PIPES to
-3, and rtl/ has not changed since. A later change to rtl/ needs a reason
-from a report, a review or a failing test, named in its commit message.
+**The current layout (release 1.1 candidate) is not released.** It recovers
+area and cells: the cluster is 648 x 295 um (191,160 um2 against 199,584),
+the top places 28,826 cells (32,187 at release 1.0) and each tile 38,306
+(40,846), and the power at the workload is 51.71 mW a tile and 422.75 mW
+for the cluster (51.73 and 422.85). The whole sign-off command ended
+SIGNOFF PASS on the tile at commit aed92c8 (run tile-15, 28 checks) and on
+the cluster at commit d32dfc9 (run cluster-13, 29 checks, the levels check
+and the nine goals included, among them the new goals on die area, placed
+cells and power in each level's configuration). The own checks on those
+sign-off netlists and parasitics then failed (run flat-06, FLAT CHECK
+FAIL), so the candidate misses three targets that release 1.0 met:
 
-**Release 1.0** is stated at the release commit 334e69a (tag
-release-1.0), the commit that adds the [release notes](doc/release.rst).
-Its design files are those of the runs in the table below; only records,
-documents, the own checks' scripts and the order of the two sign-off runs
-in the Makefile changed after commit 67ab60b. The release run (run
-release-01) cloned that commit afresh onto an empty build folder and ran
-`make signoff` under the sign-off command's release bars, then `make
-handoff`, at fourteen threads: SIGNOFF PASS on the tile (28 checks) and on
-the cluster (29 checks, levels, goals and the record check included), every
-own check passing, and the hand-off folder assembled with a clean tree. Its
-figures equal every figure of the table below, and its databases,
-netlists, views and parasitics are the same, byte for byte, as those of
-tile-14 and cluster-12 (the GDS files differ only where the stream writes
-its dates). What stays open is listed under Closed and open.
+- clock insertion without derates at SS: 634.6 ps against 600 ps, at
+  u_tile_1; the tiles of the west columns arrive 24 to 30 ps after those of
+  the east columns, and the tile's own tree is later than at release 1.0
+- flat hold at FF: -8.0 ps at the cluster's halo_e_tx_data outputs, whose
+  budget counts from the mean arrival that the late west tiles raise
+- one tile port budget: u_tile_5's scan_in[0] 4.7 ps over its 800 ps setup
+  budget in func (and 2,270 ps in shift)
 
-**After release 1.0** only the testbench, the case generator and its
-cases changed (commits 80d154d to 222c160), with five new cases in the
-special_values run for mutants that had survived. Commit 5576dde, with the
-first two, was signed off again in full from a fresh clone under the
-release bars (run bench-01: SIGNOFF PASS on both levels, every own check
-passing); the later cases were judged by the bench, coverage, mutation and
-gate-level checks of both levels (run bench-02). The coverage and mutation
-rows of the table come from bench-02, and every other figure from the runs
-it names, whose layouts are those of release 1.0.
+These are listed in [signoff/pending](signoff/pending) and in run flat-06
+with their causes. What changed in the layout flow and why, class by class
+of placed cell, is in runs/cells-04; the tile port losses measured on this
+layout are in run gap-02.
+
+**RTL freeze** is declared at commit 1243e3c, which set FMA_PIPES to 3, and
+rtl/ has not changed since. A later change to rtl/ needs a reason from a
+report, a review or a failing test, named in its commit message.
 
 The hand-off folder is built, not committed: `make handoff` builds both
 levels from the sources, runs the sign-off command where an input changed,
 and assembles build/handoff with a manifest that ties each file to its run
 (integration notes, section 9; runs handoff-01 and release-01).
 
-The specification's targets against the measured results are shown in the
-following table. Each figure names the run that gave it; runs.csv in
-[runs/](runs/) gives each run's commit, and the run records quote the
-reports. Paths through the SRAMs rest on their typical-only timing views
-with a 10% derate, so those figures, and the SRAMs' power and drop, are
-estimates.
+The specification's targets against the measured results of the current
+layout are shown in the following table, with release 1.0's figure beside
+each. Each figure names the run that gave it; runs.csv in [runs/](runs/)
+gives each run's commit, and the run records quote the reports. The
+release 1.0 figures come from tile-14, cluster-12 and flat-05. Paths
+through the SRAMs rest on their typical-only timing views with a 10%
+derate, so those figures, and the SRAMs' power and drop, are estimates.
 
-| Target | Limit | Measured | Met | Run |
-|---|---|---|---|---|
-| Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +57.8 ps | yes | tile-14 |
-| Tile hold at FF, 8 ps | 0 | +7.8 ps | yes | tile-14 |
-| Cluster top setup at SS, by the tile's views | 1.176 ns | +107.1 ps | yes | cluster-12 |
-| Cluster top hold at FF | 0 | +9.4 ps | yes | cluster-12 |
-| Flat setup at SS, both levels extracted | 0 | +21.5 ps | yes | flat-05 |
-| Flat hold at FF, both levels extracted | 0 | +7.8 ps | yes | flat-05 |
-| Clock insertion, every flop of all tiles and the top | 600 ps | 584.7 ps (late arrival 624.2 ps) | yes | flat-05 |
-| Clock skew, same flops | 100 ps | 44.2 ps | yes | flat-05 |
-| Tile port budgets in all eight placements | budget set | least margin 7.3 ps (input hold, FF) | yes | flat-05 |
-| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | flat-05 |
-| Sweep, sustained workload | 2,048 cycles | 1,792 | yes | cluster-12 |
-| Reduction round trip | 2,048 cycles | 204 | yes | cluster-12 |
-| Iteration | 2,048 cycles | 2,021 (chip network up to 91 cycles) | yes | cluster-12, margin-01 |
-| Cluster outline, width over height | 1.8 to 2.2 | 2.10 (648 x 308 um) | yes | cluster-12 |
-| Tile outline against cells and macros at 54% | at most 0 | -684 um2 | yes | tile-14 |
-| SLVT share, each level and in all | 35% | 0% | yes | flat-05 |
-| Static drop, tile plus top, each rail | 3% (1% + 2%) | VDD 0.484% + 0.471% = 0.954%, VSS 0.447% + 0.445% = 0.892% | yes | tile-14, cluster-12 |
-| Power at the workload, tile / cluster with its tiles | none set | 51.7 mW / 422.8 mW | - | tile-14, cluster-12 |
-| Tile starting utilization | 54% | 54.0% | yes | tile-14 |
-| Plain channels between tiles | 12 um | 11.864 um | yes | cluster-12 |
-| Routing layers | tile M6, top M7 | M6, M7 | yes | tile-14, cluster-12 |
-| Cells, tile (ceiling 50,000) | 50,000 | 35,444 synthesised, 40,846 placed | yes | tile-14 |
-| Cells, top (ceiling 34,000) | 34,000 | 22,776 synthesised, 32,187 placed | yes | cluster-12 |
-| Coverage of lines and branches | 90% | 99.1%, 98.7% (tile alone 99.6%, 99.1%) | yes | bench-02 |
-| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 26, 16 | yes | bench-02 |
-| Mutants caught, tile's draw | 85% of 30, 70% of 20 | 27, 17 | yes | bench-02 |
-| DRC and LVS, tile | no marker | passed (DRC on 42 of 208 windows) | yes | tile-14 |
-| DRC and LVS, cluster | no marker | passed (DRC on 403 of 2,015 windows) | yes | cluster-12 |
+| Target | Limit | Measured | Met | Release 1.0 | Run |
+|---|---|---|---|---|---|
+| Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +47.6 ps | yes | +57.8 ps | tile-15 |
+| Tile hold at FF, 8 ps | 0 | +5.0 ps | yes | +7.8 ps | tile-15 |
+| Cluster top setup at SS, by the tile's views | 1.176 ns | +50.8 ps | yes | +107.1 ps | cluster-13 |
+| Cluster top hold at FF | 0 | +3.8 ps | yes | +9.4 ps | cluster-13 |
+| Flat setup at SS, both levels extracted | 0 | +40.5 ps | yes | +21.5 ps | flat-06 |
+| Flat hold at FF, both levels extracted | 0 | -8.0 ps | **no** | +7.8 ps | flat-06 |
+| Clock insertion at SS, every flop of all tiles and the top, latest without derates | 600 ps | 634.6 ps (midway 624.5, late with derates 666.3) | **no** | 594.5 ps | flat-06 |
+| Clock skew, same flops | 100 ps | 79.0 ps | yes | 44.2 ps | flat-06 |
+| Tile port budgets in all eight placements | budget set | least margin -4.7 ps (u_tile_5 scan_in setup) | **no** | 7.3 ps | flat-06 |
+| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | 3 stages | flat-06 |
+| Sweep, sustained workload | 2,048 cycles | 1,792 | yes | 1,792 | cluster-13 |
+| Reduction round trip | 2,048 cycles | 204 | yes | 204 | cluster-13 |
+| Iteration | 2,048 cycles | 2,021 (chip network up to 91 cycles) | yes | 2,021 | cluster-13, margin-01 |
+| Cluster outline, width over height | 1.8 to 2.2 | 2.20 (648 x 295 um) | yes | 2.10 | cluster-13 |
+| Cluster die area (goal of this release) | 192,000 um2 | 191,160 um2 | yes | 199,584 um2 | cluster-13 |
+| Tile outline against cells and macros at 54% | at most 0 | -454 um2 | yes | -684 um2 | tile-15 |
+| SLVT share, each level and in all | 35% | 0% | yes | 0% | flat-06 |
+| Static drop, tile plus top, each rail | 3% (1% + 2%) | VDD 0.484% + 0.470% = 0.954%, VSS 0.447% + 0.444% = 0.891% | yes | 0.954%, 0.892% | tile-15, cluster-13 |
+| Power at the workload, tile (goal) | 51.7343 mW | 51.71 mW (SRAMs 39.28, cells 12.43) | yes | 51.73 mW | tile-15 |
+| Power at the workload, cluster with its tiles (goal) | 422.845 mW | 422.75 mW (SRAMs 314.27, tile cells 99.41, top cells 9.07) | yes | 422.85 mW | cluster-13 |
+| Tile starting utilization | 54% | 54.0% | yes | 54.0% | tile-15 |
+| Plain channels between tiles | 12 um | 11.864 um | yes | 11.864 um | cluster-13 |
+| Routing layers | tile M6, top M7 | M6, M7 | yes | M6, M7 | tile-15, cluster-13 |
+| Cells, tile: ceiling 50,000, goal 39,000 | 39,000 | 35,444 synthesised, 38,306 placed | yes | 40,846 placed | tile-15 |
+| Cells, top: ceiling 34,000, goal 29,000 | 29,000 | 22,778 synthesised, 28,826 placed | yes | 32,187 placed | cluster-13 |
+| Coverage of lines and branches | 90% | 99.1%, 98.7% (tile alone 99.6%, 99.1%) | yes | 99.1%, 98.7% | cluster-13, tile-15 |
+| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 26, 16 | yes | 26, 16 | cluster-13 |
+| Mutants caught, tile's draw | 85% of 30, 70% of 20 | 27, 17 | yes | 27, 17 | tile-15 |
+| DRC and LVS, tile | no marker | passed (DRC on 42 of 208 windows) | yes | passed | tile-15 |
+| DRC and LVS, cluster | no marker | passed (DRC on 390 of 1,950 windows) | yes | passed | cluster-13 |
 
-The plan's budgets of about 25,000 cells a tile and 17,000 at the top
-(217,000 in all) were set for two FMA pipes. At three pipes the cluster
-places 8 x 40,846 + 32,187 = 358,955 cells, within the ceilings of every
-level; the specification gives the measured counts and their reasons
-(section 9.1). The runs at two pipes (tile-12, cluster-09, flat-04) stay in
-[runs/](runs/) as the planned-size configuration.
+The SRAMs' power is their own Liberty power plus the allowance of 3 mW for
+each 256x64 and 2 mW for each 64x64 that the specification's limits add
+(20 mW a tile); the integration notes, section 8, give the split. At three
+pipes the cluster places 8 x 38,306 + 28,826 = 335,274 cells (358,955 at
+release 1.0), within the ceilings of every level; the specification gives
+the counts and their reasons (section 9.1). The runs at two pipes
+(tile-12, cluster-09, flat-04) stay in [runs/](runs/) as the planned-size
+configuration.
 
 ![routed cluster top, tiles as their abstracts](doc/img/cgt_cluster_final.png)
 
@@ -118,13 +114,21 @@ Closed:
   every design-review case covered, and the clock gating check.
 - Both levels placed, routed, filled and streamed to GDS, the cluster's GDS
   holding the tile's; full scan at both levels (21 chains shifted in
-  simulation); the clock entry buffer at the pin, the trunk and trees
-  within the insertion and skew limits; the two fixed latencies.
+  simulation); the clock entry buffer at the pin, the trunk and trees; the
+  two fixed latencies.
 - Release 1.0 and its release run from a fresh clone (release-01), with
   the hand-off folder built by `make handoff`.
-- Sign-off: SIGNOFF PASS on both levels, flat timing across both levels in
-  both modes at SS and FF, the four-state reset simulation, the scan shift,
-  the SLVT share and the sum of both levels' drop, each own check also seen
+- Area recovery of the current layout: the cluster's outline, the top's
+  and the tile's placed cells and both levels' power within the goals of
+  each level's sign-off configuration, at SIGNOFF PASS on both levels
+  (tile-15, cluster-13); the placed cells counted by class and stage at
+  both levels (runs/cells-04); the spine's height derived from what it
+  holds (specification, section 8.2); the tile port losses measured again
+  (gap-02); insertion judged without derates; the power split into the
+  SRAMs' and the cells' parts (integration notes, section 8).
+- Sign-off of the current layout: SIGNOFF PASS on both levels; the
+  four-state reset simulation, the scan shift, the SLVT share and the sum
+  of both levels' drop pass on it (flat-06). Each own check was also seen
   to fail on a bad input (`make check-demos`).
 - CI: model tests, lock, design, bench, coverage and mutation checks, the
   clock gating check, the tile through global placement with its
@@ -133,12 +137,22 @@ Closed:
 
 Open:
 
+- The current layout fails the flat check (run flat-06): insertion without
+  derates 634.6 ps against 600 ps, flat hold -8.0 ps at FF at the
+  halo_e_tx_data outputs, and u_tile_5's scan_in 4.7 ps over its setup
+  budget. The west columns' branch of the tile tree arrives 16.5 ps late on
+  the same M6 length as the east one, most likely because of the spaced
+  input wires on M6, and the tile's own tree reaches its latest flop about
+  257 ps after the pin (mean 230.4 ps against 217.8 ps at release 1.0).
+  Release 1.1 waits for these.
+- The tile port margins of the eco stage lie 1 ps under the rule of the
+  specification on NoC and control inputs (section 4.6.1, run gap-02).
 - The chip reduction network may take at most 91 cycles for its round trip,
   since an iteration takes 1,957 cycles plus the network's round trip. A
   word period of 6 cycles would gain about 250 cycles and is the first
   change to make if the chip's network is slower (runs/margin-01.rst).
-- Cells are over the plan's budgets, though within the ceilings; the top's
-  cells by class are in runs/cells-01.rst.
+- Cells are over the plan's budgets, though within the ceilings; both
+  levels' cells by class are in runs/cells-04.rst.
 - Mutation survivors: 3 of the tile's draw, 3 of its control draw, and 4
   and 4 of the cluster's; each is listed with its reason in
   [tb/README.rst](tb/README.rst). The clock gating check catches three of
@@ -153,7 +167,7 @@ Open:
   cycles, and one a burst case that no run builds. DRC found no marker in two
   more draws of windows (seeds 2 and 3) at either level (review-01).
 - Not checked in full: DRC is sampled by windows (42 of 208 in the tile,
-  403 of 2,015 at the top); the RTL check leaves 180 compare points of the tile
+  390 of 1,950 at the top); the RTL check leaves 180 compare points of the tile
   and 60 of the top on 20,000 random cycles; LVS traces metal to the cells'
   pins, as the kit has no LVS deck; the drop is computed with ideal
   supplies at every strap pin, not at bump positions; the SRAMs have
@@ -217,9 +231,9 @@ Under the release bars an open item fails, and the record check compares
 the runs' figures with runs/signoff.csv (within 2%, a slack within 2% of
 the period). With SIGNOFF_FLAGS=--record the runs write their figures to
 runs/signoff.csv instead. The stages' databases came out the same at seven
-and at fourteen threads. On this machine the tile's whole run (tile-14) took 40
-minutes at seven threads beside another run, and the cluster's (cluster-12)
-26 minutes at twelve, most of it DRC, the RTL check and the mutation
+and at fourteen threads. On this machine the tile's whole run (tile-15) took 32
+minutes at fourteen threads, and the cluster's (cluster-13) 21 minutes at
+fourteen, most of it DRC, the RTL check and the mutation
 draws. `make handoff`, after it, assembles the hand-off folder
 build/handoff with its manifest from those runs without running them again
 (integration notes, section 9); `make check-demos` runs each own check once
