@@ -76,6 +76,26 @@ from 217.8 to 230.4 ps (tile-15). With the branches level, the east
 columns' 606 ps is still over the limit, so the tile's tree must come down
 too.
 
+Builds of the tile alone, each built by make with the flow named, give the
+arrivals at SS that the tile's views report (every register, and the SRAM
+at u_plane_p), as the following table shows. All but tile-15 were built
+beside this run's checks: release 1.0's at 334e69a, and the two trials at
+this layout's flow with the one change named.
+
+================================================ ============== ======= ======
+Tile flow                                        Registers      SRAM    Cells
+================================================ ============== ======= ======
+release 1.0 (334e69a)                            216.9 to 237.2 227.6   40,846
+this layout, placer's resized buffers kept       219.0 to 243.0 211.2   39,033
+this layout (tile-15)                            227.5 to 262.8 232.0   38,306
+this layout, SRAM clocks on the leaf's own net   226.7 to 250.3 269.2   38,601
+================================================ ============== ======= ======
+
+Dropping the placer's resized buffers in global placement
+(-keep_resize_below_overflow 0) saved 727 cells but made the tile's latest
+register 19.8 ps later. With them kept, the tile places 33 cells over its
+goal of 39,000.
+
 Hold at FF. The worst paths end at the cluster's halo_e_tx_data outputs,
 whose budget counts from the mean arrival over every flop of both levels,
 as the chip is to clock its registers. The late west tiles raise that mean,

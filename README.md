@@ -143,7 +143,9 @@ Open:
   budget. The west columns' branch of the tile tree arrives 16.5 ps late on
   the same M6 length as the east one, most likely because of the spaced
   input wires on M6, and the tile's own tree reaches its latest flop about
-  257 ps after the pin (mean 230.4 ps against 217.8 ps at release 1.0).
+  257 ps after the pin (mean 230.4 ps against 217.8 ps at release 1.0). A
+  trial found that dropping the placer's resized buffers in the tile, which
+  saved 727 cells, made its latest register 19.8 ps later (flat-06).
   Release 1.1 waits for these.
 - The tile port margins of the eco stage lie 1 ps under the rule of the
   specification on NoC and control inputs (section 4.6.1, run gap-02).
