@@ -89,12 +89,17 @@ release 1.0 (334e69a)                            216.9 to 237.2 227.6   40,846
 this layout, placer's resized buffers kept       219.0 to 243.0 211.2   39,033
 this layout (tile-15)                            227.5 to 262.8 232.0   38,306
 this layout, SRAM clocks on the leaf's own net   226.7 to 250.3 269.2   38,601
+this layout, leaves of 30 flops within 60 um     225.7 to 250.3 ..      38,271
 ================================================ ============== ======= ======
 
 Dropping the placer's resized buffers in global placement
 (-keep_resize_below_overflow 0) saved 727 cells but made the tile's latest
-register 19.8 ps later. With them kept, the tile places 33 cells over its
-goal of 39,000.
+register 19.8 ps later; the tile's tree has 7 levels against 6 in the other
+two builds. With them kept, the tile places 33 cells over its goal of
+39,000. Leaves of up to 30 flops within 60 um keep 7 levels but bring the
+latest register to 250.3 ps with 35 fewer cells. Counted on this layout's
+arrivals, that and the branches level would leave the latest flop at about
+602 ps without derates, so neither is enough alone.
 
 Hold at FF. The worst paths end at the cluster's halo_e_tx_data outputs,
 whose budget counts from the mean arrival over every flop of both levels,
