@@ -215,7 +215,7 @@ and bench checks and the mutation check of the cluster, the clock gating
 check (the bench's eleven tests with the check bound into every tile, about
 15 seconds), the tile through global placement with its constraint,
 equivalence and floorplan checks, and the early constraint checks of both
-levels. It took 20 minutes from a fresh clone at commit a48b02c, with an
+levels. It took 22 minutes from a fresh clone at commit d32dfc9, with an
 empty HOME, at the default of 4 cores on this machine, most of it the
 mutation check.
 
