@@ -223,11 +223,11 @@ Trial   Change                                        Top cells   Outcome
 ======= ============================================= =========== ===============================
 X12     top and tiles level                           ..          1,261 pads on tile outputs
 X22     BUFx2 pads alone                              ..          437 pins took a second pad
-X23     lead 22.5 ps, M4 and M5 estimate, ties split  29,237      889 pads on tile inputs
-B1      lead 23 ps, one tie net a tile                29,943      695 in, 537 out, 585 on ties
-B2      a buffer for 24 far pins, lead 48 ps          29,414      1,073 in, 0 out
-B3      as B2, lead 28 ps                             29,237      stopped after eco
-B4      as B2, lead 34 ps                             28,805      far pins at 1.18 ns of slew,
+X23     top 22.5 ps ahead, M4 and M5 estimate, ties   29,237      889 pads on tile inputs
+B1      top 23 ps ahead, one tie net a tile           29,943      695 in, 537 out, 585 on ties
+B2      a buffer for 24 far pins, top 48 ps ahead     29,414      1,073 in, 0 out
+B3      as B2, top 28 ps ahead                        29,237      stopped after eco
+B4      as B2, top 34 ps ahead                        28,805      far pins at 1.18 ns of slew,
                                                                   5 scan outputs unbuffered
 B5      a buffer for every 2 far pins, outputs kept   29,551      491 clock buffers, leaves of 16
 B6      B5 with leaves of 32 within 80 um             29,113      859 pads
@@ -239,9 +239,10 @@ B9      B8 with the far buffers sized to BUFx12f      28,826      signed off (cl
         once placed
 ======= ============================================= =========== ===============================
 
-The register lead decides how the eco pads divide between tile inputs and
-outputs. At the lead of B1, the eco stage's first round read 586 tile
-inputs and 532 outputs short of their margins. Counted from that report, a
+How far the top's registers stand ahead of the tiles decides how the eco
+pads divide between tile inputs and outputs. At B1's offset, the eco
+stage's first round read 586 tile inputs and 532 outputs short of their
+margins. Counted from that report, a
 top about 10 ps earlier at FF leaves some 880 pins to pad. The balance
 takes steps of 20 to 29 ps at SS with one delay buffer ahead of the root,
 so its cells include BUFx8 and BUFx16f for shorter steps, and the root's
