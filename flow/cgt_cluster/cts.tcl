@@ -115,12 +115,13 @@ set middle_net [clock_buffer clk_middle $trunk_cell $middle_x $spine_y $net]
 # Tile tree
 # =============================================================================
 
-# A branch buffer between each pair of columns drives the column buffers of
-# those columns, and each column buffer the clock pins in the middle of its
-# two tiles' spine edges, so every tile pin lies one branch and one column
-# from the middle. The pins join after the top's tree is built, because the
-# tree builder would otherwise delay the top's registers to its own estimate
-# of the tiles, which does not see the wide wires.
+# A branch buffer between each pair of columns drives the clock pins in the
+# middle of those four tiles' spine edges, so every tile pin lies one branch
+# from the middle. With a buffer for each column under the branch (cluster-13)
+# the east tiles' pins were clocked 28 ps later, and the top's registers took
+# delay buffers to match. The pins join after the top's tree is built,
+# because the tree builder would otherwise delay the top's registers to its
+# own estimate of the tiles, which does not see the wide wires.
 set tile_pins {}
 for {set pair 0} {$pair < $tile_columns / 2} {incr pair} {
   set columns [list [expr {2 * $pair}] [expr {2 * $pair + 1}]]
@@ -131,10 +132,9 @@ for {set pair 0} {$pair < $tile_columns / 2} {incr pair} {
   }
   set x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
   set branch [clock_buffer clk_branch_$pair $trunk_cell $x $spine_y $middle_net]
-  foreach column $columns x $column_x {
-    set column_net [clock_buffer clk_column_$column $column_cell $x $spine_y $branch]
+  foreach column $columns {
     foreach tile [list [lindex $south_tiles $column] [lindex $north_tiles $column]] {
-      lappend tile_pins [$tile findITerm clk] $column_net
+      lappend tile_pins [$tile findITerm clk] $branch
     }
   }
 }
@@ -171,7 +171,7 @@ foreach name [clock_trunk_nets] {
   [$block findNet $name] setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_(entry|trunk_[0-9]+|middle|branch_[0-9]+|column_[0-9]+)_buffer$} [$inst getName]]} {
+  if {[regexp {^clk_(entry|trunk_[0-9]+|middle|branch_[0-9]+)_buffer$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }

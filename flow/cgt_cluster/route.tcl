@@ -64,6 +64,19 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 
+# The trunk and the tile tree keep twice the spacing on M6 and M7. Without
+# it, the wire from the middle to the west branch ran beside the trunk's own
+# wire to the middle, jogged round its neighbours in ten places, and reached
+# the branch 11 ps after the east one over the same length; with it, 5 ps.
+# Their width stays the layer's own (flow/cgt_cluster/cts.tcl).
+create_ndr -name trunk_wire -spacing {M6:M7 *2}
+foreach name [clock_trunk_nets] {
+  set net [[ord::get_db_block] findNet $name]
+  $net setDoNotTouch 0
+  assign_ndr -ndr trunk_wire -net $name
+  $net setDoNotTouch 1
+}
+
 # The buffers to the tiles' far halo pins (flow/cgt_cluster/place.tcl) are
 # held from repair, so they are sized here, once placed, to tie_far_cell.
 # With the BUFx4 of placement, sign-off read up to 259 ps of slew at SS on

@@ -122,10 +122,6 @@ set trunk_cell       BUFx24_ASAP7_75t_$vt_main
 set trunk_step       150.0
 set trunk_layers     M6-M7
 
-# A column buffer in the middle of the spine under each column drives that
-# column's two tile pins. Its delay brings the tiles' registers level with the
-# top's, whose tree from the middle is the slower.
-set column_cell      BUFx16f_ASAP7_75t_$vt_main
 
 # Delay buffers that bring the top's registers to balance_lead ps ahead of
 # the tiles' at SS, to within balance_tolerance ps on average. Each round
@@ -158,7 +154,7 @@ set top_clock_buffers [concat $clock_buffers \
 proc clock_trunk_nets {} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^(clk|clk_entry|clk_trunk_[0-9]+|clk_middle|clk_branch_[0-9]+|clk_column_[0-9]+)$} [$net getName]]} {
+    if {[regexp {^(clk|clk_entry|clk_trunk_[0-9]+|clk_middle|clk_branch_[0-9]+)$} [$net getName]]} {
       lappend names [$net getName]
     }
   }

@@ -41,8 +41,9 @@ foreach inst [$block getInsts] {
 if {![info exists ::layout_cts_options]} {
   set ::layout_cts_options {}
 }
-clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-  -sink_clustering_enable {*}$::layout_cts_options
+clock_tree_synthesis -root_buf $tile_clock_root -buf_list $tile_clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $leaf_flops \
+  -sink_clustering_max_diameter $leaf_diameter {*}$::layout_cts_options
 
 # =============================================================================
 # SRAM clock pins on the register tree

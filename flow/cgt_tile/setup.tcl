@@ -53,6 +53,21 @@ set port_hold_setup_room 100.0
 set port_hold_cell       HB1xp67_ASAP7_75t_R
 
 # =============================================================================
+# Clock tree
+# =============================================================================
+
+# The tree's root and buffers, and the flops and span of a leaf. With the
+# kit's default leaves, a BUFx12 root and buffers up to BUFx12 (tile-15), the
+# latest register was clocked 273.4 ps after the tile's pin at SS (derated),
+# 35 ps after the earliest. Leaves of up to 30 flops within 60 um, a BUFx16f
+# root and BUFx16f beside the others took it to 252.4 ps and the spread to
+# 23 ps, with 137 fewer cells and 0.02 mW less at the workload.
+set tile_clock_root    BUFx16f_ASAP7_75t_$vt_main
+set tile_clock_buffers [concat $clock_buffers BUFx16f_ASAP7_75t_$vt_main]
+set leaf_flops         30
+set leaf_diameter      60
+
+# =============================================================================
 # SRAM clock
 # =============================================================================
 
