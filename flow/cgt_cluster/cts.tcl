@@ -345,6 +345,70 @@ estimate_parasitics -placement
 puts "balance: root [$root_master getName], [format %.1f $miss] ps from the aim"
 
 # =============================================================================
+# Halo link launch registers
+# =============================================================================
+
+# The registers that launch the halo links' outputs take launch_delay_cell
+# ahead of their clock pins, one for each leaf that clocks them. The
+# specification counts the cluster's output hold from the mean arrival over
+# both levels, where the tiles' registers lie some 25 ps after the top's at
+# FF; flat timing of the layout at commit 951fe61 read halo_e_tx_data[4] at
+# -7.6 ps of hold, launched 21 ps before the top's own mean. A later launch
+# mends the hold of all these outputs without a delay cell on any of them,
+# and their setup budgets have over 100 ps to spare.
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The clock pins of the top's registers that drive the named outputs through
+# inverters and buffers alone, as a dict from clock net to pins.
+proc launch_clock_pins {patterns} {
+  set found {}
+  foreach port [find_ports $patterns] {
+    set net [[$::block findBTerm $port] getNet]
+    for {set hop 0} {$hop < 4 && $net ne "NULL"} {incr hop} {
+      set driver [driver_iterm $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master]} {
+        set clock_iterm [$inst findITerm CLK]
+        dict lappend found [[$clock_iterm getNet] getName] "[$inst getName]/CLK"
+        break
+      }
+      if {![string match INV* $master] && ![string match BUF* $master]} {
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $found
+}
+
+set delayed 0
+dict for {net pins} [launch_clock_pins $launch_delay_outputs] {
+  set pins [lsort -unique $pins]
+  set buffer [insert_buffer -buffer_cell $launch_delay_cell \
+    -load_pins [get_pins $pins] -buffer_name launch_delay -net_name launch_clock]
+  incr delayed [llength $pins]
+}
+puts "halo links: $delayed launch registers behind their own clock buffers"
+foreach inst [$block getInsts] {
+  if {[string match launch_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
 # Scan chains by clock leaf
 # =============================================================================
 

@@ -144,6 +144,11 @@ set balance_root_cells [list BUFx24_ASAP7_75t_$vt_main BUFx16f_ASAP7_75t_$vt_mai
 # pad, nearly all inputs.
 set balance_lead      34.0
 
+# Outputs whose launching registers take a clock buffer of their own
+# (flow/cgt_cluster/cts.tcl), and its cell
+set launch_delay_outputs {halo_*_tx_up halo_*_tx_valid halo_*_tx_row halo_*_tx_data*}
+set launch_delay_cell    BUFx2_ASAP7_75t_$vt_main
+
 # The top's registers hang on one root in the middle of the spine. Its tree
 # may use the two largest buffers too.
 set top_root_cell    BUFx24_ASAP7_75t_$vt_main
