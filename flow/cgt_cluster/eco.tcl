@@ -334,6 +334,67 @@ remove_spare_hold_cells $stage_dir
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+
+# An input wire with the spacing rule that found no track straight over its
+# tile runs round along the die's edge: noc_in_data[155] of the layout at
+# commit e45e0bf went 64 um west along the south edge and back along the
+# spine, 260 um in all against 132 um straight, and sign-off read 257 ps of
+# slew at its first cell against 250. Such a wire, over 1.5 times the
+# straight way, loses the rule and is routed again, and takes the track beside its
+# pin.
+set block [ord::get_db_block]
+set detoured 0
+foreach port [all_inputs -no_clocks] {
+  set bterm [$block findBTerm [get_name $port]]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set reach 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - [$pin xMin]) + abs($y - [$pin yMin]))}]
+  }
+  if {[[$net getWire] getLength] > 1.5 * $reach} {
+    $net setNonDefaultRule NULL
+    odb::dbWire_destroy [$net getWire]
+    incr detoured
+  }
+}
+puts "eco: $detoured input wires routed again without the spacing rule"
+
+# An input's port buffer is the chip's BUFx2, held from repair, and one on
+# scan_mode drove loads up to 102 um away at 303 ps of slew at SS in
+# sign-off (commit e45e0bf). A port buffer with a load over
+# port_strong_reach away takes port_strong_cell.
+set strengthened 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {[llength [$output getBTerms]]} {
+    continue
+  }
+  lassign [$inst getLocation] bx by
+  set reach 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set reach [expr {max($reach, abs($x - $bx) + abs($y - $by))}]
+    }
+  }
+  if {$reach > $port_strong_reach * [[ord::get_db_tech] getDbUnitsPerMicron]} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $port_strong_cell]
+    $inst setDoNotTouch $held
+    incr strengthened
+  }
+}
+puts "eco: $strengthened port buffers made stronger"
+
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \

@@ -184,6 +184,11 @@ set tie_far_fanout  2
 set tie_buffer_cell BUFx4_ASAP7_75t_$vt_main
 set tie_far_cell    BUFx12f_ASAP7_75t_$vt_main
 
+# The cell of an input's port buffer with a load over port_strong_reach um
+# away, given in the eco stage
+set port_strong_cell  BUFx4_ASAP7_75t_$vt_main
+set port_strong_reach 60.0
+
 # =============================================================================
 # Routing
 # =============================================================================
