@@ -63,3 +63,6 @@ gap-02,2026-12-22,152b476,cgt_cluster,margins,,,,,,,,tile port losses from the e
 tile-15,2026-12-22,aed92c8,cgt_tile,signoff,0.000,0.000,0.005,,0,38306,5989.9,SIGNOFF PASS 28 checks with --record; goals placed_cells 38306 (at most 39000) and power 51.71 mW (at most 51.7343)
 cluster-13,2026-12-22,d32dfc9,cgt_cluster,signoff,0.000,0.000,0.004,,0,28826,5064.1,SIGNOFF PASS 29 checks with --record; 648 x 295 um (191160 um2); goals placed_cells 28826 (at most 29000) and power 422.75 mW (at most 422.845)
 flat-06,2026-12-22,d32dfc9,cgt_cluster,flat,,,-0.008,,,,,FLAT CHECK FAIL: insertion without derates 634.6 ps (600); flat hold -8.0 ps at halo_e_tx_data; u_tile_5 scan_in 4.7 ps over budget; reset, scan, SLVT and drop sum pass
+tile-16,2026-12-22,951fe61,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SIGNOFF PASS 28 checks with --record; tree leaves of 30 flops within 60 um under a BUFx16f root; goals placed_cells 38169 (at most 39000) and power 51.69 mW (at most 51.7343)
+cluster-14,2026-12-22,0d1ff48,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; no column buffers; spaced trunk; halo launch registers on own clock buffers; goals placed_cells 28680 (at most 29000) and power 422.56 mW (at most 422.845); a run at e45e0bf failed electrical (5 pins over slew)
+flat-07,2026-12-22,0d1ff48,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: insertion without derates 581.4 ps (600); skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps; reset, scan, SLVT and drop sum pass
