@@ -44,7 +44,7 @@ of a port driver. The LEF obstructs every layer from M1 to M7 over the whole
 die, so the chip routes over the cluster on M8 and M9 only.
 
 A few arcs of the views written by ``make cluster-abstract`` from the final
-database of cluster-13's layout (commit d32dfc9) are shown in the following
+database of cluster-14's layout (commit 0d1ff48) are shown in the following
 table, in ps from the clk pin. Each value is the rising edge at the
 sharpest input slew and the least load, as read from the three Liberty
 files.
@@ -52,16 +52,16 @@ files.
 ======================================== ========= ======= =======
 Arc                                      SS        TT      FF
 ======================================== ========= ======= =======
-clk, minimum period                      1,137.0   787.0   614.2
-clk, clock tree path, min                502.3     394.4   327.4
-clk, clock tree path, max                595.0     470.8   397.3
-noc_in_data[0], setup                    -324.7    -266.7  -230.4
-noc_in_data[0], hold                     432.9     345.8   294.5
-halo_w_rx_data[0], setup                 -313.3    -266.3  -235.8
-halo_w_rx_data[0], hold                  418.9     343.8   298.2
-halo_e_tx_data[0], clock to output, max  657.7     501.4   411.0
-halo_e_tx_data[0], clock to output, min  631.8     482.7   396.7
-red_tx_data[0], clock to output, max     747.2     564.8   460.0
+clk, minimum period                      1,092.1   772.8   599.5
+clk, clock tree path, min                456.5     363.4   307.8
+clk, clock tree path, max                551.0     435.8   368.3
+noc_in_data[0], setup                    -323.4    -258.1  -218.2
+noc_in_data[0], hold                     418.3     329.1   276.4
+halo_w_rx_data[0], setup                 -268.2    -235.2  -212.2
+halo_w_rx_data[0], hold                  368.5     309.2   271.9
+halo_e_tx_data[0], clock to output, max  633.4     483.2   397.0
+halo_e_tx_data[0], clock to output, min  605.1     463.9   381.8
+red_tx_data[0], clock to output, max     762.3     571.6   462.3
 ======================================== ========= ======= =======
 
 A negative setup means that the input may arrive after the edge at the clk
@@ -89,22 +89,21 @@ limit judges it.
 ======================================= ============ ============ ============
 Figure                                  SS           TT           FF
 ======================================= ============ ============ ============
-mean over every flop (latency assumed)  582.2        459.7        387.3
-mean over the top's registers           558.3        436.9        366.3
-every flop, midway arrival              545.5 to     428.0 to     355.2 to
-                                        624.5        495.5        419.1
-top's registers, midway arrival         545.5 to     428.0 to     355.2 to
-                                        580.4        450.0        374.8
-every flop, latest late arrival         666.3        528.1        446.3
+mean over every flop (latency assumed)  549.0        433.8        366.2
+mean over the top's registers           515.3        405.8        341.9
+every flop, midway arrival              497.2 to     394.8 to     331.4 to
+                                        569.4        451.3        381.9
+top's registers, midway arrival         497.2 to     394.8 to     331.4 to
+                                        552.6        432.4        364.3
+every flop, latest late arrival         610.5        483.0        408.2
 ======================================= ============ ============ ============
 
 The figures are those of the flat timing of the sign-off netlists and
-parasitics of tile-15 and cluster-13 (run flat-06), in the functional mode
+parasitics of tile-16 and cluster-14 (run flat-07), in the functional mode
 with the 5% derate, over the 68,957 flops and macros of both levels. They
 count from a clk pin driven by a BUFx2_ASAP7_75t_R, as the constraints
-assume. This layout misses the insertion limit and the flat hold of the
-halo_e_tx_data outputs against this mean (flat-06), and is not released.
-The hand-off folder holds the same figures for SS and FF as
+assume. The latest arrival without derates is 581.4 ps at SS, within the
+limit of 600 ps (flat-07). The hand-off folder holds the same figures for SS and FF as
 clock/clock.txt.
 
 The top's layout is repaired against the mean over every flop. The sign-off
@@ -125,7 +124,7 @@ the inputs short of hold by about as much.
 ==================
 
 The pin table below is written by ``make doc-pins`` from the final DEF of
-cluster-13's layout (commit d32dfc9), and ``make handoff`` writes the same
+cluster-14's layout (commit 0d1ff48), and ``make handoff`` writes the same
 table into the hand-off folder (reports/pins.txt and reports/pins.csv). The
 script fails when a pin lies in no group, when the ports of a group differ
 in edge, layer, clock or budget, or when a functional budget differs from
@@ -134,7 +133,7 @@ the cluster's limits.
 .. pin table begin
 
 .. Generated by scripts/pin_table.py from
-   build/cgt_cluster/final/cgt_cluster.def (648 x 295 um, sha256 52d7a4df),
+   build/cgt_cluster/final/cgt_cluster.def (648 x 295 um, sha256 b43867bd),
    constraints/cgt_cluster.func.sdc, constraints/cgt_cluster.shift.sdc and
    signoff/cgt_cluster.limits.toml. Edit the script, not this text.
 
@@ -149,31 +148,31 @@ Group                      Dir Edge  Layer From      To        Pins Clock       
 ========================== === ===== ===== ========= ========= ==== ============= ===================== ===
 core clock                 in  north M7    x 0.080   x 0.080   1    clock         ..                    ..
 core reset                 in  north M7    x 3.600   x 3.600   1    asynchronous  ..                    ..
-register clock             in  north M7    x 295.888 x 295.888 1    clock         ..                    ..
-register reset             in  north M7    x 310.096 x 310.096 1    asynchronous  ..                    ..
-register port inputs       in  north M7    x 284.112 x 363.984 50   reg_clk       4,000                 0
-register port outputs      out north M7    x 284.624 x 310.352 34   reg_clk       4,000                 0
-NoC handshake inputs       in  south M7    x 319.056 x 319.440 2    clk           530                   0
-NoC handshake outputs      out south M7    x 319.184 x 319.312 2    clk           530                   0
-NoC load lane 0            in  south M7    x 58.064  x 77.776  64   clk           530                   0
-NoC load lane 1            in  south M7    x 221.008 x 239.440 64   clk           530                   0
-NoC load lane 2            in  south M7    x 384.208 x 402.768 64   clk           530                   0
-NoC load lane 3            in  south M7    x 546.640 x 565.712 64   clk           530                   0
-NoC unload lane 0          out south M7    x 46.800  x 66.128  64   clk           530                   0
-NoC unload lane 1          out south M7    x 206.032 x 225.616 64   clk           530                   0
-NoC unload lane 2          out south M7    x 368.080 x 387.408 64   clk           530                   0
-NoC unload lane 3          out south M7    x 517.456 x 545.872 64   clk           530                   0
+register clock             in  north M7    x 293.968 x 293.968 1    clock         ..                    ..
+register reset             in  north M7    x 309.072 x 309.072 1    asynchronous  ..                    ..
+register port inputs       in  north M7    x 285.264 x 363.984 50   reg_clk       4,000                 0
+register port outputs      out north M7    x 284.112 x 309.200 34   reg_clk       4,000                 0
+NoC handshake inputs       in  south M7    x 321.488 x 323.280 2    clk           530                   0
+NoC handshake outputs      out south M7    x 321.360 x 323.024 2    clk           530                   0
+NoC load lane 0            in  south M7    x 58.192  x 77.776  64   clk           530                   0
+NoC load lane 1            in  south M7    x 220.880 x 238.416 64   clk           530                   0
+NoC load lane 2            in  south M7    x 383.952 x 402.768 64   clk           530                   0
+NoC load lane 3            in  south M7    x 546.384 x 565.584 64   clk           530                   0
+NoC unload lane 0          out south M7    x 49.488  x 144.464 64   clk           530                   0
+NoC unload lane 1          out south M7    x 204.624 x 224.976 64   clk           530                   0
+NoC unload lane 2          out south M7    x 367.184 x 386.896 64   clk           530                   0
+NoC unload lane 3          out south M7    x 525.776 x 544.592 64   clk           530                   0
 west halo inputs           in  west  M4    y 141.420 y 154.188 68   clk           640                   0
 west halo outputs          out west  M4    y 141.324 y 154.284 68   clk           640                   0
 east halo inputs           in  east  M4    y 141.324 y 154.284 68   clk           640                   0
 east halo outputs          out east  M4    y 141.420 y 154.188 68   clk           640                   0
 reduction inputs           in  west  M4    y 154.908 y 161.052 65   clk           590                   0
 reduction outputs          out west  M4    y 134.652 y 140.796 65   clk           590                   0
-scan enable and mode       in  south M7    x 309.328 x 310.736 2    case analysis ..                    ..
+scan enable and mode       in  south M7    x 308.432 x 310.096 2    case analysis ..                    ..
 scan inputs, clk chains    in  south M7    x 0.976   x 567.632 18   clk           530 func, 2,000 shift 0
 scan input, reg_clk chain  in  south M7    x 1.232   x 1.232   1    reg_clk       530 func, 2,000 shift 0
 scan outputs, clk chains   out south M7    x 79.184  x 568.144 18   clk           530 func, 2,000 shift 0
-scan output, reg_clk chain out south M7    x 325.456 x 325.456 1    reg_clk       530 func, 2,000 shift 0
+scan output, reg_clk chain out south M7    x 326.096 x 326.096 1    reg_clk       530 func, 2,000 shift 0
 ========================== === ===== ===== ========= ========= ==== ============= ===================== ===
 
 The supply pins are M7 straps that span the core from south to north, as the
@@ -312,18 +311,18 @@ through the tiles (chain 2 t + m is chain m of tile t), chains 16 and 17
 through the top's clk flops and chain 18 through its reg_clk flops. Every
 flop is a scan flop, and the kit's scan flops drive only QN, so each flop
 inverts what it passes on. The chains traced in the final netlists of
-tile-15 and cluster-13 (scripts/scan_sim/scan_chains.py) are shown in the
+tile-16 and cluster-14 (scripts/scan_sim/scan_chains.py) are shown in the
 following table. The tile's chains are stitched leaf by leaf after its
-clock tree, so its two chains differ in length (3,859 flops on chain 0 of
-the tile, 3,807 on chain 1).
+clock tree, so its two chains differ in length (3,837 flops on chain 0 of
+the tile, 3,829 on chain 1).
 
 ========== ==================== ======= ============== ======================
 Chains     Through              Clock   Flops          At scan_out
 ========== ==================== ======= ============== ======================
-0 to 15    tile t, two chains   clk     3,859 and      inverted
-                                        3,807
-16         top                  clk     3,801          inverted
-17         top                  clk     3,772          as shifted in
+0 to 15    tile t, two chains   clk     3,837 and      inverted
+                                        3,829
+16         top                  clk     3,799          inverted
+17         top                  clk     3,774          as shifted in
 18         top, register port   reg_clk 88             as shifted in
 ========== ==================== ======= ============== ======================
 
@@ -341,7 +340,7 @@ clock while the chains shift. scan_mode bypasses both reset synchronisers.
 Both pins must be held low in functional operation.
 
 The shift simulation through every chain (``make scan-sim``) passed on these
-netlists in the run of flat-06. Each chain returned its 128 bits
+netlists in the run of flat-07. Each chain returned its 128 bits
 after exactly as many shift cycles as it has flops, with the polarity of
 the table, and both chains of the tile alone passed too.
 
@@ -392,14 +391,14 @@ reports/ir_drop.txt.
 ================================= ========== ======================
 Figure                            Value      Run
 ================================= ========== ======================
-static drop in the tile, VDD      0.484%     tile-15
-static drop in the tile, VSS      0.447%     tile-15
-static drop at the top, VDD       0.470%     cluster-13
-static drop at the top, VSS       0.444%     cluster-13
-sum, VDD                          0.954%     tile-15 and cluster-13
-sum, VSS                          0.891%     tile-15 and cluster-13
-power of the tile at the workload 51.71 mW   tile-15
-power of the cluster with tiles   422.75 mW  cluster-13
+static drop in the tile, VDD      0.484%     tile-16
+static drop in the tile, VSS      0.447%     tile-16
+static drop at the top, VDD       0.470%     cluster-14
+static drop at the top, VSS       0.444%     cluster-14
+sum, VDD                          0.954%     tile-16 and cluster-14
+sum, VSS                          0.891%     tile-16 and cluster-14
+power of the tile at the workload 51.69 mW   tile-16
+power of the cluster with tiles   422.56 mW  cluster-14
 ================================= ========== ======================
 
 The sign-off power of an SRAM is its own Liberty power at the workload plus
@@ -415,14 +414,14 @@ Part                                           Tile       Cluster
 ============================================== ========== ==========
 SRAMs, Liberty power at the workload           19.28 mW   154.27 mW
 SRAMs, allowance of the limits                 20.00 mW   160.00 mW
-cells of the tile (clock tree included)        12.43 mW   99.42 mW
-cells of the top (clock tree included)         ..         9.07 mW
-total                                          51.71 mW   422.75 mW
+cells of the tile (clock tree included)        12.41 mW   99.27 mW
+cells of the top (clock tree included)         ..         9.03 mW
+total                                          51.69 mW   422.56 mW
 ============================================== ========== ==========
 
-The tile's figures come from tile-15 (SRAM power 39.28 mW of 51.71 mW),
-and the cluster counts eight tiles at that figure (413.68 mW) and its own
-cells (9.07 mW) from cluster-13. Release 1.0 gave 51.73 mW and 422.85 mW,
+The tile's figures come from tile-16 (SRAM power 39.28 mW of 51.69 mW,
+of it 2.68 mW in the clock), and the cluster counts eight tiles at that
+figure (413.53 mW) and its own cells (9.03 mW) from cluster-14. Release 1.0 gave 51.73 mW and 422.85 mW,
 of which 39.28 mW and 314.2 mW were SRAMs.
 
 9 Hand-off folder
@@ -487,10 +486,15 @@ manifest lists the changed files.
 
 The limitations known at hand-off are listed below.
 
-- Flat setup inside a tile reads about 36 ps below the tile's own run
-  (+21.5 ps in flat-05 against +57.8 ps in tile-14), because flat timing
-  launches the path on the whole of the cluster's clock path. The flat
-  figure is the one that holds in the chip.
+- Flat setup inside a tile reads below the tile's own run, because flat
+  timing launches the path on the whole of the cluster's clock path
+  (+21.5 ps in flat-05 against +57.8 ps in tile-14). In flat-07 the worst
+  flat setup paths, +34.4 ps, lie at the top (noc_out_ready), so every
+  path inside a tile has at least that much, against +61.3 ps in tile-16.
+  The flat figure is the one that holds in the chip.
+- Flat hold at FF is +2.8 ps on the east halo link's outputs, and the least
+  tile port margin is 1.9 ps on input hold at FF (flat-07), against +7.8
+  and 7.3 ps at release 1.0.
 - The SRAMs (fakeram_256x64 and fakeregfile_64x64) are the kit's abstract
   models. They have no layout, so their cells are empty in the GDS and the
   chip must merge real macros with the same pins, and their timing views are
@@ -502,14 +506,14 @@ The limitations known at hand-off are listed below.
   clock, and the chip should treat both as asynchronous (section 6).
   scan_en and scan_mode carry no arc.
 - The views hold no port driver, and their clock arrivals lie below those
-  of section 2. The mean at the top's registers is 523.8 ps at SS and
-  342.2 ps at FF in the views, against 558.3 ps and 366.3 ps in flat-06.
+  of section 2. The mean at the top's registers is 486.3 ps at SS and
+  322.0 ps at FF in the views, against 515.3 ps and 341.9 ps in flat-07.
 - No test patterns are handed over. The chains are checked by the shift
   simulation alone.
 - No metal fill is inserted. The rows are filled with filler and decap
   cells.
 - DRC at sign-off runs on sampled windows (42 of the tile's 208 windows in
-  tile-15 and 390 of the top's 1,950 in cluster-13), and LVS traces metal
+  tile-16 and 390 of the top's 1,950 in cluster-14), and LVS traces metal
   and vias to the cells' pins without extracting devices, because the kit
   has no LVS deck.
 - The static drop of each level is computed with ideal supplies at its own

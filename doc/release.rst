@@ -1,27 +1,173 @@
 ..
    ---------------------------------------------------------------------------
    release.rst
-   What release 1.0 of the cluster holds, and the runs behind it
+   What releases 1.1 and 1.0 of the cluster hold, and the runs behind them
    ---------------------------------------------------------------------------
 
-================================
-jayapura-cgt: release 1.0 notes
-================================
+===========================
+jayapura-cgt: release notes
+===========================
 
-1 The release
-=============
+Release 1.1
+===========
+
+1.1 The release
+---------------
+
+Release 1.1 is the cluster of release 1.0, the same RTL and function,
+laid out again to recover area, placed cells and power, and signed off
+again at both levels and flat in ASAP7 at 850 MHz. The release commit is
+the commit that adds these notes; it carries the git tag release-1.1.
+Release 1.0 stays buildable from its tag, release-1.0.
+
+The design files are those of the sign-off runs of section 1.4: the tile
+of commit 951fe61 and the top of commit 0d1ff48. Between 0d1ff48 and the
+release commit only records, documents and pictures changed. rtl/ and tb/
+are those of release 1.0.
+
+1.2 What changed from 1.0
+-------------------------
+
+- Cluster outline 648 x 295 um, from 648 x 308 um. The spine is 37.02 um
+  high, derived in the specification (section 8.2) from the top's cells at
+  55% utilization, the tracks that the global route's congestion map shows
+  across it and the reach of the tile pins to their stages, in place of the
+  round 50 um of release 1.0.
+- Tile flow: scan chains restitched leaf by leaf after the clock tree; the
+  SRAMs clocked two buffer levels above their nearest leaf on a BUFx4 of
+  their own; the placer's resized buffers not kept; hold cells with slack
+  beyond 5 ps removed at the route stage; input port paths under 12 ps of
+  hold given a delay cell; clock tree leaves of up to 30 flops within 60 um
+  under a BUFx16f root.
+- Top flow: signal wires estimated on M4 and M5; the placer's buffers
+  removed after global placement; tie cells for the tiles' constant inputs
+  beside each tile, and buffers for the far halo pins; the top's registers
+  balanced 34 ps ahead of the tiles; tile port pads sized to the shortfall;
+  spare hold cells removed in the eco stage against their class margins;
+  setup repair without remapping or gate cloning; the tile tree's branch
+  buffers driving the tile pins without column buffers; the trunk at twice
+  the spacing on M6 and M7; the halo links' launch registers on a clock
+  buffer of their own; detoured input wires routed again and far-reaching
+  port buffers strengthened in the eco stage.
+- Goals of this release in both levels' sign-off configurations: the
+  cluster's die area at most 192,000 um2, the top's placed cells at most
+  29,000, the tile's at most 39,000, and power no higher than release 1.0's.
+- Insertion is judged at the latest arrival without derates, in a timing
+  session of its own, with the midway and the late arrival beside it.
+- The power is given split into the SRAMs' Liberty power, the limits'
+  allowance and the cells (integration notes, section 8).
+- Both levels' placed cells are counted by class at every stage, with the
+  cause of each class (runs/cells-04).
+
+1.3 What it recovered
+---------------------
+
+The following table shows the figures of release 1.1 against those of
+release 1.0 (runs tile-14, cluster-12 and flat-05).
+
+======================================= ============= ============= ==============
+Figure                                  Release 1.0   Release 1.1   Target
+======================================= ============= ============= ==============
+cluster die area                        199,584 um2   191,160 um2   192,000 (goal)
+cluster width over height               2.10          2.20          1.8 to 2.2
+top placed cells                        32,187        28,680        29,000 (goal)
+tile placed cells                       40,846        38,169        39,000 (goal)
+cluster placed cells, all levels        358,955       334,032       ..
+tile power at the workload              51.734 mW     51.692 mW     51.7343 (goal)
+cluster power with its tiles            422.845 mW    422.562 mW    422.845 (goal)
+tile setup at SS / hold at FF           +57.8 / +7.8  +61.3 / +8.4  0
+top setup at SS / hold at FF            +107.1 / +9.4 +72.6 / +6.7  0
+flat setup at SS / hold at FF           +21.5 / +7.8  +34.4 / +2.8  0
+insertion at SS without derates         594.5 ps      581.4 ps      600 ps
+skew at SS, midway                      44.2 ps       72.3 ps       100 ps
+least tile port margin                  7.3 ps        1.9 ps        0
+drop sum, VDD                           0.954%        0.954%        3%
+======================================= ============= ============= ==============
+
+The figures of release 1.1 come from tile-16, cluster-14 and flat-07.
+
+1.4 Runs behind the release
+---------------------------
+
+============ =================================================================
+Run          What it gave
+============ =================================================================
+cells-04     both levels' placed cells by class and stage, with trials B1
+             to B9 at the top
+gap-02       the tile port losses from the eco stage to flat timing, measured
+             again on this layout
+tile-16      SIGNOFF PASS on the routed tile, 28 checks, with both goals
+cluster-14   SIGNOFF PASS on the routed top with the tile's views and GDS in
+             it, 29 checks, the levels check and the nine goals included
+flat-07      the own checks on the sign-off netlists and parasitics of both
+             levels: flat timing in func and shift at SS and FF, every tile
+             port against its budget, insertion and skew at every flop, both
+             fixed latencies, reset and scan simulation, SLVT share, drop sum
+============ =================================================================
+
+The release run, from a fresh clone of the release commit, is recorded
+apart once it has run.
+
+1.5 What is open
+----------------
+
+Nothing in signoff/pending is open, and every target of the README's table
+and every goal is met. The following are weaker than in release 1.0, or
+stay open or unchecked; the README, the testbench description and the
+integration notes, section 10, list them with their reasons.
+
+- Flat hold at FF is +2.8 ps on the east halo link's outputs, and the least
+  tile port margin +1.9 ps on input hold at FF, against +7.8 and 7.3 ps in
+  release 1.0. The eco stage reads the cluster's outputs against a
+  reference register that shares most of their clock path, and so reads
+  the east link's outputs about 30 ps better than flat timing does
+  (runs/flat-07, section 3).
+- The eco stage's tile port margins lie 1 ps under the specification's rule
+  on NoC and control inputs (run gap-02).
+- The top's placed cells lie 320 under their goal, and the tile's power
+  0.04 mW under its goal; a rebuild that moves either by that much misses.
+- Skew over every flop rose from 44.2 to 72.3 ps, as the top's registers
+  are now clocked about 34 ps ahead of the tiles' on purpose (specification,
+  section 8.3).
+- The plan's cell budgets (about 25,000 a tile and 17,000 at the top) were
+  set for two FMA pipes; at three pipes the cluster places 334,032 cells,
+  within every level's ceiling.
+- The chip reduction network may take at most 91 cycles for its round trip.
+- Mutation survivors of both draws, each listed with its reason in the
+  testbench description; a second draw (--seed 2) caught 23 of the tile's
+  30 mutants (run bench-02), against 85%.
+- DRC is sampled by windows; LVS traces metal without device extraction;
+  compare points of the RTL check rest on random cycles; the drop is
+  computed with ideal supplies at the strap pins; the SRAM views are
+  typical only and their cells empty in the GDS; the three SPEF corners of
+  a level are one extraction; no test patterns are handed over and no
+  metal fill is inserted.
+
+1.6 Rebuilding and signing off again
+------------------------------------
+
+As for release 1.0 (section R1.5), from a clean checkout of the tag::
+
+   make THREADS=14 SIGNOFF_FLAGS=--release signoff
+   make THREADS=14 handoff
+
+Release 1.0
+===========
+
+R1.1 The release
+----------------
 
 Release 1.0 is the eight-tile conjugate-gradient cluster at FMA_PIPES = 3,
 signed off at both levels and flat in ASAP7 at 850 MHz. The release commit
-is the commit that adds these notes; it carries the git tag release-1.0.
+is 334e69a, which added the notes of release 1.0; it carries the git tag release-1.0.
 The design files (rtl/, constraints/, flow/, tools/, macros/, signoff/ and
-the Makefile) are those of the sign-off runs of section 3: between commit
+the Makefile) are those of the sign-off runs of section R1.3: between commit
 67ab60b, where the top was last rebuilt, and the release commit, only
 records, documents, the own checks' scripts and the Makefile's order of the
 two sign-off runs changed.
 
-2 What the release holds
-========================
+R1.2 What the release holds
+---------------------------
 
 The repository holds the sources of every result, listed in the following
 table.
@@ -58,8 +204,8 @@ clock reports, both fixed latencies of every tile, the drop of both levels
 and their sum, and a manifest with the size, sha256, commit and origin of
 each file.
 
-3 Runs behind the release
-=========================
+R1.3 Runs behind the release
+----------------------------
 
 The release rests on the runs in the following table, each recorded in
 runs/ with excerpts of its reports.
@@ -91,8 +237,8 @@ The figures of the targets table in the README come from tile-14,
 cluster-12 and flat-05. The release run compares its figures with them,
 through the record check of the sign-off command and in its record.
 
-4 What is open
-==============
+R1.4 What is open
+-----------------
 
 Nothing in signoff/pending is open, and every goal of the specification's
 limits is met. The following stay open or unchecked, and are listed with
@@ -118,8 +264,8 @@ notes, section 10.
 - Flat setup inside a tile reads about 36 ps below the tile's own run.
 - No test patterns are handed over, and no metal fill is inserted.
 
-5 Rebuilding and signing off again
-==================================
+R1.5 Rebuilding and signing off again
+-------------------------------------
 
 From a clean checkout, with the tools that the README names:
 

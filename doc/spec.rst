@@ -472,6 +472,9 @@ were measured again (run gap-02). The input classes lost 7 to 9 ps, so the
 margins kept lie 1 ps under the rule on NoC and control inputs, and more on
 the halo and scan classes, whose pins need no pad. Flat timing left every
 pin of every class a positive margin, the least 5.8 ps on a control input.
+On the layout of release 1.1 as signed off (tile-16 and cluster-14), flat
+timing left every tile pin positive, the least 1.9 ps on input hold at FF
+(run flat-07); the losses were not measured again by class on it.
 
 A class is known by the tile pin's name. The losses of gap-02 and the
 margins kept are given in the following table, with hold at FF and setup at
@@ -721,8 +724,8 @@ in the entry rows under the clk pin and drives the wire down the west margin
 to the first trunk buffer at the spine's west end. The trunk runs along the
 spine to its middle in hops of about 150 um of BUFx24, and a balanced tree
 takes it from there to the eight tile clock pins, each in the middle of the
-tile's spine edge, through a branch buffer between each pair of columns and
-a column buffer under each column. Insertion must stay within 600 ps and
+tile's spine edge, through a branch buffer between each pair of columns,
+which drives the four tile pins of its columns. Insertion must stay within 600 ps and
 skew within 100 ps at every flop of all eight tiles and the top, port
 registers included. Insertion is the latest arrival at SS from the clk pin
 to a register's clock pin with every derate at 1.0, taken in a timing
@@ -745,11 +748,23 @@ north-west pin. With the chip's driver (BUFx2 in the constraints) charging
 the 140 um of margin wire itself, the tile pins were reached 45 ps later at
 the tree step, which is why the entry buffer stands at the pin. The tile at
 three pipes, 151 x 125 um, keeps the mean arrival of its own tree at
-218 ps at SS (tile-14, as at two pipes in tile-12). The trunk and
-tile tree keep to M6 and M7 at the layers' own width, because the router
-tapers a non-default rule away along the whole net, and the tree step
-balances the top's registers against the tile pins plus the tile's
-insertion on those wires.
+218 ps at SS (tile-14 and tile-16), with leaves of up to 30 flops within
+60 um under a BUFx16f root, which hold the spread of its registers to
+23 ps. The trunk and tile tree keep to M6 and M7 at the layers' own width,
+because the router tapers a non-default width away along the whole net,
+and at twice the layers' spacing, without which the wire from the middle
+to the west branch jogged round its neighbours beside the trunk and
+arrived 11 ps after the east one (runs/flat-07). The tree step balances
+the top's registers against the tile pins plus the tile's insertion on
+those wires. A column buffer under each column, as in release 1.0 and
+cluster-13, put about 28 ps more into every tile's insertion, which the
+top's registers then matched with delay buffers.
+
+The registers that launch the halo links' outputs hang on a BUFx2 of their
+own below their leaf. The cluster's output hold counts from the mean over
+both levels, which the tiles' registers set some 25 ps after the top's at
+FF, and the later launch holds these outputs without delay cells
+(runs/flat-07).
 
 8.4 Power
 ---------
@@ -774,19 +789,19 @@ design reaches an iteration of 2,048 cycles (section 9.2), so the tile has
 three, and the measured counts replace the plan's, as the following table
 shows. The counts at two pipes are those of the runs tile-12 and cluster-09,
 which stay the record of the planned-size configuration, those of release
-1.0 come from tile-14 and cluster-12, and those of release 1.1 from tile-15
-and cluster-13.
+1.0 come from tile-14 and cluster-12, and those of release 1.1 from tile-16
+and cluster-14.
 
 ============================ =========== =========== ========== ==========
 Level                        Synthesised Placed      Ceiling    Plan
 ============================ =========== =========== ========== ==========
 tile, FMA_PIPES = 2          27,577      32,533      50,000     25,000
 tile, release 1.0            35,444      40,846      50,000     ..
-tile, release 1.1            35,444      38,306      50,000     ..
+tile, release 1.1            35,444      38,169      50,000     ..
 cluster top, release 1.0     22,776      32,187      34,000     17,000
-cluster top, release 1.1     22,778      28,826      34,000     17,000
+cluster top, release 1.1     22,754      28,680      34,000     17,000
 cluster in all, release 1.0  306,328     358,955     434,000    217,000
-cluster in all, release 1.1  306,330     335,274     434,000    217,000
+cluster in all, release 1.1  306,306     334,032     434,000    217,000
 ============================ =========== =========== ========== ==========
 
 The third pipe adds an FMA and a second stencil adder, which with their

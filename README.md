@@ -13,35 +13,27 @@ sequencer, register port and two cluster halo links).
 
 ## Status
 
-**Release 1.0** (tag release-1.0, commit 334e69a) is the signed-off release:
+**Release 1.0** (tag release-1.0, commit 334e69a) was the first signed-off release:
 648 x 308 um, 358,955 placed cells, every target of its table met at
 SIGNOFF PASS on both levels and in the own checks (runs tile-14,
 cluster-12, flat-05, release-01). It stays buildable from its tag.
 
-**The current layout (release 1.1 candidate) is not released.** It recovers
-area and cells: the cluster is 648 x 295 um (191,160 um2 against 199,584),
-the top places 28,826 cells (32,187 at release 1.0) and each tile 38,306
-(40,846), and the power at the workload is 51.71 mW a tile and 422.75 mW
-for the cluster (51.73 and 422.85). The whole sign-off command ended
-SIGNOFF PASS on the tile at commit aed92c8 (run tile-15, 28 checks) and on
-the cluster at commit d32dfc9 (run cluster-13, 29 checks, the levels check
-and the nine goals included, among them the new goals on die area, placed
-cells and power in each level's configuration). The own checks on those
-sign-off netlists and parasitics then failed (run flat-06, FLAT CHECK
-FAIL), so the candidate misses three targets that release 1.0 met:
-
-- clock insertion without derates at SS: 634.6 ps against 600 ps, at
-  u_tile_1; the tiles of the west columns arrive 24 to 30 ps after those of
-  the east columns, and the tile's own tree is later than at release 1.0
-- flat hold at FF: -8.0 ps at the cluster's halo_e_tx_data outputs, whose
-  budget counts from the mean arrival that the late west tiles raise
-- one tile port budget: u_tile_5's scan_in[0] 4.7 ps over its 800 ps setup
-  budget in func (and 2,270 ps in shift)
-
-These are listed in [signoff/pending](signoff/pending) and in run flat-06
-with their causes. What changed in the layout flow and why, class by class
-of placed cell, is in runs/cells-04; the tile port losses measured on this
-layout are in run gap-02.
+**Release 1.1** (tag release-1.1) is the current release: the same RTL
+and function, laid out again to recover area, cells and power. The cluster
+is 648 x 295 um (191,160 um2 against 199,584), the top places 28,680 cells
+(32,187 at release 1.0) and each tile 38,169 (40,846), and the power at the
+workload is 51.69 mW a tile and 422.56 mW for the cluster (51.73 and
+422.85). The whole sign-off command ended SIGNOFF PASS on the tile at
+commit 951fe61 (run tile-16, 28 checks, both goals included) and on the
+cluster at commit 0d1ff48 (run cluster-14, 29 checks, the levels check and
+the nine goals included), and the own checks on those sign-off netlists
+and parasitics passed (run flat-07, FLAT CHECK PASS). Every target of the
+table below is met. The release notes ([doc/release.rst](doc/release.rst))
+say what changed from 1.0, what it recovered and what is open; the release
+run from a fresh clone of the release commit is recorded apart once run.
+What changed in the layout flow and why, class by class of placed cell, is
+in runs/cells-04; the tile port losses measured on this layout are in run
+gap-02.
 
 **RTL freeze** is declared at commit 1243e3c, which set FMA_PIPES to 3, and
 rtl/ has not changed since. A later change to rtl/ needs a reason from a
@@ -52,51 +44,53 @@ levels from the sources, runs the sign-off command where an input changed,
 and assembles build/handoff with a manifest that ties each file to its run
 (integration notes, section 9; runs handoff-01 and release-01).
 
-The specification's targets against the measured results of the current
-layout are shown in the following table, with release 1.0's figure beside
+The specification's targets against the measured results of release 1.1
+are shown in the following table, with release 1.0's figure beside
 each. Each figure names the run that gave it; runs.csv in [runs/](runs/)
 gives each run's commit, and the run records quote the reports. The
-release 1.0 figures come from tile-14, cluster-12 and flat-05. Paths
+release 1.0 figures come from tile-14, cluster-12 and flat-05, and the
+release 1.1 figures from tile-16 (commit 951fe61), cluster-14 (0d1ff48)
+and flat-07. Paths
 through the SRAMs rest on their typical-only timing views with a 10%
 derate, so those figures, and the SRAMs' power and drop, are estimates.
 
 | Target | Limit | Measured | Met | Release 1.0 | Run |
 |---|---|---|---|---|---|
-| Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +47.6 ps | yes | +57.8 ps | tile-15 |
-| Tile hold at FF, 8 ps | 0 | +5.0 ps | yes | +7.8 ps | tile-15 |
-| Cluster top setup at SS, by the tile's views | 1.176 ns | +50.8 ps | yes | +107.1 ps | cluster-13 |
-| Cluster top hold at FF | 0 | +3.8 ps | yes | +9.4 ps | cluster-13 |
-| Flat setup at SS, both levels extracted | 0 | +40.5 ps | yes | +21.5 ps | flat-06 |
-| Flat hold at FF, both levels extracted | 0 | -8.0 ps | **no** | +7.8 ps | flat-06 |
-| Clock insertion at SS, every flop of all tiles and the top, latest without derates | 600 ps | 634.6 ps (midway 624.5, late with derates 666.3) | **no** | 594.5 ps | flat-06 |
-| Clock skew, same flops | 100 ps | 79.0 ps | yes | 44.2 ps | flat-06 |
-| Tile port budgets in all eight placements | budget set | least margin -4.7 ps (u_tile_5 scan_in setup) | **no** | 7.3 ps | flat-06 |
-| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | 3 stages | flat-06 |
-| Sweep, sustained workload | 2,048 cycles | 1,792 | yes | 1,792 | cluster-13 |
-| Reduction round trip | 2,048 cycles | 204 | yes | 204 | cluster-13 |
-| Iteration | 2,048 cycles | 2,021 (chip network up to 91 cycles) | yes | 2,021 | cluster-13, margin-01 |
-| Cluster outline, width over height | 1.8 to 2.2 | 2.20 (648 x 295 um) | yes | 2.10 | cluster-13 |
-| Cluster die area (goal of this release) | 192,000 um2 | 191,160 um2 | yes | 199,584 um2 | cluster-13 |
-| Tile outline against cells and macros at 54% | at most 0 | -454 um2 | yes | -684 um2 | tile-15 |
-| SLVT share, each level and in all | 35% | 0% | yes | 0% | flat-06 |
-| Static drop, tile plus top, each rail | 3% (1% + 2%) | VDD 0.484% + 0.470% = 0.954%, VSS 0.447% + 0.444% = 0.891% | yes | 0.954%, 0.892% | tile-15, cluster-13 |
-| Power at the workload, tile (goal) | 51.7343 mW | 51.71 mW (SRAMs 39.28, cells 12.43) | yes | 51.73 mW | tile-15 |
-| Power at the workload, cluster with its tiles (goal) | 422.845 mW | 422.75 mW (SRAMs 314.27, tile cells 99.41, top cells 9.07) | yes | 422.85 mW | cluster-13 |
-| Tile starting utilization | 54% | 54.0% | yes | 54.0% | tile-15 |
-| Plain channels between tiles | 12 um | 11.864 um | yes | 11.864 um | cluster-13 |
-| Routing layers | tile M6, top M7 | M6, M7 | yes | M6, M7 | tile-15, cluster-13 |
-| Cells, tile: ceiling 50,000, goal 39,000 | 39,000 | 35,444 synthesised, 38,306 placed | yes | 40,846 placed | tile-15 |
-| Cells, top: ceiling 34,000, goal 29,000 | 29,000 | 22,778 synthesised, 28,826 placed | yes | 32,187 placed | cluster-13 |
-| Coverage of lines and branches | 90% | 99.1%, 98.7% (tile alone 99.6%, 99.1%) | yes | 99.1%, 98.7% | cluster-13, tile-15 |
-| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 26, 16 | yes | 26, 16 | cluster-13 |
-| Mutants caught, tile's draw | 85% of 30, 70% of 20 | 27, 17 | yes | 27, 17 | tile-15 |
-| DRC and LVS, tile | no marker | passed (DRC on 42 of 208 windows) | yes | passed | tile-15 |
-| DRC and LVS, cluster | no marker | passed (DRC on 390 of 1,950 windows) | yes | passed | cluster-13 |
+| Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +61.3 ps | yes | +57.8 ps | tile-16 |
+| Tile hold at FF, 8 ps | 0 | +8.4 ps | yes | +7.8 ps | tile-16 |
+| Cluster top setup at SS, by the tile's views | 1.176 ns | +72.6 ps | yes | +107.1 ps | cluster-14 |
+| Cluster top hold at FF | 0 | +6.7 ps | yes | +9.4 ps | cluster-14 |
+| Flat setup at SS, both levels extracted | 0 | +34.4 ps | yes | +21.5 ps | flat-07 |
+| Flat hold at FF, both levels extracted | 0 | +2.8 ps | yes | +7.8 ps | flat-07 |
+| Clock insertion at SS, every flop of all tiles and the top, latest without derates | 600 ps | 581.4 ps (midway 569.4, late with derates 610.5) | yes | 594.5 ps | flat-07 |
+| Clock skew, same flops | 100 ps | 72.3 ps | yes | 44.2 ps | flat-07 |
+| Tile port budgets in all eight placements | budget set | least margin 1.9 ps (u_tile_6 input hold at FF) | yes | 7.3 ps | flat-07 |
+| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages each | yes | 3 stages | flat-07 |
+| Sweep, sustained workload | 2,048 cycles | 1,792 | yes | 1,792 | cluster-14 |
+| Reduction round trip | 2,048 cycles | 204 | yes | 204 | cluster-14 |
+| Iteration | 2,048 cycles | 2,021 (chip network up to 91 cycles) | yes | 2,021 | cluster-14, margin-01 |
+| Cluster outline, width over height | 1.8 to 2.2 | 2.20 (648 x 295 um) | yes | 2.10 | cluster-14 |
+| Cluster die area (goal of this release) | 192,000 um2 | 191,160 um2 | yes | 199,584 um2 | cluster-14 |
+| Tile outline against cells and macros at 54% | at most 0 | -439 um2 | yes | -684 um2 | tile-16 |
+| SLVT share, each level and in all | 35% | 0% | yes | 0% | flat-07 |
+| Static drop, tile plus top, each rail | 3% (1% + 2%) | VDD 0.484% + 0.470% = 0.954%, VSS 0.447% + 0.444% = 0.891% | yes | 0.954%, 0.892% | tile-16, cluster-14 |
+| Power at the workload, tile (goal) | 51.7343 mW | 51.69 mW (SRAMs 39.28, cells 12.41) | yes | 51.73 mW | tile-16 |
+| Power at the workload, cluster with its tiles (goal) | 422.845 mW | 422.56 mW (SRAMs 314.26, tile cells 99.27, top cells 9.03) | yes | 422.85 mW | cluster-14 |
+| Tile starting utilization | 54% | 54.0% | yes | 54.0% | tile-16 |
+| Plain channels between tiles | 12 um | 11.864 um | yes | 11.864 um | cluster-14 |
+| Routing layers | tile M6, top M7 | M6, M7 | yes | M6, M7 | tile-16, cluster-14 |
+| Cells, tile: ceiling 50,000, goal 39,000 | 39,000 | 35,444 synthesised, 38,169 placed | yes | 40,846 placed | tile-16 |
+| Cells, top: ceiling 34,000, goal 29,000 | 29,000 | 22,754 synthesised, 28,680 placed | yes | 32,187 placed | cluster-14 |
+| Coverage of lines and branches | 90% | 99.1%, 98.7% (tile alone 99.6%, 99.1%) | yes | 99.1%, 98.7% | cluster-14, tile-16 |
+| Mutants caught, cluster's draw | 85% of 30, 70% of 20 | 26, 16 | yes | 26, 16 | cluster-14 |
+| Mutants caught, tile's draw | 85% of 30, 70% of 20 | 27, 17 | yes | 27, 17 | tile-16 |
+| DRC and LVS, tile | no marker | passed (DRC on 42 of 208 windows) | yes | passed | tile-16 |
+| DRC and LVS, cluster | no marker | passed (DRC on 390 of 1,950 windows) | yes | passed | cluster-14 |
 
 The SRAMs' power is their own Liberty power plus the allowance of 3 mW for
 each 256x64 and 2 mW for each 64x64 that the specification's limits add
 (20 mW a tile); the integration notes, section 8, give the split. At three
-pipes the cluster places 8 x 38,306 + 28,826 = 335,274 cells (358,955 at
+pipes the cluster places 8 x 38,169 + 28,680 = 334,032 cells (358,955 at
 release 1.0), within the ceilings of every level; the specification gives
 the counts and their reasons (section 9.1). The runs at two pipes
 (tile-12, cluster-09, flat-04) stay in [runs/](runs/) as the planned-size
@@ -118,17 +112,19 @@ Closed:
   two fixed latencies.
 - Release 1.0 and its release run from a fresh clone (release-01), with
   the hand-off folder built by `make handoff`.
-- Area recovery of the current layout: the cluster's outline, the top's
-  and the tile's placed cells and both levels' power within the goals of
-  each level's sign-off configuration, at SIGNOFF PASS on both levels
-  (tile-15, cluster-13); the placed cells counted by class and stage at
+- Release 1.1, the area recovery: the cluster's outline, the top's and
+  the tile's placed cells and both levels' power within the goals of each
+  level's sign-off configuration, at SIGNOFF PASS on both levels (tile-16,
+  cluster-14); the placed cells counted by class and stage at
   both levels (runs/cells-04); the spine's height derived from what it
   holds (specification, section 8.2); the tile port losses measured again
   (gap-02); insertion judged without derates; the power split into the
   SRAMs' and the cells' parts (integration notes, section 8).
-- Sign-off of the current layout: SIGNOFF PASS on both levels; the
-  four-state reset simulation, the scan shift, the SLVT share and the sum
-  of both levels' drop pass on it (flat-06). Each own check was also seen
+- Sign-off of release 1.1: SIGNOFF PASS on both levels; flat timing in
+  func and shift at SS and FF, every tile port in its budget in all eight
+  placements, insertion without derates (581.4 ps) and skew, both fixed
+  latencies, the four-state reset simulation, the scan shift, the SLVT
+  share and the sum of both levels' drop pass on it (flat-07). Each own check was also seen
   to fail on a bad input (`make check-demos`).
 - CI: model tests, lock, design, bench, coverage and mutation checks, the
   clock gating check, the tile through global placement with its
@@ -137,16 +133,17 @@ Closed:
 
 Open:
 
-- The current layout fails the flat check (run flat-06): insertion without
-  derates 634.6 ps against 600 ps, flat hold -8.0 ps at FF at the
-  halo_e_tx_data outputs, and u_tile_5's scan_in 4.7 ps over its setup
-  budget. The west columns' branch of the tile tree arrives 16.5 ps late on
-  the same M6 length as the east one, most likely because of the spaced
-  input wires on M6, and the tile's own tree reaches its latest flop about
-  257 ps after the pin (mean 230.4 ps against 217.8 ps at release 1.0). A
-  trial found that dropping the placer's resized buffers in the tile, which
-  saved 727 cells, made its latest register 19.8 ps later (flat-06).
-  Release 1.1 waits for these.
+- Release 1.1's release run from a fresh clone of its release commit, and
+  `signoff run --release` on both levels within it, are recorded apart
+  once run.
+- Thinner margins than release 1.0: flat hold at FF is +2.8 ps on the east
+  halo link's outputs and the least tile port margin 1.9 ps on input hold
+  at FF (+7.8 and 7.3 ps at release 1.0). The eco stage reads the
+  cluster's outputs against a reference register that shares most of the
+  east link's clock path, and so reads them about 30 ps better than flat
+  timing does; the launch registers' own clock buffer gives the margin
+  (runs/flat-07, section 3). The top's placed cells lie 320 under their
+  goal and the tile's power 0.04 mW under its goal.
 - The tile port margins of the eco stage lie 1 ps under the rule of the
   specification on NoC and control inputs (section 4.6.1, run gap-02).
 - The chip reduction network may take at most 91 cycles for its round trip,
@@ -188,8 +185,8 @@ Open:
 - [Integration notes](doc/integration.rst): hand-off views and folder,
   pins and budgets, the clock latency that the port budgets assume, the
   chip reduction network, resets, links, scan and power.
-- [Release notes](doc/release.rst): what release 1.0 holds, what is open
-  and the runs behind it.
+- [Release notes](doc/release.rst): what releases 1.1 and 1.0 hold, what
+  1.1 changed and recovered, what is open and the runs behind each.
 - [Testbench](tb/README.rst): the runs of the self-checking testbench.
 - [Runs](runs/): the run table and a record of each run that decided
   something.
@@ -233,10 +230,10 @@ Under the release bars an open item fails, and the record check compares
 the runs' figures with runs/signoff.csv (within 2%, a slack within 2% of
 the period). With SIGNOFF_FLAGS=--record the runs write their figures to
 runs/signoff.csv instead. The stages' databases came out the same at seven
-and at fourteen threads. On this machine the tile's whole run (tile-15) took 32
-minutes at fourteen threads, and the cluster's (cluster-13) 21 minutes at
-fourteen, most of it DRC, the RTL check and the mutation
-draws. `make handoff`, after it, assembles the hand-off folder
+and at fourteen threads. On this machine the tile's whole run (tile-16) took
+about 33 minutes at fourteen threads, most of it the RTL check (1,962 s),
+and the cluster's (cluster-14) about 20 minutes at fourteen, most of it DRC
+(1,170 s) and the mutation draws (934 s). `make handoff`, after it, assembles the hand-off folder
 build/handoff with its manifest from those runs without running them again
 (integration notes, section 9); `make check-demos` runs each own check once
 on a bad input, where each must fail. `make help` lists every target.
