@@ -107,7 +107,7 @@ HANDOFF_CLOCK      := $(HANDOFF)/clock/clock.txt $(foreach run,$(HANDOFF_CLOCK_R
 
 $(HANDOFF_CLOCK) &: flat-check scripts/handoff_clock.py scripts/flat_report.py
 	python3 scripts/handoff_clock.py --text $(HANDOFF)/clock/clock.txt --flops $(HANDOFF)/clock \
-	  $(addprefix $(FLAT)/,$(HANDOFF_CLOCK_RUNS))
+	  --no-derate $(FLAT)/func_SS_no_derate/insertion.rpt $(addprefix $(FLAT)/,$(HANDOFF_CLOCK_RUNS))
 
 $(HANDOFF)/reports/latency.txt: flat-check scripts/handoff_latency.py scripts/flat_report.py
 	python3 scripts/handoff_latency.py --setup $(FLAT)/func_SS --hold $(FLAT)/func_FF --out $@
