@@ -105,8 +105,15 @@ flat-07      the own checks on the sign-off netlists and parasitics of both
              fixed latencies, reset and scan simulation, SLVT share, drop sum
 ============ =================================================================
 
-The release run, from a fresh clone of the release commit, is recorded
-apart once it has run.
+The release run, release-02, is recorded after the release commit: from
+a fresh clone of it, ``make signoff`` under the release bars ended SIGNOFF
+PASS on both levels (28 and 29 checks, the record checks within 2% of
+runs/signoff.csv) with every own check passing, ``make handoff`` assembled
+the hand-off folder, and every figure of the README's table came out the
+same. Its hand-off labels the midway clock arrival with the insertion
+limit in clock/clock.txt, where insertion is judged without derates
+(581.4 ps); the script was corrected after the release (release-02,
+section 3).
 
 1.5 What is open
 ----------------

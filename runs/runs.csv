@@ -66,3 +66,4 @@ flat-06,2026-12-22,d32dfc9,cgt_cluster,flat,,,-0.008,,,,,FLAT CHECK FAIL: insert
 tile-16,2026-12-22,951fe61,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SIGNOFF PASS 28 checks with --record; tree leaves of 30 flops within 60 um under a BUFx16f root; goals placed_cells 38169 (at most 39000) and power 51.69 mW (at most 51.7343)
 cluster-14,2026-12-22,0d1ff48,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; no column buffers; spaced trunk; halo launch registers on own clock buffers; goals placed_cells 28680 (at most 29000) and power 422.56 mW (at most 422.845); a run at e45e0bf failed electrical (5 pins over slew)
 flat-07,2026-12-22,0d1ff48,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: insertion without derates 581.4 ps (600); skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps; reset, scan, SLVT and drop sum pass
+release-02,2026-12-22,7351516,cgt_cluster,release,0.000,0.000,0.003,,0,28680,5047.8,release run of release 1.1 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 18 and 20 items); FLAT CHECK PASS; handoff built; figures and final DEF and netlist equal to tile-16 and cluster-14

@@ -29,8 +29,10 @@ cluster at commit 0d1ff48 (run cluster-14, 29 checks, the levels check and
 the nine goals included), and the own checks on those sign-off netlists
 and parasitics passed (run flat-07, FLAT CHECK PASS). Every target of the
 table below is met. The release notes ([doc/release.rst](doc/release.rst))
-say what changed from 1.0, what it recovered and what is open; the release
-run from a fresh clone of the release commit is recorded apart once run.
+say what changed from 1.0, what it recovered and what is open. The release
+run from a fresh clone of the release commit 7351516 (run release-02:
+`make signoff` under the release bars, then `make handoff`) passed on both
+levels and in every own check, and gave every figure of the table below.
 What changed in the layout flow and why, class by class of placed cell, is
 in runs/cells-04; the tile port losses measured on this layout are in run
 gap-02.
@@ -133,9 +135,10 @@ Closed:
 
 Open:
 
-- Release 1.1's release run from a fresh clone of its release commit, and
-  `signoff run --release` on both levels within it, are recorded apart
-  once run.
+- The hand-off folder of release 1.1 labels the midway clock arrival with
+  the insertion limit in clock/clock.txt; insertion is judged without
+  derates (581.4 ps), and the script gives that figure with the limit
+  since the release (run release-02, section 3).
 - Thinner margins than release 1.0: flat hold at FF is +2.8 ps on the east
   halo link's outputs and the least tile port margin 1.9 ps on input hold
   at FF (+7.8 and 7.3 ps at release 1.0). The eco stage reads the
@@ -212,9 +215,9 @@ and bench checks and the mutation check of the cluster, the clock gating
 check (the bench's eleven tests with the check bound into every tile, about
 15 seconds), the tile through global placement with its constraint,
 equivalence and floorplan checks, and the early constraint checks of both
-levels. It took 22 minutes from a fresh clone at commit d32dfc9, with an
-empty HOME, at the default of 4 cores on this machine, most of it the
-mutation check.
+levels. It took 23 minutes from a fresh clone at commit 7351516 (release
+1.1), with an empty HOME, at the default of 4 cores on this machine, beside
+the release run, most of it the mutation check.
 
 `make signoff` rebuilds both levels from the sources to GDS (about five
 minutes), runs the sign-off command on the tile and then on the cluster,
