@@ -112,8 +112,10 @@ Closed:
   holding the tile's; full scan at both levels (21 chains shifted in
   simulation); the clock entry buffer at the pin, the trunk and trees; the
   two fixed latencies.
-- Release 1.0 and its release run from a fresh clone (release-01), with
-  the hand-off folder built by `make handoff`.
+- Release 1.0 and its release run from a fresh clone (release-01), and
+  release 1.1 and its release run from a fresh clone of 7351516
+  (release-02, both levels under the release bars), each with the hand-off
+  folder built by `make handoff`.
 - Release 1.1, the area recovery: the cluster's outline, the top's and
   the tile's placed cells and both levels' power within the goals of each
   level's sign-off configuration, at SIGNOFF PASS on both levels (tile-16,
