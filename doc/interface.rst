@@ -298,3 +298,63 @@ START with a link down that is not a boundary   no sweep runs; DONE and LINK_LOS
 STATUS bit written 1 while it is being set      set wins
 register access in the first cycle after reset  served as usual
 =============================================== ==============================================
+
+8 Tile partition
+================
+
+The tile (cgt_tile) is delivered to chip integration as a hard macro. Its
+ports and protocols are given in the specification (section 4.5, Tile
+ports). Every cycle count of the tile's ports is given here.
+
+Edge n is the rising edge of clk that samples the input named in the first
+column. The output is captured by an outside flop at the edge given in the
+last column. The counts hold at FMA_PIPES = 3 with every halo point on time
+and every send credited. The cycle relations are shown in the following
+table.
+
+============================================= ============================ ===========
+Input at edge n                               Output or effect             Edge
+============================================= ============================ ===========
+plane read (plane_valid, plane_we low)        plane_rvalid, plane_rdata    n + 4
+plane write                                   a read sampled at this edge  n + 1
+                                              returns the word
+ctrl_start, taken                             ctrl_busy high,              n + 3
+                                              ctrl_drained low
+ctrl_start of HALO, taken                     ctrl_nonfinite low           n + 3
+ctrl_start, taken                             last plane access taken      n + 1
+ctrl_start of HALO                            ctrl_sweep_done, ctrl_busy   n + 1,828
+                                              low, ctrl_drained high
+ctrl_start of RESIDUAL                        as for HALO                  n + 1,844
+ctrl_start of INIT                            psum_valid                   n + 1,849
+ctrl_start of INIT                            as for HALO                  n + 1,851
+ctrl_start of ITERATE, scalars by n + 29      ctrl_sweep_cycles updated    n + 1,818
+ctrl_start of ITERATE, scalars by n + 29      psum_valid                   n + 1,849
+ctrl_start of ITERATE, scalars by n + 29      as for HALO                  n + 1,851
+scalar_valid after n + 29 of its ITERATE      ctrl_sweep_cycles updated    n + 1,789
+start
+scalar_valid after n + 29 of its ITERATE      psum_valid                   n + 1,820
+start
+scalar_valid after n + 29 of its ITERATE      as for HALO                  n + 1,822
+start
+ctrl_sweep_done first seen at edge n          first ctrl_start taken       n - 2
+ctrl_sweep_done first seen at edge n          first plane access taken     n - 1
+ctrl_stop                                     ctrl_busy high,              n + 3
+                                              ctrl_drained low
+ctrl_stop, no owed point still on its way     ctrl_busy low,               n + 35
+                                              ctrl_drained high
+rst_n low                                     handshake and status         n + 1
+                                              outputs low
+rst_n high, first such edge                   plane access, ctrl_start,    n
+                                              scalar_valid taken
+rst_n high, first such edge                   first halo point taken       n + 1
+rst_n high, first such edge                   ctrl_drained high            n + 2
+rst_n high, first such edge                   first and second rx_credit   n + 11,
+                                              of each side that is on      n + 12
+halo rx point, two credits held back          next rx_credit               n + 3
+halo tx_credit, a point waiting               tx_valid                     n + 2
+ctrl_start of HALO, sides credited            first tx_valid               n + 19
+============================================= ============================ ===========
+
+A ctrl_start sampled while the tile is busy is ignored, so the rows for a
+taken start count from the start that was taken. The drain time is the
+least one, and a drain waits for every owed point that is still on its way.

@@ -323,12 +323,12 @@ takes the points in the same order.
 Each link between two tile ports is credit based. A sender holds a credit
 counter that starts at zero, sends a point only with a credit, and takes one
 credit for each pulse of its tx_credit input. After reset each receiver
-grants its ring size in credits, one a cycle, starting 9 cycles after its
-reset is released, and then returns one credit for each point that the
+grants credits one a cycle up to its ring size, starting 9 cycles after
+its reset is released, and then returns one credit for each point that the
 stencil has taken from the ring or that a drain has discarded. The four
 rings share the SRAM's one write port, so a receiver holds back a grant
-while two points that it granted have not yet been written to its ring. A
-point can be read in the cycle after its write lands.
+while two points that it granted have not yet been written to its ring,
+and with no point arriving it grants only two. A point can be read in the cycle after its write lands.
 
 A port whose bit in ctrl_boundary is set is a boundary. It reads +0 for
 every point, drops what it would send, grants no credits and needs none. The
@@ -385,7 +385,7 @@ plane_we            in    1      1 write, 0 read
 plane_sel           in    3      plane 0 to 5 (x, r, p, w, s, z)
 plane_addr          in    8      word address
 plane_wdata         in    64     write data, two points
-plane_rvalid        out   1      read data valid, 4 cycles after plane_valid
+plane_rvalid        out   1      read data valid
 plane_rdata         out   64     read data
 ctrl_start          in    1      pulse: start a sweep of ctrl_kind
 ctrl_kind           in    2      0 HALO, 1 RESIDUAL, 2 INIT, 3 ITERATE
@@ -418,6 +418,292 @@ same cycle, and ctrl_stop likewise. Each tile output ends at the top on a
 flop before any logic: a status or read data stage in the column's part of
 the spine, a psum stage, another tile's port flop or an input flop of a
 cluster link. Only scan_out runs straight to the cluster's scan_out.
+
+Every port is sampled and driven at the rising edge of clk. Edge n is the
+edge that samples an input. An output given at edge n + k is captured by an
+outside flop at edge n + k, so it changed just after edge n + k - 1. The
+cycle counts of the tile's ports are given in the interface specification
+(Tile partition). The protocols are given below.
+
+4.5.1 Plane load and unload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A plane access is one cycle with plane_valid high. plane_we, plane_sel,
+plane_addr and plane_wdata are sampled in the same cycle. A write stores
+plane_wdata in word plane_addr of plane plane_sel, and a read sampled in the
+next cycle already returns it. A read returns the word on plane_rdata with a
+one-cycle pulse of plane_rvalid, at the fixed read latency. plane_rdata
+holds the word until the next read returns. Accesses can follow each other
+in every cycle, in any mix of reads and writes, and reads return in order.
+There is no back-pressure.
+
+The planes belong to the sweep engine from the cycle after a start is taken
+until the sweep or drain ends. An access sampled in that time is dropped.
+A dropped read gives no plane_rvalid, and a dropped write changes nothing.
+An access with plane_sel 6 or 7 is dropped in the same way at any time. The
+environment must keep plane_valid low while ctrl_busy is high. The exact
+edges at which accesses are taken around a start and the end of a sweep are
+given in the interface specification (Tile partition).
+
+4.5.2 Sweep start and status
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep is started by a one-cycle pulse of ctrl_start. ctrl_kind and
+ctrl_halo_plane are sampled with it and are ignored at other times. A start
+is taken when no sweep or drain is in progress, and a start sampled while
+one is in progress is ignored without any sign at the ports. ctrl_busy rises
+after a start that is taken and stays high until the sweep ends or, after a
+stop, until the drain ends.
+
+A sweep that ends normally gives a one-cycle pulse of ctrl_sweep_done. In the
+same cycle ctrl_busy falls and ctrl_drained rises. The sweep times from the
+start to ctrl_sweep_done hold when every halo point that the sweep reads has
+arrived in time and every send finds a credit. A late halo point or a
+missing credit stalls the sweep and adds to its time, and nothing is lost.
+
+The status outputs are listed in the following table.
+
+================== ==========================================================
+Output             Behaviour
+================== ==========================================================
+ctrl_busy          high from a taken start, or a stop, until the sweep or
+                   drain ends
+ctrl_sweep_done    one-cycle pulse at the end of a sweep that was not stopped
+ctrl_drained       high while ctrl_busy is low, no owed point is left in a
+                   ring and no point waits to be sent
+ctrl_nonfinite     set by an infinite or NaN result of any sweep kind, kept
+                   until a HALO start is taken or a reset
+ctrl_sweep_cycles  time of the last ITERATE sweep, kept until the next
+                   ITERATE sweep has moved its last word into the update
+================== ==========================================================
+
+ctrl_nonfinite is not cleared by a RESIDUAL, INIT or ITERATE start or by a
+drain, so it covers a whole solve. ctrl_sweep_cycles counts from the first
+word that enters the update to the last plus one word period (section 4.2).
+It saturates at 65,535. A HALO, RESIDUAL
+or INIT sweep, a stopped ITERATE sweep that never moved its last word and a
+drain leave it unchanged. It is 0 after reset.
+
+4.5.3 Stop and drain
+~~~~~~~~~~~~~~~~~~~~
+
+A one-cycle pulse of ctrl_stop ends the solve at any time, with or without a
+sweep in progress. ctrl_busy rises (or stays high) and ctrl_drained falls.
+A sweep whose front has not yet moved a word into the update is abandoned.
+It writes no plane, sends nothing and gives neither ctrl_sweep_done nor
+psum_valid. A sweep stopped after its first update lets the words already in
+the update finish, so those words are written to the planes and their
+boundary points are sent, and it also gives no ctrl_sweep_done and no
+psum_valid.
+
+The drain discards the owed points of each ring (section 4.4) and returns
+their credits. It ends when every owed point has arrived and been discarded,
+every word in the update is written, every point to be sent has left and a
+settling time has passed. ctrl_busy then falls and ctrl_drained rises. The
+least drain time, when no owed point is still on its way, is given in the
+interface specification (Tile partition). A drain waits without limit for
+an owed point that never arrives.
+
+4.5.4 Boundary and link down
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ctrl_boundary and ctrl_link_down are sampled in every cycle. A side is off
+while its ctrl_boundary bit is set, or for west and east while its
+ctrl_link_down bit is set. An off side empties its ring and its send queue,
+clears its send credits, drops points that arrive, grants no credits, reads
++0 for every point and drops what it would send.
+
+ctrl_boundary must be held constant from reset on. A side that is switched
+on again behaves as after reset. It grants its first credits after the same
+delay as after rst_n, and a side that was off at any time during a solve
+stays as described in section 4.4 until the solve is drained.
+
+ctrl_link_down is a soft reset of one side. It may rise and fall at any
+time. During a solve the side then reads +0 and drops its sends until the
+solve is drained, and it is owed nothing. Points that arrive on that side
+after it is on again are kept for the next solve.
+
+4.5.5 Scalar load
+~~~~~~~~~~~~~~~~~
+
+A one-cycle pulse of scalar_valid loads scalar_alpha and scalar_beta, which
+are sampled with it. An ITERATE sweep moves its first word into the update
+only when scalars have been loaded since the first update of the ITERATE
+sweep before it. The scalars of an ITERATE sweep can therefore be loaded at
+any time after the first update of the sweep before, and before, with or
+after its start. Scalars loaded late enough after the start delay the sweep
+by one cycle for each cycle of lateness, as the interface specification
+(Tile partition) gives. An ITERATE sweep without scalars waits until a stop.
+
+The scalar registers take scalar_alpha and scalar_beta at every pulse. A
+pulse during an ITERATE sweep after its first update changes a and b for the
+rest of that sweep, and also counts as the load of the next ITERATE sweep.
+A taken HALO start and the end of a drain discard a load that has not been
+used. A pulse during a HALO, RESIDUAL or INIT sweep is kept for the next
+ITERATE sweep.
+
+4.5.6 Partial sums
+~~~~~~~~~~~~~~~~~~
+
+An INIT or ITERATE sweep that ends normally gives one one-cycle pulse of
+psum_valid, with g_part on psum_g and d_part on psum_d (section 3.3). The
+pulse comes shortly before ctrl_sweep_done. psum_g and psum_d hold their
+values until the next pulse. HALO and RESIDUAL sweeps and stopped sweeps give
+no pulse.
+
+4.5.7 Halo ports
+~~~~~~~~~~~~~~~~
+
+Each of the four halo ports has a transmit half and a receive half. A point
+is one cycle of tx_valid with its value on tx_data, and a credit is one cycle
+of credit high. The sender holds a counter of credits, which gains one for
+each cycle of halo_P_tx_credit high and loses one for each point sent. The
+tile sends a point only when the counter is above zero or a credit is
+sampled in the same cycle, so a credit and a point in one cycle leave the
+counter unchanged.
+
+Every sweep kind sends the boundary of its plane (section 2.2) on each side
+that is on. The points and their order are given in the following table,
+with k the local row and j the local column.
+
+====== ============================ ========================= =====
+Port   Points                       Order                     Count
+====== ============================ ========================= =====
+west   column 0                     k = 0 to 31               32
+east   column 15                    k = 0 to 31               32
+spine  row 0                        j = 0 to 15               16
+far    row 31                       j = 0 to 15               16
+====== ============================ ========================= =====
+
+A HALO sweep sends the values of x (ctrl_halo_plane 0) or r (1) from before
+the sweep and reads no halo points. RESIDUAL, INIT and ITERATE send the new
+values of r, w and w, and read the same numbers of points from their rings
+(west and east as the points beyond columns 0 and 15, spine and far as the
+points beyond rows 0 and 31), in the same order. The points a sweep reads
+are those that the neighbours sent in the sweep before it. A point that has
+not arrived when the read front needs it stalls the sweep.
+
+A receiver grants credits for its ring. After reset it grants credits one a
+cycle, but it holds back a grant while two granted points have not yet been
+written to its ring. With no points arriving it therefore grants exactly two
+credits, and then one for each point that arrives, until its ring size
+(section 4.3) is granted. It returns one further
+credit for each point that the stencil takes from the ring or that a drain
+discards. A sender must therefore send against each credit without waiting
+for more. A sender never has more points outstanding (sent and not yet taken
+or discarded) than the ring size.
+
+The environment must send a point only against a credit. A receiver takes
+every point that arrives on a side that is on and writes it to its ring in
+arrival order. A point sent without a credit is written like any other, and
+may overwrite a point not yet written. It shifts every later point of that
+ring by one place, and the flow of credits is no longer correct.
+
+A boundary side (section 4.3) reads +0, drops what it would send, grants no
+credits and needs none. Its tx_valid and rx_credit stay low, and its rx and
+tx_credit inputs are ignored.
+
+4.5.8 Scan
+~~~~~~~~~~
+
+scan_en and scan_in are held low in the functional mode. The chains are
+stitched in the netlist, so the RTL drives scan_out low and the testbench
+must not check it.
+
+4.5.9 Resets
+~~~~~~~~~~~~
+
+rst_n comes from the top's synchroniser and is sampled at every edge. The
+port registers are reset by rst_n itself, and the core one edge later, so no
+transfer completes on the edge that resets the logic behind it. From the
+edge after the one that samples rst_n low, plane_rvalid, ctrl_busy,
+ctrl_sweep_done, ctrl_drained, ctrl_nonfinite, psum_valid, every tx_valid and
+every rx_credit are low and ctrl_sweep_cycles is 0, and they stay so while
+rst_n is low. plane_rdata, psum_g, psum_d and tx_data are not reset and keep
+their values. Inputs sampled while rst_n is low are ignored.
+
+A reset ends every sweep, drain and solve at once. Planes keep their words.
+Rings, send queues, credit counters, the scalar load and the status are
+cleared, and credits granted before the reset are lost, so both ends of
+every link must be reset together. The edge that first samples rst_n high
+already takes a plane access, a ctrl_start and a scalar_valid. A halo point
+is taken from the next edge, and each side that is on grants its first two
+credits after the delay in the interface specification (Tile partition).
+
+The two soft resets of the datapath have the outcomes at the ports that the
+following table gives.
+
+=================================== =========================================
+Event                               Outcome at the ports
+=================================== =========================================
+ctrl_stop while idle                drain of the owed points of the last
+                                    solve, ctrl_busy high until it ends, no
+                                    other output
+ctrl_stop while the front waits     sweep abandoned, nothing written or
+for scalars                         sent, drain
+ctrl_stop after the first update    words in the update finish, their planes
+                                    and sends complete, no ctrl_sweep_done or
+                                    psum_valid, drain; outside the specified
+                                    use (below)
+ctrl_link_down on a side            that side is off while the bit is high
+                                    (section 4.5.4), other sides unaffected,
+                                    the sweep runs on with +0 on that side
+=================================== =========================================
+
+A stop after the first update of a sweep is outside the tile's specified
+use. The points that the words in the update send on west and east then
+stay in the neighbours' rings beyond the owed count of section 4.4, where
+the next solve would read them as its own. The cluster's sequencer stops
+only while every tile is idle or waits for its scalars, and a top that
+uses the tile elsewhere must do the same (section 4.5.11).
+
+4.5.10 Requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcome where two requests meet is given in the following table.
+
+====================================== =======================================
+Case                                   Outcome
+====================================== =======================================
+points of several rings arrive         the write port takes one point a cycle,
+together                               round robin over west, east, spine and
+                                       far from the last one written; a point
+                                       waits at most three cycles, and one more
+                                       where its write meets a read of the same
+                                       SRAM word; no point is lost or reordered
+plane access while ctrl_busy is high   dropped (section 4.5.1)
+ctrl_start while busy                  ignored
+ctrl_start and ctrl_stop in one cycle  while idle, the start is taken and the
+                                       sweep abandoned at once, with a drain;
+                                       while busy, the start is ignored and the
+                                       stop drains
+scalar_valid with ctrl_start           loaded, and the ITERATE sweep runs
+                                       without waiting
+credit and point in one cycle          both take effect, the counter is
+                                       unchanged
+====================================== =======================================
+
+4.5.11 Limits of the environment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The environment must keep the limits in the following table. A bench that
+breaks one of them gets undefined results.
+
+======================================= ======================================
+Limit                                   Value
+======================================= ======================================
+points outstanding on a tile rx port    at most the credits granted
+credits outstanding on a tile tx port   at most the ring size (section 4.3)
+plane accesses                          only while ctrl_busy is low, plane_sel
+                                        0 to 5
+ctrl_start                              only while ctrl_busy is low
+ctrl_stop                               only while idle or while an ITERATE
+                                        front waits for its scalars
+scalar_valid for an ITERATE sweep       after the first update of the ITERATE
+                                        sweep before it
+ctrl_boundary                           constant from reset on
+scan_en, scan_in                        low
+======================================= ======================================
 
 4.6 Port budgets
 ----------------
