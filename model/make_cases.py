@@ -484,6 +484,74 @@ def pipe2_lane(positions):
     return [(start, fp32.POSITIVE_ZERO)] + points
 
 
+# An inner tile has no neighbour cluster beside it, so the point beside each
+# of its cancel points is a point of the edge tile next to it (the partner).
+# The partner's own product w' r enters a lane of the edge tile, and a later
+# point of that lane (the clearing point) cancels it to +0 exactly. The
+# clearing point takes its w' from a point on the cluster edge, whose w' the
+# neighbour's halo point makes +0, so that it adds nothing to its own lane.
+# The inner lanes use local rows 17 to 24, clear of the edge lanes' rows, and
+# end on a remainder of the same size, so that D shows every lane.
+INNER_LANES = {
+    1: ("west", [14, 3, 7]),
+    2: ("east", [10, 5, 0]),
+    5: ("west", [12, 8, 2]),
+    6: ("east", [9, 4, 11]),
+}
+INNER_FIRST_ROW = 17
+
+
+def clearing_points(lane):
+    """
+    (c, g, h) such that fma(4c - g, c, lane) is +0 exactly, while the edge
+    point g beside c, with the neighbour's point h, has w' = 4g - c - h = +0.
+    """
+    lane_value = exact_value(lane)
+    for power in range(-60, 61):
+        for sign in (1, -1):
+            c_value = sign * Fraction(2) ** power
+            q = exact_bits(-lane_value / c_value)
+            g = exact_bits(4 * c_value + lane_value / c_value)
+            if q is None or g is None:
+                continue
+            c = exact_bits(c_value)
+            h = exact_bits(4 * exact_value(g) - c_value)
+            if h is None or fp32.add(c, h) != tile.times_four(g):
+                continue
+            if fp32.add(tile.times_four(c), fp32.neg(g)) != q or fp32.fma(q, c, lane) != fp32.POSITIVE_ZERO:
+                continue
+            return c, g, h
+    raise ValueError(f"no clearing point for lane 0x{lane:08x}")
+
+
+def inner_lane_points(tile_index, side, positions):
+    """{(tile, n): r} of one inner lane with its partners, clearing and edge points, and {k: h}."""
+    inner_column = 0 if side == "west" else tile.COLUMNS - 1
+    edge_tile = tile_index - 1 if side == "west" else tile_index + 1
+    points = {}
+    halo = {}
+    for number, (r, partner) in enumerate(pipe2_lane(positions)):
+        k = INNER_FIRST_ROW + 2 * number
+        points[(tile_index, tile.COLUMNS * k + inner_column)] = r
+        if number == 0:
+            continue
+
+        # The partner's product w' r, with w' = 4 partner - r as the stencil forms it
+        partner_w = fp32.add(tile.times_four(partner), fp32.neg(r))
+        c, g, h = clearing_points(fp32.fma(partner_w, partner, fp32.POSITIVE_ZERO))
+        if side == "east":
+            points[(edge_tile, tile.COLUMNS * k)] = partner
+            points[(edge_tile, tile.COLUMNS * k + tile.COLUMNS - 2)] = c
+            points[(edge_tile, tile.COLUMNS * k + tile.COLUMNS - 1)] = g
+            halo[k] = h
+        else:
+            points[(edge_tile, tile.COLUMNS * k + tile.COLUMNS - 1)] = partner
+            points[(edge_tile, tile.COLUMNS * (k + 1) + 1)] = c
+            points[(edge_tile, tile.COLUMNS * (k + 1))] = g
+            halo[k + 1] = h
+    return points, halo
+
+
 def pipe2_cancel_loads():
     """r and the neighbour tables of the pipe 2 lanes."""
     r_values = constant_field(fp32.POSITIVE_ZERO)
@@ -495,11 +563,35 @@ def pipe2_cancel_loads():
             k = 2 * number + 1
             r_values[cluster.grid_position(tile_index, tile.COLUMNS * k + column)] = r
             tables[side][tile_index // cluster.TILE_COLUMNS][k] = h
+    for tile_index, (side, positions) in INNER_LANES.items():
+        points, halo = inner_lane_points(tile_index, side, positions)
+        for (point_tile, n), value in points.items():
+            position = cluster.grid_position(point_tile, n)
+            assert r_values[position] == fp32.POSITIVE_ZERO
+            r_values[position] = value
+        for k, h in halo.items():
+            row = tile_index // cluster.TILE_COLUMNS
+            assert tables[side][row][k] == fp32.POSITIVE_ZERO
+            tables[side][row][k] = h
     return {"r": r_values}, tables
 
 
 def check_pipe2(loads, tables):
-    """Every lane step of the model cancels as built, and each sum is its lane's last remainder."""
+    """
+    Every step of an edge or inner lane cancels as built, every partner's
+    product is cleared to +0 and every edge point adds +0, so that each sum
+    is the sum of the last remainders of the lanes.
+    """
+    lanes = dict(PIPE2_LANES)
+    lanes.update(INNER_LANES)
+    steps_of = {}
+    for tile_index, (side, positions) in lanes.items():
+        column = 0 if side == "west" else tile.COLUMNS - 1
+        first = 1 if tile_index in PIPE2_LANES else INNER_FIRST_ROW
+        for number in range(len(positions) + 1):
+            steps_of[(tile_index, tile.COLUMNS * (first + 2 * number) + column)] = \
+                positions[number - 1] if number else None
+
     model = cluster.Cluster(tables["west"], tables["east"])
     for plane, values in loads.items():
         load_field(model, plane, values)
@@ -511,14 +603,20 @@ def check_pipe2(loads, tables):
         for n in range(tile.POINTS):
             r = planes["r"][n]
             w = planes["w"][n]
-            if not fp32.is_zero(r):
-                steps = PIPE2_LANES[tile_index][1]
-                number = n // (2 * tile.COLUMNS)
-                assert number == 0 or leading_position(w, r, lane[n % 2]) == steps[number - 1]
-            lane[n % 2] = fp32.fma(w, r, lane[n % 2])
+            before = lane[n % 2]
+            lane[n % 2] = fp32.fma(w, r, before)
+            if fp32.is_zero(r):
+                continue
+            if (tile_index, n) in steps_of:
+                position = steps_of[(tile_index, n)]
+                assert position is None or leading_position(w, r, before) == position
+            elif fp32.is_zero(w):
+                assert lane[n % 2] == before
+            elif not fp32.is_zero(before):
+                assert lane[n % 2] == fp32.POSITIVE_ZERO
         d_parts.append(fp32.add(lane[0], lane[1]))
-        if tile_index in PIPE2_LANES:
-            assert not fp32.is_zero(lane[0]) or not fp32.is_zero(lane[1])
+        if tile_index in lanes:
+            assert fp32.is_zero(lane[0]) != fp32.is_zero(lane[1])
             assert abs(floor_log2(abs(exact_value(d_parts[-1]))) - PIPE2_FINAL_POWER) < 24
     assert record.sums[0][1] == scalar.collect(d_parts)
 

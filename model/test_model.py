@@ -373,6 +373,20 @@ def test_times_four():
     assert fp32.is_nan(tile.times_four(fp32.CANONICAL_NAN))
 
 
+def test_clearing_points():
+    import make_cases
+
+    generator = random.Random(11)
+    for _ in range(20):
+        lane = fp32.from_float(generator.choice((-1.0, 1.0)) * generator.uniform(1.0, 2.0)
+                               * 2.0 ** generator.randint(-60, 60))
+        c, g, h = make_cases.clearing_points(lane)
+        w_clearing = fp32.add(tile.times_four(c), fp32.neg(g))
+        w_edge = fp32.add(tile.times_four(g), fp32.neg(fp32.add(c, h)))
+        assert fp32.fma(w_clearing, c, lane) == fp32.POSITIVE_ZERO
+        assert w_edge == fp32.POSITIVE_ZERO
+
+
 # =============================================================================
 # Grid and planes
 # =============================================================================
