@@ -72,3 +72,12 @@ SIM_RUN = poppy sim
 # several cores whatever --threads says. The seed must reach every process,
 # because a testbench's $urandom(seed) seeds only the process that calls it.
 sim_options = --threads $(1) --build-threads $(1) --seed $(2)
+
+# =============================================================================
+# Mutant proofs
+# =============================================================================
+
+# One planted mutant proved against the original RTL, set up by the PROOF_*
+# variables of its environment. Prints "outcome equal", "outcome differ
+# CYCLES PORT", "outcome undecided" or "outcome error" last.
+MUTANT_PROOF_RUN = $(CURDIR)/tools/mutant_proof.sh
