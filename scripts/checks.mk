@@ -90,6 +90,22 @@ scan-sim:
 .PHONY: reset-sim gating-sim slvt-share ir-sum scan-sim
 
 # =============================================================================
+# Mutant proofs
+# =============================================================================
+
+# Survivors said to change nothing at the ports, each planted in a copy of the
+# RTL and proved against the original at the level that its list entry names.
+# MUTANTS picks entries by name.
+MUTANT_PROOFS ?= $(or $(BUILD),build)/mutants
+
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --list tests/mutants/proofs.txt --patches tests/mutants \
+	  --out $(MUTANT_PROOFS) --prover $(MUTANT_PROOF_RUN) --threads $(THREADS) \
+	  $(if $(MUTANTS),--only $(MUTANTS))
+
+.PHONY: mutant-proofs
+
+# =============================================================================
 # Failure demonstrations
 # =============================================================================
 
