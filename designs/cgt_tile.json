@@ -35,40 +35,33 @@
     "sync": true
   },
   "bench": {
-    "top": "cgt_tb",
+    "top": "cgt_tile_tb",
     "files": [
-      "rtl/cgt_cluster.sv",
-      "rtl/cgt_collector.sv",
-      "rtl/cgt_halo_link.sv",
-      "rtl/cgt_noc_lane.sv",
-      "rtl/cgt_noc_port.sv",
-      "rtl/cgt_recip_seed.sv",
-      "rtl/cgt_reg_port.sv",
-      "rtl/cgt_reset_sync.sv",
-      "rtl/cgt_scalar_unit.sv",
-      "rtl/cgt_sequencer.sv",
-      "rtl/cgt_spine_stage.sv",
-      "rtl/cgt_sync.sv",
-      "tb/cgt_tb_pkg.sv",
-      "tb/cgt_tb_monitor.sv",
-      "tb/cgt_tb_neighbour.sv",
-      "tb/cgt_tb_noc_sink.sv",
-      "tb/cgt_tb_noc_source.sv",
-      "tb/cgt_tb_reduction.sv",
-      "tb/cgt_tb_reg_host.sv",
-      "tb/cgt_tb.sv"
+      "tb/tile/cgt_tile_tb_pkg.sv",
+      "tb/tile/cgt_tile_tb_neighbour.sv",
+      "tb/tile/cgt_tile_tb_monitor.sv",
+      "tb/tile/cgt_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb/tile"
+    ],
     "data": [
-      "tests/cases"
+      "tests/tile"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_0",
     "plusargs": [
       "+test=workload",
-      "+test=special_values",
-      "+test=neighbours +seed=2"
+      "+test=neighbours",
+      "+test=random",
+      "+test=boundaries",
+      "+test=stalls",
+      "+test=saturation",
+      "+test=stop",
+      "+test=link_down",
+      "+test=resets",
+      "+test=planes",
+      "+test=special_values"
     ]
   },
   "spec": "doc/spec.rst",
