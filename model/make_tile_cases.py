@@ -432,6 +432,25 @@ def check_infinite(record):
     assert second.planes["s"][ZERO_TIMES_INF] == fp32.CANONICAL_NAN
 
 
+# r = +inf in the east half of row 31, so that INIT's last words leave a
+# non-finite stencil result in every queue slot for the next solve's HALO
+STALE_ROW = 31
+STALE_COLUMNS = range(6, 16)
+
+
+def stale_flag_loads():
+    r = random_planes(59)["r"]
+    for j in STALE_COLUMNS:
+        r[point_index(STALE_ROW, j)] = fp32.INFINITY
+    return {"r": r}
+
+
+def check_stale_flags(record):
+    result = record.results[-1]
+    for j in STALE_COLUMNS:
+        assert fp32.nonfinite(result.planes["w"][point_index(STALE_ROW, j)])
+
+
 # =============================================================================
 # Workload: tile 0 of the cluster's workload solve
 # =============================================================================
@@ -579,6 +598,7 @@ def build_cases():
     chains = [chain_loads(196 + number, CHAIN_POSITIONS[2 * number:2 * number + 2]) for number in range(3)]
     special = general_solve(191, live, 1, "x", loads=special_loads())
     product_nan = general_solve(192, boundaries & ~SIDE_BITS["far"], 0, "r", loads=product_nan_loads())
+    stale = general_solve(206, live, 0, "r", loads=stale_flag_loads())
     infinite = Solve(infinite_loads(), live, [
         Sweep(HALO, "r"),
         Sweep(ITERATE, "x", fp32.from_float(0.25), fp32.round_to_binary32(0, 1, -40)),
@@ -593,6 +613,7 @@ def build_cases():
         fixed_iterate(205, boundaries, chains[2][0], fp32.POSITIVE_ZERO, fp32.from_float(0.75)),
         special,
         product_nan,
+        stale,
         infinite,
     ], [
         lambda records: check_pipe(records[0], cancel_b_expected, fp32.POSITIVE_ZERO, BETA),
@@ -602,7 +623,8 @@ def build_cases():
         lambda records: check_chain(records[4], chains[2][1]),
         lambda records: check_specials(records[5]),
         lambda records: check_product_nan(records[6]),
-        lambda records: check_infinite(records[7]),
+        lambda records: check_stale_flags(records[7]),
+        lambda records: check_infinite(records[8]),
     ]))
     return cases
 

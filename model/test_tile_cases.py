@@ -32,3 +32,11 @@ def test_special_check_fails_on_a_moved_point(monkeypatch):
     record = make_tile_cases.run_solve({name: [0] * tile.POINTS for name in tile.PLANES}, solve)
     with pytest.raises(AssertionError):
         make_tile_cases.check_specials(record)
+
+
+def test_stale_flag_check_fails_without_the_infinite_row():
+    loads = {"r": make_tile_cases.random_planes(59)["r"]}
+    solve = make_tile_cases.general_solve(206, 0, 0, "r", loads=loads)
+    record = make_tile_cases.run_solve({name: [0] * tile.POINTS for name in tile.PLANES}, solve)
+    with pytest.raises(AssertionError):
+        make_tile_cases.check_stale_flags(record)
