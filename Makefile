@@ -580,10 +580,10 @@ CI_BENCH    ?= lock,design,bench,coverage,mutants
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-# RTL, testbench, coverage and mutants of the cluster; the tile is tested where it stands
+# RTL, testbench, coverage and mutants of each level, on its own bench
 ci-bench:
 	$(SIGNOFF) run -j $(THREADS) signoff/cgt_cluster.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/cgt_cluster.bench
-	$(SIGNOFF) run -j $(THREADS) signoff/cgt_tile.toml --only lock,design --out $(CI_SIGNOFF)/cgt_tile.design
+	$(SIGNOFF) run -j $(THREADS) signoff/cgt_tile.toml --only $(CI_BENCH) --out $(CI_SIGNOFF)/cgt_tile.bench
 
 # Constraints and taps of both levels before routing. The tile is judged on the
 # DEF that CI places, the cluster on its synthesised netlist, which reads the
