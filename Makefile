@@ -578,7 +578,7 @@ CI_BENCH    ?= lock,design,bench,coverage,mutants
 
 # Reference model
 ci-model:
-	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py model/test_tile_cases.py
 
 # RTL, testbench, coverage and mutants of each level, on its own bench
 ci-bench:
