@@ -67,3 +67,7 @@ tile-16,2026-12-22,951fe61,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SI
 cluster-14,2026-12-22,0d1ff48,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; no column buffers; spaced trunk; halo launch registers on own clock buffers; goals placed_cells 28680 (at most 29000) and power 422.56 mW (at most 422.845); a run at e45e0bf failed electrical (5 pins over slew)
 flat-07,2026-12-22,0d1ff48,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: insertion without derates 581.4 ps (600); skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps; reset, scan, SLVT and drop sum pass
 release-02,2026-12-22,7351516,cgt_cluster,release,0.000,0.000,0.003,,0,28680,5047.8,release run of release 1.1 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 18 and 20 items); FLAT CHECK PASS; handoff built; figures and final DEF and netlist equal to tile-16 and cluster-14
+bench-03,2026-12-23,7caba2f,cgt_tile,bench,,,,,,,,tile's own bench (11 runs) and cluster cases; draws tile 28/30 20/20 and 27/30 19/20; cluster 27/30 17/20 and 28/30 19/20; seed 3 tile 28/30 19/20 and cluster 24/30 15/20 (under its bar); mutant proofs: 1 equal and 2 reasons shown wrong
+tile-17,2026-12-23,84089ed,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SIGNOFF PASS 28 checks with --record on the tile's own bench; mutants 28/30 20/20; gatesim 22 of 22; power 51.694 mW (activity from the tile bench's workload); other figures as tile-16
+cluster-15,2026-12-23,7caba2f,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; mutants 27/30 17/20; power 422.58 mW; a first run at the same commit failed levels (tile GDS streamed again before tile-17)
+flat-08,2026-12-23,7caba2f,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: as flat-07 (insertion without derates 581.4 ps; skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps); reset, scan, SLVT and drop sum pass
