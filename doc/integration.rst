@@ -36,6 +36,12 @@ budget set     committed        the tile's port budgets, in its constraints
 pin table      handoff          the pins by edge with their budgets (section 3)
 ============== ================ ================================================
 
+The tile's protocols and cycle counts at its own ports are given in the
+specification (section 4.5) and the interface specification (section 8).
+Its own testbench checks it against them with a neighbour on each of its
+four halo ports (tile testbench description), and a top that uses the tile
+elsewhere must keep the limits of the specification's section 4.5.11.
+
 The LEF and Liberty of the cluster are written from the final database on
 extracted wires, with the tiles read as their own views as in the cluster's
 flow, one corner a session. They are written from the functional

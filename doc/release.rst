@@ -1,17 +1,144 @@
 ..
    ---------------------------------------------------------------------------
    release.rst
-   What releases 1.1 and 1.0 of the cluster hold, and the runs behind them
+   Contents and runs of each release
    ---------------------------------------------------------------------------
 
 ===========================
 jayapura-cgt: release notes
 ===========================
 
-Release 1.1
+Release 1.2
 ===========
 
 1.1 The release
+---------------
+
+Release 1.2 is the cluster of release 1.1, the same RTL, function and
+layout, with the hardened tile verified alone at its own ports. The release
+commit is the commit that adds these notes, and it carries the git tag
+release-1.2. Releases 1.1 and 1.0 stay buildable from their tags.
+
+rtl/, constraints/, flow/ and the layout of release 1.1 did not change, so
+every figure outside the benches equals release 1.1's, and the record
+check of the sign-off command holds them within 2%. The benches, the
+specification's section on the tile's ports, the mutant proofs and the
+documents changed.
+
+1.2 What changed from 1.1
+-------------------------
+
+- The specification's section 4.5 gives the tile's ports as a hardened
+  partition: each port group's protocol, the halo ports' credits and
+  boundary setting, what rst_n, ctrl_stop and ctrl_link_down do at the
+  ports, the outcome where requests meet, and the limits that the
+  environment must keep. The interface specification's section 8 gives
+  every cycle count at the tile's ports.
+- The tile has a self-checking testbench of its own (tb/tile), written from
+  that section and the reference model, with neighbour models on all four
+  halo ports. It is the tile configuration's sign-off bench, with eleven
+  runs. Its workload run keeps the times of tile 0's ports in the cluster's
+  workload run, so the tile's power is measured on the same activity.
+- The cluster's bench has new cases: a deep cancellation in FMA pipe 2 of
+  the inner tiles, tile 0's west and east points meeting at its ring's
+  write port, a tile ending two sweeps running last, a sweep held past
+  65,535 cycles, and both links starved of credits.
+- Survivors said to change nothing at the ports are planted as patches of
+  the RTL and proved against the original by the equivalence tool (``make
+  mutant-proofs``).
+- CI runs the tile's bench, coverage and mutation check beside the
+  cluster's, at eight threads.
+- The README is short; the run narrative stays in runs/ and these notes.
+
+1.3 What the new benches found
+------------------------------
+
+No new test failed on the RTL, so no ECO was needed. The tile's bench
+first failed on the final netlist in every run, from a race between its
+drives and the netlist's clock tree, and passes since the tile's clock lags
+the bench's by a quarter period. Two reasons given for survivors were found
+wrong by the proofs: the stencil's slot index and the ring compare of the
+write arbiter show at the tile's ports, and the tile's bench now catches
+both. Writing the tile's ports down showed one limit of the tile as a hard
+macro: a ctrl_stop after the first update of a sweep leaves that sweep's
+west and east points in the neighbours' rings beyond the owed count. The
+cluster's sequencer never stops there, and the specification now lists it
+among the limits of the environment (section 4.5.11).
+
+The draws before and after are shown in the following table (run
+bench-03). The figures of release 1.1 judged the tile on the cluster's
+bench.
+
+============================ ============ ============ =======
+Draw                         Release 1.1  Release 1.2  Bar
+============================ ============ ============ =======
+tile, seed 1                 27 of 30     28 of 30     26
+tile control, seed 1         17 of 20     20 of 20     14
+tile, seed 2                 23 of 30     27 of 30     26
+tile control, seed 2         18 of 20     19 of 20     14
+cluster, seed 1              26 of 30     27 of 30     26
+cluster control, seed 1      16 of 20     17 of 20     14
+cluster, seed 2              27 of 30     28 of 30     26
+cluster control, seed 2      18 of 20     19 of 20     14
+tile, seed 3                 ..           28 of 30     26
+tile control, seed 3         ..           19 of 20     14
+cluster, seed 3              ..           24 of 30     26
+cluster control, seed 3      ..           15 of 20     14
+============================ ============ ============ =======
+
+The draw of seed 3 was run once, on the final benches, and no test was
+changed for it. The cluster's misses its bar with 24 of 30; its six
+survivors are listed in run bench-03.
+
+The tile's power at the workload was 51.692 mW on the cluster's bench and
+is 51.694 mW on its own bench. A first version of the tile's workload run,
+with less idle time around its loads and unloads, gave 53.346 mW; the
+figure moved with the activity source alone.
+
+1.4 Runs behind the release
+---------------------------
+
+============ =================================================================
+Run          What it gave
+============ =================================================================
+bench-03     the tile's own bench, the cluster's new cases, the draws of
+             seeds 1, 2 and 3 at both levels, the mutant proofs
+tile-17      SIGNOFF PASS on the tile with its own bench, 28 checks
+cluster-15   SIGNOFF PASS on the cluster, 29 checks, the levels check
+             and the nine goals included
+flat-08      the own checks on the sign-off netlists and parasitics of both
+             levels, the same as flat-07
+============ =================================================================
+
+The release run, release-03, is recorded after the release commit.
+
+1.5 What is open
+----------------
+
+Nothing in signoff/pending is open. The following stay open or unchecked.
+
+- The cluster's draw of seed 3 catches 24 of 30, under its bar of 26.
+- Most mutant proofs end undecided within their budgets, so those
+  survivors' reasons rest on reading the RTL and on the benches passing.
+  Two survivors of the tile's draws (the plane input gate's enable and the
+  FMA clock enable) are seen only by the cluster's clock gating check.
+- A ctrl_stop after the first update of a sweep is outside the tile's
+  specified use (specification, section 4.5.11).
+- The open items of release 1.1 (section 2.5) stand, except its second
+  draw of the tile's mutants, which now passes.
+
+1.6 Rebuilding and signing off again
+------------------------------------
+
+As for release 1.0 (section 3.5), from a clean checkout of the tag::
+
+   make THREADS=14 SIGNOFF_FLAGS=--release signoff
+   make THREADS=14 handoff
+
+Release 1.1
+===========
+
+2.1 The release
 ---------------
 
 Release 1.1 is the cluster of release 1.0, the same RTL and function,
@@ -20,12 +147,12 @@ again at both levels and flat in ASAP7 at 850 MHz. The release commit is
 the commit that adds these notes; it carries the git tag release-1.1.
 Release 1.0 stays buildable from its tag, release-1.0.
 
-The design files are those of the sign-off runs of section 1.4: the tile
+The design files are those of the sign-off runs of section 2.4: the tile
 of commit 951fe61 and the top of commit 0d1ff48. Between 0d1ff48 and the
 release commit only records, documents and pictures changed. rtl/ and tb/
 are those of release 1.0.
 
-1.2 What changed from 1.0
+2.2 What changed from 1.0
 -------------------------
 
 - Cluster outline 648 x 295 um, from 648 x 308 um. The spine is 37.02 um
@@ -59,7 +186,7 @@ are those of release 1.0.
 - Both levels' placed cells are counted by class at every stage, with the
   cause of each class (runs/cells-04).
 
-1.3 What it recovered
+2.3 What it recovered
 ---------------------
 
 The following table shows the figures of release 1.1 against those of
@@ -86,7 +213,7 @@ drop sum, VDD                           0.954%        0.954%        3%
 
 The figures of release 1.1 come from tile-16, cluster-14 and flat-07.
 
-1.4 Runs behind the release
+2.4 Runs behind the release
 ---------------------------
 
 ============ =================================================================
@@ -115,7 +242,7 @@ limit in clock/clock.txt, where insertion is judged without derates
 (581.4 ps); the script was corrected after the release (release-02,
 section 3).
 
-1.5 What is open
+2.5 What is open
 ----------------
 
 Nothing in signoff/pending is open, and every target of the README's table
@@ -150,10 +277,10 @@ integration notes, section 10, list them with their reasons.
   a level are one extraction; no test patterns are handed over and no
   metal fill is inserted.
 
-1.6 Rebuilding and signing off again
+2.6 Rebuilding and signing off again
 ------------------------------------
 
-As for release 1.0 (section R1.5), from a clean checkout of the tag::
+As for release 1.0 (section 3.5), from a clean checkout of the tag::
 
    make THREADS=14 SIGNOFF_FLAGS=--release signoff
    make THREADS=14 handoff
@@ -161,20 +288,20 @@ As for release 1.0 (section R1.5), from a clean checkout of the tag::
 Release 1.0
 ===========
 
-R1.1 The release
-----------------
+3.1 The release
+---------------
 
 Release 1.0 is the eight-tile conjugate-gradient cluster at FMA_PIPES = 3,
 signed off at both levels and flat in ASAP7 at 850 MHz. The release commit
 is 334e69a, which added the notes of release 1.0; it carries the git tag release-1.0.
 The design files (rtl/, constraints/, flow/, tools/, macros/, signoff/ and
-the Makefile) are those of the sign-off runs of section R1.3: between commit
+the Makefile) are those of the sign-off runs of section 3.3: between commit
 67ab60b, where the top was last rebuilt, and the release commit, only
 records, documents, the own checks' scripts and the Makefile's order of the
 two sign-off runs changed.
 
-R1.2 What the release holds
----------------------------
+3.2 What the release holds
+--------------------------
 
 The repository holds the sources of every result, listed in the following
 table.
@@ -211,8 +338,8 @@ clock reports, both fixed latencies of every tile, the drop of both levels
 and their sum, and a manifest with the size, sha256, commit and origin of
 each file.
 
-R1.3 Runs behind the release
-----------------------------
+3.3 Runs behind the release
+---------------------------
 
 The release rests on the runs in the following table, each recorded in
 runs/ with excerpts of its reports.
@@ -244,8 +371,8 @@ The figures of the targets table in the README come from tile-14,
 cluster-12 and flat-05. The release run compares its figures with them,
 through the record check of the sign-off command and in its record.
 
-R1.4 What is open
------------------
+3.4 What is open
+----------------
 
 Nothing in signoff/pending is open, and every goal of the specification's
 limits is met. The following stay open or unchecked, and are listed with
@@ -271,8 +398,8 @@ notes, section 10.
 - Flat setup inside a tile reads about 36 ps below the tile's own run.
 - No test patterns are handed over, and no metal fill is inserted.
 
-R1.5 Rebuilding and signing off again
--------------------------------------
+3.5 Rebuilding and signing off again
+------------------------------------
 
 From a clean checkout, with the tools that the README names:
 
