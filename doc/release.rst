@@ -110,7 +110,12 @@ flat-08      the own checks on the sign-off netlists and parasitics of both
              levels, the same as flat-07
 ============ =================================================================
 
-The release run, release-03, is recorded after the release commit.
+The release run, release-03, is recorded after the release commit: from
+a fresh clone of it, ``make signoff`` under the release bars ended SIGNOFF
+PASS on both levels (28 and 29 checks, the record checks within 2% of
+runs/signoff.csv) with every own check passing, ``make handoff`` assembled
+the hand-off folder, and the final DEF and netlist of each level and every
+figure of the README's table came out the same.
 
 1.5 What is open
 ----------------

@@ -71,3 +71,4 @@ bench-03,2026-12-23,7caba2f,cgt_tile,bench,,,,,,,,tile's own bench (11 runs) and
 tile-17,2026-12-23,84089ed,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SIGNOFF PASS 28 checks with --record on the tile's own bench; mutants 28/30 20/20; gatesim 22 of 22; power 51.694 mW (activity from the tile bench's workload); other figures as tile-16
 cluster-15,2026-12-23,7caba2f,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; mutants 27/30 17/20; power 422.58 mW; a first run at the same commit failed levels (tile GDS streamed again before tile-17)
 flat-08,2026-12-23,7caba2f,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: as flat-07 (insertion without derates 581.4 ps; skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps); reset, scan, SLVT and drop sum pass
+release-03,2026-12-23,92597aa,cgt_cluster,release,0.000,0.000,0.003,,0,28680,5047.8,release run of release 1.2 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 16 and 20 items); FLAT CHECK PASS; handoff built; final DEF and netlists and figures equal to tile-17 and cluster-15; CI passed beside it in 1104 s

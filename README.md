@@ -63,9 +63,9 @@ Closed:
 - The tile verified alone at its own ports by a testbench of its own, with
   neighbours on all four halo ports ([tb/tile/README.rst](tb/tile/README.rst)),
   and the cluster by its testbench ([tb/README.rst](tb/README.rst)).
-- Releases 1.0 and 1.1, each with its release run from a fresh clone
-  (release-01, release-02), and release 1.2, whose release run is recorded
-  after its release commit. Each stays buildable from its tag.
+- Releases 1.0, 1.1 and 1.2, each with its release run from a fresh clone
+  of its release commit (release-01, release-02, release-03), and each
+  buildable from its tag.
 
 Open:
 
@@ -104,8 +104,8 @@ and can be removed at any time. The test command, which CI runs, is:
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutation checks, the clock gating check, the tile through
 global placement with its constraint, equivalence and floorplan checks,
-and the early checks of both levels. It took 15 minutes from a fresh clone of commit 7caba2f with an empty
-HOME, at eight threads.
+and the early checks of both levels. It took 18 minutes from a fresh clone of the release commit 92597aa, with
+an empty HOME at eight threads, beside the release run.
 
 To rebuild both levels from the sources, sign them off under the release
 bars with the own checks, and assemble the hand-off folder:
