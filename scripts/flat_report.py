@@ -19,6 +19,12 @@ from pathlib import Path
 INSERTION_LIMIT_PS = 600.0
 SKEW_LIMIT_PS = 100.0
 
+# Margins that flat timing must leave, in ps: hold on every path, and every
+# tile port's margin to its budget, at the judged corners in each mode
+# (release 1.3; run gap-03 measured why release 1.2 left less)
+HOLD_MARGIN_PS = 5.0
+PORT_MARGIN_PS = 5.0
+
 # Cycles of both fixed latencies, specification section 5.2 (Fixed latencies)
 FIXED_LATENCY = 3
 
@@ -288,7 +294,7 @@ def check_ports(records, timing, means, entries, mode, judged, problems, where):
             key = (tile, check)
             if key not in worst or margin < worst[key][0]:
                 worst[key] = (margin, port)
-            if judged and margin < 0:
+            if judged and margin < PORT_MARGIN_PS:
                 figure = row["outside_late"] if check.endswith("setup") else row["outside_early"]
                 limit = limits[1] if check.endswith("setup") else limits[0]
                 key = (tile, port.split("[")[0], check, limit)
@@ -301,8 +307,9 @@ def check_ports(records, timing, means, entries, mode, judged, problems, where):
     for (tile, bus, check, limit), found in sorted(misses.items()):
         margin, figure, port = min(found)
         count = f"{len(found)} ports" if len(found) > 1 else "1 port"
-        problems.append(f"{where}: {tile}/{bus} {check.replace('_', ' ')}: {count} over "
-                        f"the budget of {limit:.0f} ps, worst {port} at {figure:.1f}")
+        problems.append(f"{where}: {tile}/{bus} {check.replace('_', ' ')}: {count} within "
+                        f"{PORT_MARGIN_PS:.0f} ps of the budget of {limit:.0f} ps or over it, "
+                        f"worst {port} at {figure:.1f} (margin {margin:.1f})")
     return worst, untimed
 
 
@@ -490,8 +497,9 @@ def main():
             problems.append(f"{where}: the netlist holds the tiles {','.join(tiles) or 'none'}")
         if judged:
             for check, slack in timing["slack"]:
-                if float(slack) < 0:
-                    problems.append(f"{where}: flat {check} slack {slack} ps")
+                least = HOLD_MARGIN_PS if check == "hold" else 0.0
+                if float(slack) < least:
+                    problems.append(f"{where}: flat {check} slack {slack} ps, under {least:.0f} ps")
         clock = check_clock(reports["clock.rpt"], judged and mode == "func", problems, where)
         run_no_derate = None
         if (mode, corner) == INSERTION_RUN and not insertion_judged:
