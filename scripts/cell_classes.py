@@ -90,6 +90,7 @@ CLUSTER = Level(
         ("clock", "top tree, gated clocks"),
         ("clock", "top tree, reg_clk"),
         ("clock", "balance delays"),
+        ("clock", "launch buffers"),
     ],
     clock_names=[
         (re.compile(r"^clk_(entry|trunk_\d+|middle)_buffer$"), "trunk"),
@@ -98,6 +99,7 @@ CLUSTER = Level(
         (re.compile(r"^clk_top_buffer$|^clkbuf_.*_clk_top$"), "top tree, clk"),
         (re.compile(r"^clkbuf_.*_reg_clk$"), "top tree, reg_clk"),
         (re.compile(r"^clkbuf_"), "top tree, gated clocks"),
+        (re.compile(r"^launch_delay\d+$"), "launch buffers"),
     ],
     reset_ports={"rst_n", "reg_rst_n"},
     reset_sources=("u_reset_core.", "u_reset_reg.", "u_spine_reset_"),

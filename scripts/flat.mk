@@ -76,7 +76,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(@D) \
   $(LAYOUT_RUN) scripts/flat_timing.tcl > $(@D).log 2>&1 \
   || (tail -20 $(@D).log; echo "failed, see $(@D).log"; exit 1)
 
-$(FLAT)/%/latency.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/lib/design.tcl \
+$(FLAT)/%/latency.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl flow/lib/port_readings.tcl flow/lib/design.tcl \
     flow/lib/platform.tcl constraints/cgt_cluster.func.sdc constraints/cgt_cluster.shift.sdc
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
@@ -110,3 +110,69 @@ flat-check: flat-timing
 .NOTPARALLEL: flat-timing
 
 .PHONY: flat-timing flat-check
+
+# =============================================================================
+# Port readings against flat timing
+# =============================================================================
+
+# The eco stage's readings of tile ports and of the top's own ports beside
+# flat timing's, by class, in every mode and corner (run gap-03):
+#   a  the eco stage's own reports, or the top by its views on the eco
+#      stage's own extraction, for the corners that the stage does not report
+#   b  the top by its views on sign-off's extraction
+#   c  flat timing of both levels
+# The views' sessions count the tiles' flops as the eco stage does (with the
+# tile's tree moved to the slew at its pin unless GAP_TILE_SLEW=0).
+GAP           := $(or $(BUILD),build)/gap
+GAP_TILE_SLEW ?= 1
+GAP_RUNS      := func_FF func_SS func_TT shift_FF shift_SS
+GAP_ECO       := $(FLAT_LEVELS)/cgt_cluster/eco
+
+gap_views = THREADS=$(THREADS) BLOCK_VIEWS="cgt_tile $(FLAT_LEVELS)/cgt_tile/abstract" \
+  MARGIN_TILE_SLEW=$(GAP_TILE_SLEW) MARGIN_CORNER=$(3) MARGIN_SDC=constraints/cgt_cluster.$(2).sdc \
+  MARGIN_DIR=$(GAP)/$(1)_$(2) MARGIN_NETLIST=$(4) MARGIN_SPEF=$(5) \
+  $(LAYOUT_RUN) scripts/tile_port_margins.tcl > $(GAP)/$(1)_$(2)_$(3).log 2>&1 \
+  || (tail -20 $(GAP)/$(1)_$(2)_$(3).log; exit 1)
+
+gap_outside = THREADS=$(THREADS) FLAT_CORNER=$(2) FLAT_SDC=constraints/cgt_cluster.$(1).sdc \
+  FLAT_DIR=$(GAP)/outside_$(1) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+  FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) \
+  FLAT_TILE_SPEF=$(subst CORNER,$(2),$(FLAT_TILE_SPEF)) \
+  FLAT_CLUSTER_SPEF=$(subst CORNER,$(2),$(FLAT_CLUSTER_SPEF)) \
+  $(LAYOUT_RUN) scripts/flat_port_margins.tcl > $(GAP)/outside_$(1)_$(2).log 2>&1 \
+  || (tail -20 $(GAP)/outside_$(1)_$(2).log; exit 1)
+
+port-gap: flat-timing
+	@rm -rf $(GAP)
+	@mkdir -p $(GAP)
+	@echo "  eco stage's own parasitics"
+	@SPEF_TOP=cgt_cluster SPEF_DIR=$(GAP)/eco_spef SPEF_METHOD=extract \
+	  SPEF_DATABASE=$(GAP_ECO)/cgt_cluster.odb BLOCK_VIEWS="cgt_tile $(FLAT_LEVELS)/cgt_tile/abstract" \
+	  $(LAYOUT_RUN) scripts/flat_spef.tcl > $(GAP)/eco_spef.log 2>&1 || (tail -20 $(GAP)/eco_spef.log; exit 1)
+	@for run in $(GAP_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; echo "  port readings $$run"; \
+	  $(call gap_views,eco,$$mode,$$corner,$(GAP)/eco_spef/cgt_cluster.v,$(GAP)/eco_spef/cgt_cluster.spef); \
+	  $(call gap_views,signoff,$$mode,$$corner,$(FLAT_CLUSTER_NETLIST),$$(echo $(FLAT_CLUSTER_SPEF) | sed s/CORNER/$$corner/)); \
+	  $(call gap_outside,$$mode,$$corner); \
+	done
+	python3 scripts/port_gap.py --eco $(GAP_ECO) --views $(GAP)/signoff_func --flat $(FLAT) \
+	  --flat-outputs $(GAP)/outside_func --budgets $(FLAT_BUDGETS) --pins $(GAP)/pins_func.txt \
+	  --summary $(GAP)/gap_func.rpt > /dev/null
+	python3 scripts/port_gap.py --eco $(GAP)/eco_func --views $(GAP)/signoff_func --flat $(FLAT) \
+	  --flat-outputs $(GAP)/outside_func --budgets $(FLAT_BUDGETS) --corners TT,TT \
+	  --summary $(GAP)/gap_func_TT.rpt > /dev/null
+	python3 scripts/port_gap.py --eco $(GAP)/eco_shift --views $(GAP)/signoff_shift --flat $(FLAT) \
+	  --flat-outputs $(GAP)/outside_shift --budgets $(FLAT_BUDGETS) --mode shift \
+	  --summary $(GAP)/gap_shift.rpt > /dev/null
+	python3 scripts/top_port_gap.py --a-hold $(GAP)/eco_func/top_ports_eco_FF.rpt \
+	  --a-setup $(GAP)/eco_func/top_ports_eco_SS.rpt --c-hold $(FLAT)/func_FF/top_ports.rpt \
+	  --c-setup $(FLAT)/func_SS/top_ports.rpt --summary $(GAP)/top_ac.rpt > /dev/null
+	python3 scripts/top_port_gap.py --a-hold $(GAP)/eco_func/top_ports_eco_FF.rpt \
+	  --a-setup $(GAP)/eco_func/top_ports_eco_SS.rpt --c-hold $(GAP)/signoff_func/top_ports_eco_FF.rpt \
+	  --c-setup $(GAP)/signoff_func/top_ports_eco_SS.rpt --summary $(GAP)/top_ab.rpt > /dev/null
+	python3 scripts/top_port_gap.py --a-hold $(GAP)/signoff_func/top_ports_eco_FF.rpt \
+	  --a-setup $(GAP)/signoff_func/top_ports_eco_SS.rpt --c-hold $(FLAT)/func_FF/top_ports.rpt \
+	  --c-setup $(FLAT)/func_SS/top_ports.rpt --summary $(GAP)/top_bc.rpt > /dev/null
+	@echo "port-gap: summaries in $(GAP)"
+
+.PHONY: port-gap

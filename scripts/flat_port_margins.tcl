@@ -46,7 +46,8 @@ foreach tile $tiles {
 # =============================================================================
 
 set ::clock_tree_built 1
-read_sdc constraints/cgt_cluster.func.sdc
+set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/cgt_cluster.func.sdc"}]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # SRAMs inside the tiles have a typical view only
@@ -100,7 +101,8 @@ proc required_through {port driver side} {
 }
 
 set out [open $directory/outputs_$corner.rpt w]
-puts $out "mode func"
+regexp {\.([a-z]+)\.sdc$} $sdc -> sdc_mode
+puts $out "mode $sdc_mode"
 puts $out "corner $corner"
 foreach tile $tiles {
   foreach port [get_pins -of_objects [get_cells $tile] -filter "direction == output"] {

@@ -353,6 +353,16 @@ puts $out end
 close $out
 
 # =============================================================================
+# The top's own ports
+# =============================================================================
+
+# Hold and setup of each functional port of the top, with the clock paths of
+# its worst paths, in the form of the eco stage's readings (run gap-03).
+source flow/lib/port_readings.tcl
+write_top_ports $directory/top_ports.rpt [functional_top_ports] \
+  [list "mode $mode" "corner $corner" "constraints flat"]
+
+# =============================================================================
 # Fixed latencies
 # =============================================================================
 

@@ -64,11 +64,11 @@ def read_eco(folder):
     return margins
 
 
-def read_views(folder):
-    """Margins of a one-corner run of tile_port_margins.tcl, hold at FF and
-    setup at SS."""
+def read_views(folder, corners=("FF", "SS")):
+    """Margins of one-corner runs of tile_port_margins.tcl, hold at the first
+    corner and setup at the second."""
     margins = {}
-    for corner, check in (("FF", "hold"), ("SS", "setup")):
+    for corner, check in zip(corners, ("hold", "setup")):
         lines = (folder / f"tile_ports_{corner}.rpt").read_text().splitlines()
         if lines[-1] != "end":
             raise SystemExit(f"{folder}/tile_ports_{corner}.rpt: incomplete")
@@ -80,14 +80,14 @@ def read_views(folder):
     return margins
 
 
-def read_flat(folder, budgets):
+def read_flat(folder, budgets, mode="func", corners=("FF", "SS")):
     """Margins of flat timing, counted as flat_report.py counts them."""
     margins = {}
     entries = flat_report.load_budgets(budgets)
-    for corner, check in (("FF", "hold"), ("SS", "setup")):
-        run = folder / f"func_{corner}"
+    for corner, check in zip(corners, ("hold", "setup")):
+        run = folder / f"{mode}_{corner}"
         problems = []
-        reports = {name: flat_report.read_report(run / name, "func", corner, problems)
+        reports = {name: flat_report.read_report(run / name, mode, corner, problems)
                    for name in ("timing.rpt", "clock.rpt", "ports.rpt")}
         if problems:
             raise SystemExit("\n".join(problems))
@@ -98,7 +98,7 @@ def read_flat(folder, budgets):
         for tile, port, direction, late, early, reason in reports["ports.rpt"]["port"]:
             if reason != "timed":
                 continue
-            limits = flat_report.budget(entries, port, "func", direction)
+            limits = flat_report.budget(entries, port, mode, direction)
             mean = means[tile]
             if check == "setup":
                 late = float(late)
@@ -112,16 +112,16 @@ def read_flat(folder, budgets):
     return margins
 
 
-def read_flat_outputs(folder, flat, budgets):
+def read_flat_outputs(folder, flat, budgets, mode="func", corners=("FF", "SS")):
     """Output margins of flat timing over the paths through the tile pin
     alone, from flat_port_margins.tcl, counted from flat timing's means."""
     margins = {}
     entries = flat_report.load_budgets(budgets)
-    for corner, check in (("FF", "hold"), ("SS", "setup")):
+    for corner, check in zip(corners, ("hold", "setup")):
         problems = []
-        run = flat / f"func_{corner}"
-        timing = flat_report.read_report(run / "timing.rpt", "func", corner, problems)
-        clock = flat_report.read_report(run / "clock.rpt", "func", corner, problems)
+        run = flat / f"{mode}_{corner}"
+        timing = flat_report.read_report(run / "timing.rpt", mode, corner, problems)
+        clock = flat_report.read_report(run / "clock.rpt", mode, corner, problems)
         lines = (folder / f"outputs_{corner}.rpt").read_text().splitlines()
         if problems or lines[-1] != "end":
             raise SystemExit("\n".join(problems) or f"{folder}: outputs_{corner}.rpt incomplete")
@@ -133,7 +133,7 @@ def read_flat_outputs(folder, flat, budgets):
             if fields[0] != "output" or "-" in fields[3:]:
                 continue
             _, tile, port, late, early = fields
-            limits = flat_report.budget(entries, port, "func", "out")
+            limits = flat_report.budget(entries, port, mode, "out")
             if check == "setup":
                 margin = limits[1] - (period + means[tile] - setup_uncertainty - float(late))
             else:
@@ -176,16 +176,29 @@ def main():
     parser.add_argument("--budgets", required=True, help="the tile's sign-off configuration")
     parser.add_argument("--pins", type=Path, help="per-pin table to write")
     parser.add_argument("--summary", required=True, type=Path)
+    parser.add_argument("--mode", default="func", help="the mode of every level")
+    parser.add_argument("--corners", default="FF,SS",
+                        help="the corner of hold and that of setup, as FF,SS")
     args = parser.parse_args()
+    corners = tuple(args.corners.split(","))
 
     # Level c takes a tile output over the paths through the tile pin alone,
     # and flat timing's own figure, which may be set inside the tile, is kept
     # beside it.
-    judged = read_flat(args.flat, args.budgets)
-    outside = read_flat_outputs(args.flat_outputs, args.flat, args.budgets)
+    judged = read_flat(args.flat, args.budgets, args.mode, corners)
+    outside = read_flat_outputs(args.flat_outputs, args.flat, args.budgets, args.mode, corners)
+    # Level a is the eco stage's own report (func, hold at FF and setup at
+    # SS) or, for another mode or corner, a folder of tile_port_margins.tcl
+    # on the eco stage's own parasitics.
+    if (args.eco / "tile_inputs.rpt").exists():
+        if args.mode != "func" or corners != ("FF", "SS"):
+            raise SystemExit(f"{args.eco}: the eco stage reports func at FF and SS only")
+        eco = read_eco(args.eco)
+    else:
+        eco = read_views(args.eco, corners)
     levels = {
-        "a": read_eco(args.eco),
-        "b": read_views(args.views),
+        "a": eco,
+        "b": read_views(args.views, corners),
         "c": {key: outside.get(key, margin) if key[1] == "out" else margin
               for key, margin in judged.items()},
     }
