@@ -411,6 +411,7 @@ $(CLUSTER)/route/cgt_cluster.odb: $(CLUSTER)/route/inputs.md5
 # -----------------------------------------------------------------------------
 
 $(CLUSTER)/eco/inputs.md5: $(CLUSTER)/route/cgt_cluster.odb flow/cgt_cluster/eco.tcl \
+    flow/cgt_cluster/ports.tcl flow/lib/port_readings.tcl \
     flow/cgt_cluster/levels.tcl flow/lib/hold_cells.tcl $(CLUSTER_SETUP) $(CLUSTER_FUNC) $(TILE_VIEW_FILES) FORCE
 	$(write_stamp)
 

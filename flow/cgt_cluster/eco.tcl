@@ -20,8 +20,13 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 # Mean arrivals of both levels
 # =============================================================================
 
+# The tiles' flops count from each clock pin at the slew that it sees, and
+# the top's ports from a tile's flop, as flat timing counts them
+# (flow/cgt_cluster/ports.tcl, run gap-03).
 source flow/cgt_cluster/levels.tcl
-set tiles [both_level_means eco]
+source flow/cgt_cluster/ports.tcl
+set tiles [flat_level_means eco]
+set reference_tile [flat_reference_tile $tiles]
 
 # =============================================================================
 # Tile input budgets
@@ -112,13 +117,14 @@ proc tile_input_margins {} {
 # from the required times of the paths behind it.
 # Each class of tile pin keeps the hold margin that the specification
 # derives from the worst loss between this stage's margins and flat timing's
-# (section 4.6, margins kept at the top's repair). The first pattern that
-# matches the tile's port name gives it.
+# (section 4.6.1, margins kept at the top's repair), here from the losses
+# that run gap-03 measured on the layout with the flat references. The first
+# pattern that matches the tile's port name gives it.
 set hold_margins {
-  input  {halo_west_* 12.0 halo_east_* 7.0 halo_spine_* 9.0 plane_* 12.0
-          scalar_* 14.0 ctrl_* 12.0 rst_n 12.0 scan_* 5.0}
-  output {halo_west_* 5.0 halo_east_* 5.0 halo_spine_* 5.0 plane_* 5.0
-          psum_* 13.0 ctrl_* 5.0 scan_* 5.0}
+  input  {halo_west_* 9.0 halo_east_* 9.0 halo_spine_* 10.0 plane_* 10.0
+          scalar_* 11.0 ctrl_* 8.0 rst_n 8.0 scan_* 5.0}
+  output {halo_west_* 8.0 halo_east_* 8.0 halo_spine_* 9.0 plane_* 8.0
+          psum_* 8.0 ctrl_* 9.0 scan_* 34.0}
 }
 
 proc hold_margin {port direction} {
@@ -249,13 +255,29 @@ foreach buffer $padded {
 # in hand, where that is the tighter: input setup and output hold. Sign-off
 # reads the top with the tiles as views and counts from the mean at the
 # top's own registers, which rules input hold and output setup.
-set core_outside [at_mean_arrival clk]
-foreach {ports budget} $core_input_budgets {
-  set_input_delay {*}$core_outside -max [expr {$budget + $level_shift(SS)}] [get_ports $ports]
+# Flat timing counts the ports from a tile's flop at the mean, so each port
+# also gets that reference, at the tile's clock pin with the tile's part of
+# the path added (flow/cgt_cluster/ports.tcl), and the tighter one binds.
+set core_output_budgets {
+  {noc_in_ready noc_out_valid noc_out_data[*]}                                      530
+  {halo_*_tx_up halo_*_tx_valid halo_*_tx_row halo_*_tx_data[*] halo_*_rx_credit} 640
+  {red_tx_valid red_tx_data[*]}                                                    590
 }
-set core_outputs [get_ports {noc_in_ready noc_out_valid noc_out_data[*] halo_*_tx_up
-  halo_*_tx_valid halo_*_tx_row halo_*_tx_data[*] halo_*_rx_credit red_tx_valid red_tx_data[*]}]
-set_output_delay {*}$core_outside -min [expr {-$level_shift(FF)}] $core_outputs
+proc set_repair_port_constraints {} {
+  set core_outside [at_mean_arrival clk]
+  set inputs {}
+  foreach {ports budget} $::core_input_budgets {
+    set_input_delay {*}$core_outside -max [expr {$budget + $::level_shift(SS)}] [get_ports $ports]
+    lappend inputs [get_ports $ports] $budget
+  }
+  set outputs {}
+  foreach {ports budget} $::core_output_budgets {
+    set_output_delay {*}$core_outside -min [expr {-$::level_shift(FF)}] [get_ports $ports]
+    lappend outputs [get_ports $ports] $budget
+  }
+  set_flat_port_references $::reference_tile $outputs $inputs
+}
+set_repair_port_constraints
 
 # Output slew reads about 12% higher in sign-off's extraction than here
 # (noc_out_data[251] behind a hold buffer: 272 against 240 ps), so outputs
@@ -416,3 +438,10 @@ extract_parasitics -ext_model_file $extraction_rules -for_timing
 write_margins $stage_dir/tile_inputs.rpt [tile_input_margins]
 write_margins $stage_dir/tile_outputs.rpt [tile_output_margins]
 report_stage $stage_dir eco $flow_corners
+
+# The stage's own readings of the top's ports under its repair constraints,
+# for the comparison with flat timing (scripts/port_gap.py)
+source flow/lib/port_readings.tcl
+set_repair_port_constraints
+write_top_ports $stage_dir/top_ports.rpt [functional_top_ports] \
+  [list "stage eco" "constraints repair" "reference $reference_tile/clk"]
