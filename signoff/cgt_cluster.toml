@@ -121,7 +121,7 @@ names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "the register port decodes word addresses, so the byte bits are not read"
 
 # =============================================================================
-# Goals of release 1.1, and the cells of release 1.3
+# Goals of release 1.1
 # =============================================================================
 
 # Outline, placed cells and power at the workload against release 1.0
@@ -132,17 +132,9 @@ figure = "die_area_release_um2"
 value  = "die_area_um2"
 max    = 192000
 
-# The top's cells were held to 29,000 in releases 1.1 and 1.2 (28,680).
-# Release 1.3 pads tile inputs to the margins that flat timing's losses give
-# (specification, section 4.6.1), with the tiles' flops read where flat timing
-# reads them: run gap-03 counted 955 tile input pads against 758 and no tile
-# output pad against 56, 211 hold cells on the top's register paths against
-# 36, and 3,139 slew buffers against 3,012, for 29,116 cells. Three other
-# ways of giving the repair the same references took 29,206 to 29,460. The
-# goal moves to 29,200; the whole cluster stays under release 1.0's 358,955.
 [[goal]]
 figure = "placed_cells"
-max    = 29200
+max    = 29000
 
 [[goal]]
 figure = "power_mw"
