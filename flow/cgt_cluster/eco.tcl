@@ -263,7 +263,7 @@ set core_output_budgets {
   {halo_*_tx_up halo_*_tx_valid halo_*_tx_row halo_*_tx_data[*] halo_*_rx_credit} 640
   {red_tx_valid red_tx_data[*]}                                                    590
 }
-proc set_repair_port_constraints {} {
+proc set_repair_port_constraints {{outputs_by_flat 0}} {
   set core_outside [at_mean_arrival clk]
   set inputs {}
   foreach {ports budget} $::core_input_budgets {
@@ -274,6 +274,9 @@ proc set_repair_port_constraints {} {
   foreach {ports budget} $::core_output_budgets {
     set_output_delay {*}$core_outside -min [expr {-$::level_shift(FF)}] [get_ports $ports]
     lappend outputs [get_ports $ports] $budget
+  }
+  if {!$outputs_by_flat} {
+    set outputs {}
   }
   set_flat_port_references $::reference_tile $outputs $inputs
 }
@@ -349,6 +352,61 @@ proc hold_cell_margin {inst} {
 source flow/lib/hold_cells.tcl
 set removal_spare 0.0
 remove_spare_hold_cells $stage_dir
+
+# =============================================================================
+# The top's outputs against flat timing's reference
+# =============================================================================
+
+# The repair keeps the top's own reference on its outputs, and the stage pads
+# each output that misses its margin against a flop at the mean over both
+# levels (flow/cgt_cluster/ports.tcl), beside the port's pin. The margins
+# follow the rule of section 4.6.1 from the worst loss of run gap-03 on the
+# top's outputs (7.3, 6.9 and 6.4 ps) and the 5 ps allowance.
+set top_output_margins {noc_* 13.0 halo_* 12.0 red_* 12.0}
+proc top_output_margin {port} {
+  foreach {pattern margin} $::top_output_margins {
+    if {[string match $pattern $port]} {
+      return $margin
+    }
+  }
+  error "no hold margin for the top's output $port"
+}
+set core_outputs {}
+foreach {ports budget} $core_output_budgets {
+  lappend core_outputs {*}[get_ports $ports]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set margins [flat_output_margins $reference_tile $core_outputs]
+  write_margins $stage_dir/top_outputs_round_$round.rpt $margins
+  remove_fillers
+  global_route -start_incremental
+  set count 0
+  foreach row $margins {
+    lassign $row name hold setup
+    set needed [top_output_margin $name]
+    if {$hold >= $needed || $name in $refused} {
+      continue
+    }
+    set pad [choose_pad [expr {$needed - $hold}] $setup]
+    if {$pad eq ""} {
+      lappend refused $name
+      continue
+    }
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set buffer [insert_buffer -buffer_cell $pad -load_pins [get_ports $name] \
+      -location [list $x $y] -buffer_name budget_pad -net_name budget_pad]
+    set_dont_touch $buffer
+    incr count
+  }
+  puts "eco: round $round padded $count of the top's outputs, [llength $refused] refused for setup"
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $stage_dir/drc_output_pads_$round.rpt
+  extract_parasitics -ext_model_file $extraction_rules -for_timing
+}
 
 # A port input whose hold cells went drives its wire over the tile to the
 # spine with the chip's BUFx2 alone, and sign-off read noc_in_data[11] at
@@ -442,6 +500,6 @@ report_stage $stage_dir eco $flow_corners
 # The stage's own readings of the top's ports under its repair constraints,
 # for the comparison with flat timing (scripts/port_gap.py)
 source flow/lib/port_readings.tcl
-set_repair_port_constraints
+set_repair_port_constraints 1
 write_top_ports $stage_dir/top_ports.rpt [functional_top_ports] \
   [list "stage eco" "constraints repair" "reference $reference_tile/clk"]

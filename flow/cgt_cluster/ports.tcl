@@ -25,10 +25,17 @@
 # pin, with the tile's share of the path added, so that only the path that
 # flat timing shares earns pessimism removal.
 
-# The derates of the top's constraints, which flat timing applies to the
-# tile's tree as well (constraints/cgt_cluster.func.sdc)
-set flat_early_derate 0.95
-set flat_late_derate  1.05
+# A flop's late and early arrival part from its midway one by more than the
+# constraints' 5% derates, since early and late slews part along the tree:
+# flat timing's reference flop of release 1.3 lay 26.1 ps late of its
+# midway 366.2 ps at FF (7.1%), where 5% gives 18.3 (run gap-03). The
+# tile's part of the path is therefore spread as the top's own path to the
+# tile's clock pin is spread, late and early against midway, at each corner.
+proc clock_spread {pin scene} {
+  lassign [scene_arrivals $pin $scene] early late
+  set middle [expr {($early + $late) / 2.0}]
+  list [expr {$early / $middle}] [expr {$late / $middle}]
+}
 
 # =============================================================================
 # The tile's tree arcs
@@ -171,8 +178,8 @@ proc flat_reference_tile {tiles} {
 
 # Adds to the ports' own constraints a reference at the chosen tile's clock
 # pin. The tile's part of the path, from its pin to a flop at the mean over
-# both levels, is added with the derate of each side: late for an output's
-# hold and an input's launch, early for an output's setup. Pessimism
+# both levels, is added with the spread of each side (clock_spread): late
+# for an output's hold and an input's launch, early for an output's setup. Pessimism
 # removal then gives back the path that the tile's pin shares with the
 # launching or capturing register, as in flat timing. Hold is taken from
 # FF and setup from SS, as the stage judges them. $outputs and $inputs are
@@ -181,14 +188,99 @@ proc set_flat_port_references {tile outputs inputs} {
   set pin [get_pins $tile/clk]
   set inside_ff [expr {$::both_mean(FF) - $::tile_clock_mid($tile,FF)}]
   set inside_ss [expr {$::both_mean(SS) - $::tile_clock_mid($tile,SS)}]
+  lassign [clock_spread $pin ff] early_ff late_ff
+  lassign [clock_spread $pin ss] early_ss late_ss
   set reference [list -clock clk -reference_pin $pin -add_delay]
   foreach {ports budget} $outputs {
-    set_output_delay {*}$reference -min [expr {-$::flat_late_derate * $inside_ff}] $ports
-    set_output_delay {*}$reference -max [expr {$budget - $::flat_early_derate * $inside_ss}] $ports
+    set_output_delay {*}$reference -min [expr {-$late_ff * $inside_ff}] $ports
+    set_output_delay {*}$reference -max [expr {$budget - $early_ss * $inside_ss}] $ports
   }
   foreach {ports budget} $inputs {
-    set_input_delay {*}$reference -max [expr {$budget + $::flat_late_derate * $inside_ss}] $ports
+    set_input_delay {*}$reference -max [expr {$budget + $late_ss * $inside_ss}] $ports
   }
   puts [format "port references at %s/clk: %.1f ps to a flop at the mean at FF, %.1f at SS" \
     $tile $inside_ff $inside_ss]
+}
+
+# =============================================================================
+# The top's outputs by flat timing's reference, as numbers
+# =============================================================================
+
+# The repair over-padded the top's outputs under the reference at a tile's
+# clock pin: they ended 16 to 20 ps past the 5 ps asked in flat timing, with
+# 172 hold cells more on the top's register paths than under the top's own
+# reference (run gap-03). The outputs are therefore padded by the stage
+# itself, from a reading of each output against a flop at the mean over
+# both levels that counts as the reference above does, and the repair keeps
+# the top's own constraints on them.
+
+# The clock drivers of a pin, from the pin back to the clock port
+proc clock_drivers {pin} {
+  set drivers {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    lappend drivers [get_full_name $driver]
+    set pin [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] 0]
+  }
+  return $drivers
+}
+
+# Early and late arrival of a rising clock at a pin, or the earliest and
+# latest of either edge of data, at one scene
+proc scene_arrivals {pin scene {edges clock}} {
+  # A session of one corner has no scene of that name, and its one corner
+  # stands for the scene.
+  if {[catch {with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }}]} {
+    with_output_to_variable text {
+      report_arrival -digits 6 $pin
+    }
+  }
+  set early {}
+  set late {}
+  set pattern [expr {$edges eq "clock" ? {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} \
+    : {\(clk [\^v]\) [rf] ([-0-9.]+):([-0-9.]+)}}]
+  foreach {all low high} [regexp -all -inline $pattern $text] {
+    lappend early $low
+    lappend late $high
+  }
+  if {![llength $early]} {
+    error "no arrival of clk at [get_full_name $pin] at $scene"
+  }
+  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+# {port hold setup}: each output's hold at FF against a flop at the mean
+# over both levels reached through the tile's clock pin, with pessimism
+# removal on the path that the pin shares with the top's registers, and its
+# setup slack under the stage's constraints.
+proc flat_output_margins {tile ports} {
+  set pin [get_pins $tile/clk]
+  set top_path [clock_drivers [lindex [at_mean_arrival clk] 3]]
+  set common ""
+  foreach driver [clock_drivers $pin] {
+    if {$driver in $top_path} {
+      set common $driver
+      break
+    }
+  }
+  if {$common eq ""} {
+    error "$tile/clk shares no clock driver with the top's registers"
+  }
+  lassign [scene_arrivals $pin ff] early late
+  lassign [scene_arrivals [get_pins $common] ff] common_early common_late
+  set inside [expr {$::both_mean(FF) - $::tile_clock_mid($tile,FF)}]
+  set spread [expr {$late / (($early + $late) / 2.0)}]
+  set required [expr {$late + $spread * $inside - ($common_late - $common_early) \
+    + $::hold_uncertainty}]
+  set margins {}
+  foreach port $ports {
+    lassign [scene_arrivals $port ff data] arrival
+    set setup [get_property $port slack_max]
+    lappend margins [list [get_full_name $port] [expr {$arrival - $required}] \
+      [expr {[string is double -strict $setup] && abs($setup) < 1e6 ? $setup : 1e6}]]
+  }
+  return $margins
 }
