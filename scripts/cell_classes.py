@@ -84,6 +84,7 @@ CLUSTER = Level(
     rows=[
         ("eco", "eco pads, tile inputs"),
         ("eco", "eco pads, tile outputs"),
+        ("eco", "eco pads, top outputs"),
         ("clock", "trunk"),
         ("clock", "tile tree"),
         ("clock", "top tree, clk"),
@@ -349,7 +350,12 @@ def classify(short, name, master, first, netlist, synth_names):
     if name.startswith("budget_pad"):
         pins = netlist.cells[name][1]
         ends = sinks(netlist, pins["Y"])
-        return "eco pads, tile inputs" if any(k == "block" for k, _ in ends) else "eco pads, tile outputs"
+        if any(k == "block" for k, _ in ends):
+            return "eco pads, tile inputs"
+        port = re.sub(r"\[.*$", "", pins["Y"].lstrip("\\").strip())
+        if (ends and all(k == "port" for k, _ in ends)) or netlist.ports.get(port) == "output":
+            return "eco pads, top outputs"
+        return "eco pads, tile outputs"
     if name.startswith("port_buffer"):
         return "port buffers"
     if name.startswith("scan_out_"):
