@@ -752,36 +752,48 @@ tiles, plus an allowance for a rebuilt layout, the larger of 5 ps and one
 standard deviation of the class's loss, rounded up to a whole ps. A class
 whose margin grows in flat timing keeps the allowance alone.
 
-The margins now kept were set from the losses of release 1.0 at three
-pipes plus 2 ps, and at least 5 ps. On the release 1.1 layout the losses
-were measured again (run gap-02). The input classes lost 7 to 9 ps, so the
-margins kept lie 1 ps under the rule on NoC and control inputs, and more on
-the halo and scan classes, whose pins need no pad. Flat timing left every
-pin of every class a positive margin, the least 5.8 ps on a control input.
-On the layout of release 1.1 as signed off (tile-16 and cluster-14), flat
-timing left every tile pin positive, the least 1.9 ps on input hold at FF
-(run flat-07); the losses were not measured again by class on it.
+The repair counts from the clock arrivals that flat timing sees. A tile's
+flops lie at its clock pin plus the tile's own mean arrival, moved by the
+tile's clock tree arcs from the ideal edge that the mean was taken with to
+the slew that the pin sees (8 to 9 ps at FF). The top's own ports are also
+read against a flop at the mean over both levels, reached through a tile's
+clock pin with the tile's part of the path spread late and early as the
+top's path to that pin is, so that pessimism removal gives back only the
+trunk that flat timing shares with them. Inputs take that reference in the
+repair beside the top's own, which sign-off judges; the top's outputs are
+padded by the repair's own pads against it, to 13 ps on NoC outputs and
+12 ps on halo and reduction outputs, the worst loss of gap-03 on them plus
+5 ps.
 
-A class is known by the tile pin's name. The losses of gap-02 and the
-margins kept are given in the following table, with hold at FF and setup at
-SS. A negative loss is a gain.
+Until release 1.2 the repair took the tile's mean at the ideal edge and the
+top's outputs against a register of the top, and the losses were 7 to
+14 ps on the input classes. Run gap-03 measured them on the layout of
+release 1.2 and on those of release 1.3. The margins below follow the rule
+from the losses on the first layout of release 1.3; on the final one the
+rule gives the same but for NoC outputs (7 ps) and scan outputs (36 ps,
+where the repair reads every scan output at 58 ps or more). With them, flat
+timing leaves every tile pin at least 7.8 ps of margin on hold at FF and
+every path at least +6.5 ps of hold.
+
+A class is known by the tile pin's name. The losses of gap-03 on the final
+layout of release 1.3 and the margins kept are given in the following
+table, with hold at FF and setup at SS. A negative loss is a gain.
 
 ==================================================== === ========= ========= ==========
 Class (tile pin names)                               Dir Hold loss Hold kept Setup loss
 ==================================================== === ========= ========= ==========
-NoC lanes (plane\_\*)                                in  7.0 ps    12 ps     4.2 ps
-halo to the next tile (halo_west\_\*)                in  8.2 ps    12 ps     5.7 ps
-halo to the next tile (halo_east\_\*)                in  8.2 ps    7 ps      5.7 ps
-halo across the spine (halo_spine\_\*)               in  7.6 ps    9 ps      -1.9 ps
-scalar broadcast (scalar\_\*)                        in  8.6 ps    14 ps     -2.4 ps
-control (ctrl\_\*, rst_n)                            in  7.1 ps    12 ps     -3.4 ps
-scan (scan_in, func)                                 in  -14.5 ps  5 ps      20.2 ps
-NoC lanes (plane\_\*)                                out -3.0 ps   5 ps      21.6 ps
-halo to the next tile (halo_west\_\*, halo_east\_\*) out 0.2 ps    5 ps      27.5 ps
-halo across the spine (halo_spine\_\*)               out -0.4 ps   5 ps      6.0 ps
-partial sums (psum\_\*)                              out -0.4 ps   13 ps     13.3 ps
-control (ctrl\_\*)                                   out 0.6 ps    5 ps      9.9 ps
-scan (scan_out, func)                                out 14.9 ps   5 ps      -9.2 ps
+NoC lanes (plane\_\*)                                in  4.3 ps    10 ps     6.8 ps
+halo to the next tile (halo_west\_\*, halo_east\_\*) in  3.5 ps    9 ps      7.3 ps
+halo across the spine (halo_spine\_\*)               in  4.3 ps    10 ps     2.1 ps
+scalar broadcast (scalar\_\*)                        in  5.4 ps    11 ps     1.8 ps
+control (ctrl\_\*, rst_n)                            in  2.9 ps    8 ps      3.5 ps
+scan (scan_in, func)                                 in  -19.3 ps  5 ps      36.8 ps
+NoC lanes (plane\_\*)                                out 2.0 ps    8 ps      17.3 ps
+halo to the next tile (halo_west\_\*, halo_east\_\*) out 1.6 ps    8 ps      22.1 ps
+halo across the spine (halo_spine\_\*)               out 3.1 ps    9 ps      1.1 ps
+partial sums (psum\_\*)                              out 2.9 ps    8 ps      8.7 ps
+control (ctrl\_\*)                                   out 3.2 ps    9 ps      2.6 ps
+scan (scan_out, func)                                out 25.8 ps   34 ps     -20.4 ps
 ==================================================== === ========= ========= ==========
 
 A pad is sized to the pin's shortfall: a BUFx2, an HB2xp67 or an HB3xp67,
@@ -792,11 +804,14 @@ does. The setup losses are covered by the budgets' own room, which flat
 timing judges on every port path. The far halo port (halo_far\_\*) is a
 boundary in this cluster and is never timed.
 
-Flat timing judges a tile output by every path from its driver. For 227
-partial-sum outputs in gap-02 the worst of these is the hold path back into the tile's
-own psum register, which holds its value, and not the path through the pin.
-The table counts the path through the pin alone, since the top's repair
-cannot change the other.
+Flat timing judges a tile output by every path from its driver. For 183
+partial-sum outputs in gap-03 the worst of these is the hold path back into
+the tile's own psum register, which holds its value, and not the path
+through the pin. The table counts the path through the pin alone, since the
+top's repair cannot change the other. Flat timing also counts a port at the
+first cells on its net inside the tile; the scan ports' nets run some 24 ps
+inside the tile at FF, which the views do not see, so the scan classes part
+by about that much, and take no pad.
 
 5 Cluster top
 =============

@@ -72,3 +72,12 @@ tile-17,2026-12-23,84089ed,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SI
 cluster-15,2026-12-23,7caba2f,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; mutants 27/30 17/20; power 422.58 mW; a first run at the same commit failed levels (tile GDS streamed again before tile-17)
 flat-08,2026-12-23,7caba2f,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: as flat-07 (insertion without derates 581.4 ps; skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps); reset, scan, SLVT and drop sum pass
 release-03,2026-12-23,92597aa,cgt_cluster,release,0.000,0.000,0.003,,0,28680,5047.8,release run of release 1.2 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 16 and 20 items); FLAT CHECK PASS; handoff built; final DEF and netlists and figures equal to tile-17 and cluster-15; CI passed beside it in 1104 s
+gap-03,2026-12-23,7caba2f,cgt_cluster,margins,,,,,,,,release 1.2 layout: eco stage against flat timing; tile inputs lose 7.6 to 11.0 ps of hold on the mean (tile mean at an ideal clock edge: 8.5 ps at FF); halo outputs read +16.0 at the stage and +2.8 flat (pessimism removal 39.0 against 20.7 ps)
+gap-03,2026-12-23,7d5479b,cgt_cluster,eco,0.000,0.000,0.008,,,29116,5085.9,flat references in the eco stage: FLAT CHECK PASS on sign-off's extraction (hold +6.5 ps; least tile port 7.8 ps); tile input losses -0.9 to 2.5 ps on the mean; the repair over-padded the top's outputs (16 to 20 ps flat) with 172 hold cells more
+gap-03,2026-12-23,7d5479b,cgt_cluster,eco,,,,,,29163,,trial: the top's outputs by a number on the ideal clock in the repair; not judged further
+gap-03,2026-12-23,7d5479b,cgt_cluster,eco,,,,,,29117,,trial: the tile pin reference without -add_delay; not judged further
+gap-03,2026-12-23,7d5479b,cgt_cluster,eco,,,,,,28837,,trial: the top's own reference alone on outputs; flat hold +3.9 ps at halo_e_tx_data[10] on the flow's extraction: fails
+gap-03,2026-12-23,7d5479b,cgt_cluster,eco,,,,,,28841,,trial: the top's own reference in the repair and the stage's own pads on outputs by the flat reference (4 pads): FLAT CHECK PASS on sign-off's extraction (hold +6.5 ps; least tile port 7.8 ps); the halo outputs part 5.2 ps from flat timing
+gap-03,2026-12-23,56ecb47,cgt_cluster,eco,0.000,0.000,0.008,,,28856,5066.6,the stage pads the top's outputs itself (19 pads) against the flat reference with the tile's path spread: FLAT CHECK PASS (hold +6.5 ps; least tile port 7.8 ps; flat setup +34.5 ps); 422.58 mW; kept
+cluster-16,2026-12-23,5a6b92b,cgt_cluster,signoff,0.000,0.000,0.007,,0,28856,5066.6,SIGNOFF PASS 29 checks with --record; the eco stage against flat timing (gap-03); power 422.58 mW; a whole run on the 29116-cell layout of 7d5479b was stopped in its DRC
+flat-09,2026-12-23,5a6b92b,cgt_cluster,flat,,,0.007,,,,,FLAT CHECK PASS with the +5 ps hold and 5 ps port margins: flat hold +6.5 ps; least tile port margin 7.8 ps; flat setup +34.5 ps; insertion 581.4 ps; skew 72.0 ps; the same check fails on flat-08's reports
