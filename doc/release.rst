@@ -8,16 +8,151 @@
 jayapura-cgt: release notes
 ===========================
 
-Release 1.2
+Release 1.3
 ===========
 
 1.1 The release
 ---------------
 
+Release 1.3 is the cluster of release 1.2, the same RTL, function, benches
+and tile, with the top's repair judging what flat timing judges. The
+release commit is the commit that adds these notes; it carries the git tag
+release-1.3. Tags do not reach the published repository, so each release is
+named by its commit too: release 1.2 is commit 92597aa (tag release-1.2),
+release 1.1 commit 7351516 (release-1.1) and release 1.0 commit 334e69a
+(release-1.0). Each stays buildable from its commit.
+
+rtl/, tb/, constraints/ and the tile's layout did not change: the tile's
+final DEF and GDS are those of tile-17. The top changed from its eco stage
+on; its floorplan, placement, clock tree and routing before that stage are
+those of release 1.2.
+
+1.2 What changed from 1.2
+-------------------------
+
+- The top's eco stage counts each tile's flops at the tile's clock pin
+  plus the tile's mean arrival moved by the tile's clock tree arcs to the
+  slew that the pin sees, where it took the mean at an ideal edge
+  (flow/cgt_cluster/ports.tcl).
+- The top's own ports are read against a flop at the mean over both
+  levels, reached through a tile's clock pin, so that pessimism removal
+  gives back only the trunk that flat timing shares with them. Inputs take
+  that reference in the repair beside the top's own; the outputs are padded
+  by the stage itself against it.
+- The class margins of tile ports follow the specification's rule from the
+  losses measured on release 1.3's layout (section 4.6.1 of the
+  specification), 8 to 11 ps on the classes that take pads.
+- The flat check holds +5 ps of hold on every path and 5 ps of margin on
+  every tile port, in func and shift at the judged corners, and fails on
+  the release 1.2 layout (hold +2.8 ps, 44 port buses short).
+- ``make port-gap`` reads the eco stage, the top by its views on sign-off's
+  extraction and flat timing side by side, by class, in every mode and
+  corner.
+
+1.3 The cause, and the correlation before and after
+----------------------------------------------------
+
+Run gap-03 found three causes on the release 1.2 layout. The tile's mean
+arrival in its views folder is taken with an ideal edge at its clock pin,
+which the top drives with 52 to 64 ps of slew, so the stage put the tiles'
+flops 8.5 ps early at FF, and read every tile input's hold that much too
+good. The top's outputs were repaired against a register of the top that
+shares most of the east halo link's clock path, so pessimism removal gave
+back 39.0 ps against 20.7 ps in flat timing. The third, extraction, stays
+at 0.5 to 2.2 ps mean on the tile pins' classes, since launch and capture
+share the trunk. Where the stage now parts from flat timing on the least
+margin of a class is listed in run gap-03: the scan classes (the scan
+ports' wires inside the tile, 24 ps at FF, which flat timing counts and the
+views do not) and three setup classes with 175 ps and more in hand.
+
+======================================= =============== ===============
+The stage's least margin, against flat  Release 1.2     Release 1.3
+======================================= =============== ===============
+NoC tile inputs, hold at FF             12.1 / 1.9 ps   10.2 / 8.8 ps
+scalar tile inputs, hold at FF          14.1 / 2.2 ps   11.1 / 7.8 ps
+control tile inputs, hold at FF         12.2 / 2.2 ps   9.7 / 9.3 ps
+halo tile inputs, hold at FF            18.2 / 10.1 ps  9.8 / 10.2 ps
+NoC tile outputs, hold at FF            8.6 / 16.7 ps   17.0 / 16.6 ps
+partial sums, hold at FF                13.0 / 20.9 ps  16.8 / 17.5 ps
+NoC tile inputs, setup at SS            110.5 / 129.5   125.1 / 129.2
+the top's halo outputs, hold at FF      16.0 / 2.8 ps   11.1 / 7.7 ps
+the top's NoC outputs, hold at FF       29.3 / 16.5 ps  15.3 / 16.6 ps
+======================================= =============== ===============
+
+1.4 Margins and their cost
+--------------------------
+
+====================================== =============== ===============
+Figure                                 Release 1.2     Release 1.3
+====================================== =============== ===============
+flat hold at FF, func and shift        +2.8 ps         +6.5 ps
+least tile port margin, hold at FF     1.9 ps          7.8 ps
+least tile port margin, setup at SS    39.4 ps         41.6 ps
+flat setup at SS                       +34.4 ps        +34.5 ps
+top setup / hold at sign-off           +72.6 / +6.7    +72.6 / +6.5
+tile setup / hold at sign-off          +61.3 / +8.4    +61.3 / +8.4
+insertion without derates, skew        581.4, 72.3 ps  581.4, 72.0 ps
+eco pads on tile inputs                758             955
+eco pads on tile outputs               56              0
+pads on the top's outputs              ..              19
+hold cells on the top's register paths 36              39
+top's placed cells (goal 29,000)       28,680          28,856
+whole cluster's placed cells           334,032         334,208
+power at the workload, cluster         422.58 mW       422.58 mW
+====================================== =============== ===============
+
+The outline stays 648 x 295 um, and every other target of the README's
+table is met as in release 1.2.
+
+1.5 Runs behind the release
+---------------------------
+
+============ =================================================================
+Run          What it gave
+============ =================================================================
+gap-03       the causes, the readings before and after, the margins, the
+             cost, and the eco runs that decided the change
+cluster-16   SIGNOFF PASS on the cluster, the levels check and the goals
+             included
+flat-09      the own checks on the sign-off netlists and parasitics of both
+             levels, with the flat check's new margins
+tile-17      SIGNOFF PASS on the tile, which did not change
+============ =================================================================
+
+The release run, release-04, is recorded after the release commit.
+
+1.6 What is open
+----------------
+
+- The top's repair padded the top's outputs past its own reading when it
+  judged them against a tile's clock pin; the cause was not found, and the
+  stage pads those outputs itself instead (run gap-03).
+- The scan classes and three setup classes part from flat timing by more
+  than 5 ps on their least margin (run gap-03); none takes a pad.
+- The halo outputs of the top part by 3.4 ps at the least, the extraction's
+  share.
+- The open items of release 1.2 (section 2.5) stand: the cluster's seed 3
+  draw, the undecided mutant proofs, the ctrl_stop limit, and what is not
+  checked in full.
+
+1.7 Rebuilding and signing off again
+------------------------------------
+
+As for release 1.0 (section 4.5), from a clean checkout of the commit::
+
+   make THREADS=14 SIGNOFF_FLAGS=--release signoff
+   make THREADS=14 handoff
+
+Release 1.2
+===========
+
+2.1 The release
+---------------
+
 Release 1.2 is the cluster of release 1.1, the same RTL, function and
 layout, with the hardened tile verified alone at its own ports. The release
-commit is the commit that adds these notes, and it carries the git tag
-release-1.2. Releases 1.1 and 1.0 stay buildable from their tags.
+commit is 92597aa, which added these notes, and it carries the git tag
+release-1.2. Releases 1.1 and 1.0 stay buildable from their commits.
 
 rtl/, constraints/, flow/ and the layout of release 1.1 did not change, so
 every figure outside the benches equals release 1.1's, and the record
@@ -25,7 +160,7 @@ check of the sign-off command holds them within 2%. The benches, the
 specification's section on the tile's ports, the mutant proofs and the
 documents changed.
 
-1.2 What changed from 1.1
+2.2 What changed from 1.1
 -------------------------
 
 - The specification's section 4.5 gives the tile's ports as a hardened
@@ -50,7 +185,7 @@ documents changed.
   cluster's, at eight threads.
 - The README is short; the run narrative stays in runs/ and these notes.
 
-1.3 What the new benches found
+2.3 What the new benches found
 ------------------------------
 
 No new test failed on the RTL, so no ECO was needed. The tile's bench
@@ -95,7 +230,7 @@ is 51.694 mW on its own bench. A first version of the tile's workload run,
 with less idle time around its loads and unloads, gave 53.346 mW; the
 figure moved with the activity source alone.
 
-1.4 Runs behind the release
+2.4 Runs behind the release
 ---------------------------
 
 ============ =================================================================
@@ -117,7 +252,7 @@ runs/signoff.csv) with every own check passing, ``make handoff`` assembled
 the hand-off folder, and the final DEF and netlist of each level and every
 figure of the README's table came out the same.
 
-1.5 What is open
+2.5 What is open
 ----------------
 
 Nothing in signoff/pending is open. The following stay open or unchecked.
@@ -129,13 +264,13 @@ Nothing in signoff/pending is open. The following stay open or unchecked.
   FMA clock enable) are seen only by the cluster's clock gating check.
 - A ctrl_stop after the first update of a sweep is outside the tile's
   specified use (specification, section 4.5.11).
-- The open items of release 1.1 (section 2.5) stand, except its second
+- The open items of release 1.1 (section 3.5) stand, except its second
   draw of the tile's mutants, which now passes.
 
-1.6 Rebuilding and signing off again
+2.6 Rebuilding and signing off again
 ------------------------------------
 
-As for release 1.0 (section 3.5), from a clean checkout of the tag::
+As for release 1.0 (section 4.5), from a clean checkout of the tag::
 
    make THREADS=14 SIGNOFF_FLAGS=--release signoff
    make THREADS=14 handoff
@@ -143,7 +278,7 @@ As for release 1.0 (section 3.5), from a clean checkout of the tag::
 Release 1.1
 ===========
 
-2.1 The release
+3.1 The release
 ---------------
 
 Release 1.1 is the cluster of release 1.0, the same RTL and function,
@@ -152,12 +287,12 @@ again at both levels and flat in ASAP7 at 850 MHz. The release commit is
 the commit that adds these notes; it carries the git tag release-1.1.
 Release 1.0 stays buildable from its tag, release-1.0.
 
-The design files are those of the sign-off runs of section 2.4: the tile
+The design files are those of the sign-off runs of section 3.4: the tile
 of commit 951fe61 and the top of commit 0d1ff48. Between 0d1ff48 and the
 release commit only records, documents and pictures changed. rtl/ and tb/
 are those of release 1.0.
 
-2.2 What changed from 1.0
+3.2 What changed from 1.0
 -------------------------
 
 - Cluster outline 648 x 295 um, from 648 x 308 um. The spine is 37.02 um
@@ -191,7 +326,7 @@ are those of release 1.0.
 - Both levels' placed cells are counted by class at every stage, with the
   cause of each class (runs/cells-04).
 
-2.3 What it recovered
+3.3 What it recovered
 ---------------------
 
 The following table shows the figures of release 1.1 against those of
@@ -218,7 +353,7 @@ drop sum, VDD                           0.954%        0.954%        3%
 
 The figures of release 1.1 come from tile-16, cluster-14 and flat-07.
 
-2.4 Runs behind the release
+3.4 Runs behind the release
 ---------------------------
 
 ============ =================================================================
@@ -247,7 +382,7 @@ limit in clock/clock.txt, where insertion is judged without derates
 (581.4 ps); the script was corrected after the release (release-02,
 section 3).
 
-2.5 What is open
+3.5 What is open
 ----------------
 
 Nothing in signoff/pending is open, and every target of the README's table
@@ -282,10 +417,10 @@ integration notes, section 10, list them with their reasons.
   a level are one extraction; no test patterns are handed over and no
   metal fill is inserted.
 
-2.6 Rebuilding and signing off again
+3.6 Rebuilding and signing off again
 ------------------------------------
 
-As for release 1.0 (section 3.5), from a clean checkout of the tag::
+As for release 1.0 (section 4.5), from a clean checkout of the tag::
 
    make THREADS=14 SIGNOFF_FLAGS=--release signoff
    make THREADS=14 handoff
@@ -293,19 +428,19 @@ As for release 1.0 (section 3.5), from a clean checkout of the tag::
 Release 1.0
 ===========
 
-3.1 The release
+4.1 The release
 ---------------
 
 Release 1.0 is the eight-tile conjugate-gradient cluster at FMA_PIPES = 3,
 signed off at both levels and flat in ASAP7 at 850 MHz. The release commit
 is 334e69a, which added the notes of release 1.0; it carries the git tag release-1.0.
 The design files (rtl/, constraints/, flow/, tools/, macros/, signoff/ and
-the Makefile) are those of the sign-off runs of section 3.3: between commit
+the Makefile) are those of the sign-off runs of section 4.3: between commit
 67ab60b, where the top was last rebuilt, and the release commit, only
 records, documents, the own checks' scripts and the Makefile's order of the
 two sign-off runs changed.
 
-3.2 What the release holds
+4.2 What the release holds
 --------------------------
 
 The repository holds the sources of every result, listed in the following
@@ -343,7 +478,7 @@ clock reports, both fixed latencies of every tile, the drop of both levels
 and their sum, and a manifest with the size, sha256, commit and origin of
 each file.
 
-3.3 Runs behind the release
+4.3 Runs behind the release
 ---------------------------
 
 The release rests on the runs in the following table, each recorded in
@@ -376,7 +511,7 @@ The figures of the targets table in the README come from tile-14,
 cluster-12 and flat-05. The release run compares its figures with them,
 through the record check of the sign-off command and in its record.
 
-3.4 What is open
+4.4 What is open
 ----------------
 
 Nothing in signoff/pending is open, and every goal of the specification's
@@ -403,7 +538,7 @@ notes, section 10.
 - Flat setup inside a tile reads about 36 ps below the tile's own run.
 - No test patterns are handed over, and no metal fill is inserted.
 
-3.5 Rebuilding and signing off again
+4.5 Rebuilding and signing off again
 ------------------------------------
 
 From a clean checkout, with the tools that the README names:

@@ -14,44 +14,56 @@ signed off on their own, and the cluster flat across both.
 
 ## Results
 
-Release 1.2 (tag release-1.2) is the current release. Its layout, RTL and
-every figure outside the testbench are those of release 1.1; it adds a
-testbench of the tile at its own ports and new cases for surviving
-mutants. The release notes ([doc/release.rst](doc/release.rst)) give what
-changed, and [runs/](runs/) holds runs.csv and a record of each run.
+Release 1.3 (tag release-1.3, the commit that adds its release notes) is
+the current release.
+Its RTL, benches and tile are those of release 1.2 (commit 92597aa, tag
+release-1.2); the top's repair now judges tile ports and the top's own
+ports against the clock arrivals that flat timing sees, which took the
+flat hold from +2.8 to +6.5 ps and the least tile port margin from 1.9 to
+7.8 ps. Tags do not reach the published repository, so releases are named
+by commit as well. The release notes ([doc/release.rst](doc/release.rst))
+give what changed, and [runs/](runs/) holds runs.csv and a record of each
+run.
 
 The specification's targets against the measured results are shown in the
 following table. Each figure names its run and the commit that the run
-read: tile-17 read 84089ed, and cluster-15, flat-08 and bench-03 read
-7caba2f. Paths through the SRAMs rest on their typical-only views with a 10%
-derate, so those figures, and the SRAMs' power and drop, are estimates.
+read: tile-17 read 84089ed, bench-03 read 7caba2f, and cluster-16 and
+flat-09 read 5a6b92b. Paths through the SRAMs rest on their typical-only
+views with a 10% derate, so those figures, and the SRAMs' power and drop,
+are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Tile setup at SS (0.63 V, 100 C), 5% OCV, 35 ps | 1.176 ns | +61.3 ps | tile-17, 84089ed |
 | Tile hold at FF, 8 ps | 0 | +8.4 ps | tile-17, 84089ed |
-| Cluster top setup at SS, by the tile's views | 1.176 ns | +72.6 ps | cluster-15, 7caba2f |
-| Cluster top hold at FF | 0 | +6.7 ps | cluster-15, 7caba2f |
-| Flat setup / hold, both levels extracted | 0 | +34.4 / +2.8 ps | flat-08, 7caba2f |
-| Clock insertion at SS, every flop, latest without derates | 600 ps | 581.4 ps | flat-08, 7caba2f |
-| Clock skew, same flops | 100 ps | 72.3 ps | flat-08, 7caba2f |
-| Tile port budgets in all eight placements | budget set | least margin 1.9 ps | flat-08, 7caba2f |
-| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages | flat-08, 7caba2f |
-| Sweep / reduction / iteration, workload | 2,048 cycles each | 1,792 / 204 / 2,021 | cluster-15, 7caba2f |
-| Cluster outline, width over height | 1.8 to 2.2 | 2.20 (648 x 295 um) | cluster-15, 7caba2f |
-| Cluster die area (goal) | 192,000 um2 | 191,160 um2 | cluster-15, 7caba2f |
+| Cluster top setup at SS, by the tile's views | 1.176 ns | +72.6 ps | cluster-16, 5a6b92b |
+| Cluster top hold at FF | 0 | +6.5 ps | cluster-16, 5a6b92b |
+| Flat setup at SS, both levels extracted | 0 (+30 ps aimed) | +34.5 ps | flat-09, 5a6b92b |
+| Flat hold at FF, func and shift, every path | +5 ps | +6.5 ps | flat-09, 5a6b92b |
+| Least tile port margin, all eight placements, hold at FF / setup at SS | 5 ps | 7.8 / 41.6 ps | flat-09, 5a6b92b |
+| Clock insertion at SS, every flop, latest without derates | 600 ps | 581.4 ps | flat-09, 5a6b92b |
+| Clock skew, same flops | 100 ps | 72.0 ps | flat-09, 5a6b92b |
+| Partial-sum and scalar latencies, all tiles | 3 cycles | 3 stages | flat-09, 5a6b92b |
+| Sweep / reduction / iteration, workload | 2,048 cycles each | 1,792 / 204 / 2,021 | cluster-16, 5a6b92b |
+| Cluster outline, width over height | 1.8 to 2.2 | 2.20 (648 x 295 um) | cluster-16, 5a6b92b |
+| Cluster die area (goal) | 192,000 um2 | 191,160 um2 | cluster-16, 5a6b92b |
 | Tile outline against cells and macros at 54% | at most 0 | -439 um2 | tile-17, 84089ed |
-| SLVT share, each level and in all | 35% | 0% | flat-08, 7caba2f |
-| Static drop, tile plus top, VDD / VSS | 3% | 0.954% / 0.891% | tile-17, cluster-15 |
+| SLVT share, each level and in all | 35% | 0% | flat-09, 5a6b92b |
+| Static drop, tile plus top, VDD / VSS | 3% | 0.954% / 0.891% | tile-17, cluster-16 |
 | Power at the workload, tile (goal) | 51.7343 mW | 51.69 mW | tile-17, 84089ed |
-| Power at the workload, cluster with its tiles (goal) | 422.845 mW | 422.58 mW | cluster-15, 7caba2f |
+| Power at the workload, cluster with its tiles (goal) | 422.845 mW | 422.58 mW | cluster-16, 5a6b92b |
 | Cells placed, tile (goal; ceiling 50,000) | 39,000 | 38,169 | tile-17, 84089ed |
-| Cells placed, top (goal; ceiling 34,000) | 29,000 | 28,680 | cluster-15, 7caba2f |
-| Routing layers | tile M6, top M7 | M6, M7 | tile-17, cluster-15 |
-| Coverage of lines and branches, tile's bench / cluster's bench | 90% | 99.9%, 99.8% / 99.2%, 99.1% | tile-17, cluster-15 |
+| Cells placed, top (goal; ceiling 34,000) | 29,000 | 28,856 | cluster-16, 5a6b92b |
+| Routing layers | tile M6, top M7 | M6, M7 | tile-17, cluster-16 |
+| Coverage of lines and branches, tile's bench / cluster's bench | 90% | 99.9%, 99.8% / 99.2%, 99.1% | tile-17, cluster-16 |
 | Mutants caught, tile, seeds 1 and 2 | 26 of 30, 14 of 20 | 28 and 20; 27 and 19 | bench-03, 7caba2f |
 | Mutants caught, cluster, seeds 1 and 2 | 26 of 30, 14 of 20 | 27 and 17; 28 and 19 | bench-03, 7caba2f |
-| DRC and LVS, both levels | no marker | passed (DRC sampled by windows) | tile-17, cluster-15 |
+| DRC and LVS, both levels | no marker | passed (DRC sampled by windows) | tile-17, cluster-16 |
+
+The flat check (`make flat-check`) holds the +5 ps of flat hold and the
+5 ps of tile port margin; on the layout of release 1.2 it fails (run
+gap-03). The +30 ps of flat setup is an aim of release 1.3 that the check
+does not hold; the check holds 0.
 
 ## Closed and open
 
@@ -60,15 +72,24 @@ Closed:
 - Both levels from RTL to GDS, signed off at SIGNOFF PASS by the sign-off
   command, and the flat check on both levels' sign-off netlists (FLAT
   CHECK PASS), at every target of the table.
+- The top's repair reads tile ports and the top's own ports where flat
+  timing reads them; on every class of tile port that takes pads its least
+  margin agrees with flat timing's within 3.3 ps (gap-03).
 - The tile verified alone at its own ports by a testbench of its own, with
   neighbours on all four halo ports ([tb/tile/README.rst](tb/tile/README.rst)),
   and the cluster by its testbench ([tb/README.rst](tb/README.rst)).
-- Releases 1.0, 1.1 and 1.2, each with its release run from a fresh clone
-  of its release commit (release-01, release-02, release-03), and each
-  buildable from its tag.
+- Releases 1.0 (334e69a), 1.1 (7351516) and 1.2 (92597aa), each with its
+  release run from a fresh clone of its release commit (release-01,
+  release-02, release-03), and each buildable from its commit.
 
 Open:
 
+- The top's repair padded the top's outputs past its own reading when it
+  judged them against a tile's clock pin; the cause was not found, and the
+  eco stage pads those outputs itself instead (gap-03).
+- The scan classes of tile ports and three setup classes part from flat
+  timing by more than 5 ps on their least margin (gap-03); none takes a
+  pad, and flat timing leaves them 29 ps and more.
 - The cluster's mutation draw of seed 3 catches 24 of 30, under the bar of
   26 (bench-03); the draws of seeds 1 and 2 pass at both levels.
 - Most mutant proofs (`make mutant-proofs`) end undecided, so those
@@ -77,10 +98,7 @@ Open:
   the clock gating check, which runs outside sign-off.
 - A ctrl_stop after the first update of a sweep is outside the tile's
   specified use (specification, section 4.5.11).
-- Margins are thin: flat hold +2.8 ps, least tile port margin 1.9 ps, and
-  the eco stage's tile port margins 1 ps under the specification's rule on
-  NoC and control inputs (gap-02). The top's cells lie 320 under their goal
-  and the tile's power 0.04 mW under its goal.
+- The tile's power lies 0.04 mW under its goal.
 - Not checked in full: DRC is sampled by windows, LVS traces metal to the
   cells' pins, the RTL check leaves some compare points on random cycles,
   the drop assumes ideal supplies at the strap pins, and the SRAMs have
