@@ -16,7 +16,7 @@ Release 1.3
 
 Release 1.3 is the cluster of release 1.2, the same RTL, function, benches
 and tile, with the top's repair judging what flat timing judges. The
-release commit is the commit that adds these notes; it carries the git tag
+release commit is dc36296, which added these notes; it carries the git tag
 release-1.3. Tags do not reach the published repository, so each release is
 named by its commit too: release 1.2 is commit 92597aa (tag release-1.2),
 release 1.1 commit 7351516 (release-1.1) and release 1.0 commit 334e69a
@@ -119,7 +119,14 @@ flat-09      the own checks on the sign-off netlists and parasitics of both
 tile-17      SIGNOFF PASS on the tile, which did not change
 ============ =================================================================
 
-The release run, release-04, is recorded after the release commit.
+The release run, release-04, is recorded after the release commit: from a
+fresh clone of dc36296, ``make signoff`` under the release bars ended
+SIGNOFF PASS on both levels (28 and 29 checks, the record checks within 2%
+of runs/signoff.csv) with every own check passing in 64 minutes at eleven
+threads, ``make handoff`` assembled the hand-off folder, and the final DEF
+and netlist of each level and every figure of the README's table came out
+the same. CI passed from another fresh clone of dc36296 beside it in
+1,159 s.
 
 1.6 What is open
 ----------------

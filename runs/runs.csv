@@ -81,3 +81,4 @@ gap-03,2026-12-23,7d5479b,cgt_cluster,eco,,,,,,28841,,trial: the top's own refer
 gap-03,2026-12-23,56ecb47,cgt_cluster,eco,0.000,0.000,0.008,,,28856,5066.6,the stage pads the top's outputs itself (19 pads) against the flat reference with the tile's path spread: FLAT CHECK PASS (hold +6.5 ps; least tile port 7.8 ps; flat setup +34.5 ps); 422.58 mW; kept
 cluster-16,2026-12-23,5a6b92b,cgt_cluster,signoff,0.000,0.000,0.007,,0,28856,5066.6,SIGNOFF PASS 29 checks with --record; the eco stage against flat timing (gap-03); power 422.58 mW; a whole run on the 29116-cell layout of 7d5479b was stopped in its DRC
 flat-09,2026-12-23,5a6b92b,cgt_cluster,flat,,,0.007,,,,,FLAT CHECK PASS with the +5 ps hold and 5 ps port margins: flat hold +6.5 ps; least tile port margin 7.8 ps; flat setup +34.5 ps; insertion 581.4 ps; skew 72.0 ps; the same check fails on flat-08's reports
+release-04,2026-12-23,dc36296,cgt_cluster,release,0.000,0.000,0.007,,0,28856,5066.6,release run of release 1.3 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 16 and 20 items); FLAT CHECK PASS with the new margins; handoff built; final DEF and netlists and figures equal to tile-17 and cluster-16; CI passed beside it in 1159 s

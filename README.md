@@ -14,8 +14,7 @@ signed off on their own, and the cluster flat across both.
 
 ## Results
 
-Release 1.3 (tag release-1.3, the commit that adds its release notes) is
-the current release.
+Release 1.3 (commit dc36296, tag release-1.3) is the current release.
 Its RTL, benches and tile are those of release 1.2 (commit 92597aa, tag
 release-1.2); the top's repair now judges tile ports and the top's own
 ports against the clock arrivals that flat timing sees, which took the
@@ -78,9 +77,9 @@ Closed:
 - The tile verified alone at its own ports by a testbench of its own, with
   neighbours on all four halo ports ([tb/tile/README.rst](tb/tile/README.rst)),
   and the cluster by its testbench ([tb/README.rst](tb/README.rst)).
-- Releases 1.0 (334e69a), 1.1 (7351516) and 1.2 (92597aa), each with its
-  release run from a fresh clone of its release commit (release-01,
-  release-02, release-03), and each buildable from its commit.
+- Releases 1.0 (334e69a), 1.1 (7351516), 1.2 (92597aa) and 1.3
+  (dc36296), each with its release run from a fresh clone of its release
+  commit (release-01 to release-04), and each buildable from its commit.
 
 Open:
 
@@ -122,8 +121,9 @@ and can be removed at any time. The test command, which CI runs, is:
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutation checks, the clock gating check, the tile through
 global placement with its constraint, equivalence and floorplan checks,
-and the early checks of both levels. It took 18 minutes from a fresh clone of the release commit 92597aa, with
-an empty HOME at eight threads, beside the release run.
+and the early checks of both levels. It took 19 minutes from a fresh
+clone of the release commit dc36296, with an empty HOME at eight threads,
+beside the release run.
 
 To rebuild both levels from the sources, sign them off under the release
 bars with the own checks, and assemble the hand-off folder:
