@@ -259,7 +259,13 @@ reg_irq        low                             low
 A core reset aborts a running solve and a transfer in progress, and returns
 every register of the core to its reset value. A register access that is in
 flight during a core reset completes after the core leaves reset, and is
-then carried out on the reset registers. A register port reset drops the
+then carried out on the reset registers. The exception is an access that the
+core carried out up to the third clk edge after rst_n falls, whose
+acknowledge is already on its way: reg_ack can rise for it up to the fourth
+reg_clk edge after the pin falls, also where the pin has risen again by
+then, and stays high until reg_req falls. Such an access was carried out
+before the reset, which returned the registers it wrote to their reset
+values. Each access is acknowledged once. A register port reset drops the
 access in flight. The core finishes that access if it has seen it, and its
 acknowledge is discarded.
 

@@ -162,31 +162,30 @@ module cgt_reg_port (
   logic access;
   logic write;
 
-  // Held low through a core reset, so an access in flight is served on the
-  // reset registers once the core is out of reset.
+  // Not reset by the core reset, so that the request level still reaches
+  // the ack level through a core reset. The register port reset clears the
+  // request level itself.
   cgt_sync #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (request_level),
     .sync_out (request_synchronised)
   );
 
-  // The ack level is the request level one cycle late, and the access runs
-  // in the cycle between. It falls with the request, even after a reset of
-  // the register port, so the core never waits for the host.
-  always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      ack_level <= 1'b0;
-    end else begin
-      ack_level <= request_synchronised;
-    end
-  end
-
-  assign access = request_synchronised & !ack_level;
+  // The access runs in the cycle before the ack level rises, and only while
+  // the core is out of reset, so an access in flight during a core reset is
+  // served on the reset registers. The ack level falls only after the
+  // request does: a reset never cuts it into a runt that reg_clk may or may
+  // not catch.
+  assign access = request_synchronised & !ack_level & rst_n;
   assign write  = access & request_we;
+
+  always_ff @(posedge clk) begin
+    ack_level <= request_synchronised & (ack_level | access);
+  end
 
   // Address decode
   logic       mapped;
@@ -216,6 +215,7 @@ module cgt_reg_port (
   logic       ctrl_irq_enable;
   logic [6:0] sticky;
   logic [6:0] sticky_clear;
+  logic [6:0] sticky_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,11 +265,13 @@ module cgt_reg_port (
   // Sticky STATUS bits 14:8, where a bit being set wins over its clear
   assign sticky_clear = (write_status ? request_wdata[14:8] : 7'd0) | {1'b0, {6{status_clear}}};
 
+  assign sticky_next = (sticky & ~sticky_clear) | status_set;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sticky <= 7'd0;
     end else begin
-      sticky <= (sticky & ~sticky_clear) | status_set;
+      sticky <= sticky_next;
     end
   end
 
@@ -286,6 +288,10 @@ module cgt_reg_port (
   // Read data (clk)
   // ===========================================================================
 
+  // STATUS reads the sticky bits as they stand after the access's edge.
+  // Their set pulses come one edge after the levels change, so reading the
+  // register itself would show BUSY low and DONE low for a cycle.
+
   logic [31:0] read_value;
 
   always_comb begin
@@ -294,7 +300,7 @@ module cgt_reg_port (
       case (index)
         INDEX_ID:             read_value = ID_VALUE;
         INDEX_CTRL:           read_value = {27'd0, ctrl_irq_enable, ctrl_east_boundary, ctrl_west_boundary, ctrl_loopback, ctrl_x0_zero};
-        INDEX_STATUS:         read_value = {17'd0, sticky, 3'd0, east_up, west_up, start_pending, xfer_busy, solve_busy};
+        INDEX_STATUS:         read_value = {17'd0, sticky_next, 3'd0, east_up, west_up, start_pending, xfer_busy, solve_busy};
         INDEX_TOL:            read_value = tol;
         INDEX_MAX_ITER:       read_value = {16'd0, max_iter};
         INDEX_ITER:           read_value = {16'd0, iter};
