@@ -287,6 +287,31 @@ set_repair_port_constraints
 # are repaired to 200 ps.
 set_max_transition 200 [all_outputs]
 
+# The tiles' views leave a tile input some 400 ps of setup slack, so the
+# repair never sees the input's budget, and on the layout of the register
+# port's repair u_tile_4/plane_valid came 12.8 ps past it in flat timing
+# (three slew buffers from lane 0). The steps after the repair took another
+# 8 ps from it. An input within three times the margin of its budget takes
+# a path delay limit whose slack at SS is its margin to the budget less
+# twice the margin, so the repair below leaves it 15 ps. scan_en has no clk
+# setup check at the tile (its slack is unbounded) and is left out.
+set clock_period [get_property [get_clocks clk] period]
+set budget_limits 0
+foreach row [tile_input_margins] {
+  lassign $row name hold setup
+  if {$setup >= 3 * $budget_margin} {
+    continue
+  }
+  set pin [get_pins $name]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) >= 1e6} {
+    continue
+  }
+  set_max_delay [expr {$clock_period - $slack + $setup - 2 * $budget_margin}] -to $pin
+  incr budget_limits
+}
+puts "eco: $budget_limits tile inputs held to their setup budget"
+
 repair_routed_timing -setup_margin 5 -hold_margin 5 \
   -extract_args [list -ext_model_file $extraction_rules]
 
@@ -414,6 +439,19 @@ for {set round 1} {$round <= 2} {incr round} {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
+
+# The slew repair resizes delay cells too: on the layout of the register
+# port's repair it took 29 ps of hold from red_rx_data[27], which sign-off
+# then read 9.8 ps short. The ends that then miss the margin are padded
+# again, with the options of the repair after the removal.
+if {![info exists ::removal_hold_options]} {
+  set ::removal_hold_options {}
+}
+repair_timing -hold -hold_margin 5 {*}$::removal_hold_options
+
+# Setup once more for the inputs held to their budgets, which alone lie
+# within 5 ps of a setup limit here
+repair_timing -setup -setup_margin 5
 
 # An input wire with the spacing rule that found no track straight over its
 # tile runs round along the die's edge: noc_in_data[155] of the layout at
