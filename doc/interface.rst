@@ -74,8 +74,9 @@ read. The host then lowers reg_req, and the cluster lowers reg_ack. The host
 may raise reg_req again in the cycle after it sees reg_ack low. Address bits
 1:0 are ignored.
 
-An access takes about five reg_clk cycles from reg_req to reg_ack, because
-it crosses to clk and back through two-flop synchronisers.
+An access takes four or five reg_clk cycles from reg_req to reg_ack outside
+a reset of either domain, because it crosses to clk and back through two-flop
+synchronisers.
 
 2.2 Registers
 -------------
@@ -136,13 +137,14 @@ Bit  Name          Access Function
 0    BUSY          RO     a solve is running, drain included
 1    XFER_BUSY     RO     a load or unload is in progress
 2    START_PENDING RO     a start waits for the transfer to finish
-3    WEST_UP       RO     halo_w_rx_up as seen by the core
-4    EAST_UP       RO     halo_e_rx_up as seen by the core
+3    WEST_UP       RO     halo_w_rx_up as sampled, also on a boundary link
+4    EAST_UP       RO     halo_e_rx_up as sampled, also on a boundary link
 8    DONE          RW1C   the last solve has ended
 9    CONVERGED     RW1C   it ended with g at or below TOL
 10   LIMIT         RW1C   it ended at MAX_ITER
 11   BREAKDOWN     RW1C   it ended on a non-finite a or b
-12   LINK_LOST     RW1C   it ended, or never started, on a link that was down
+12   LINK_LOST     RW1C   a link was down at the start of the solve or at
+                          any time up to its last decision point
 13   NONFINITE     RW1C   a non-finite result occurred in the solve
 14   CMD_ERROR     RW1C   a command was refused
 ==== ============= ====== ==================================================
@@ -218,7 +220,8 @@ level (halo_*_rx_up) is low, a link clears its credit counter and its link
 buffers, the edge tiles' rings on that side are emptied, and no credit is
 granted. A running solve then ends with STATUS.LINK_LOST at its next decision point:
 the end of a HALO or RESIDUAL sweep, or the decision of an INIT or ITERATE
-sweep, whose outcome LINK_LOST replaces.
+sweep, whose outcome LINK_LOST replaces. A partner lost after the last
+decision leaves the outcome as decided.
 
 A link set as a boundary by CTRL sends no flits, grants no credits, ignores
 what it receives and drives its up level low, so that the partner clears its
@@ -230,8 +233,9 @@ neither.
 
 After each INIT and ITERATE sweep the cluster sends its sums (G, D) as one
 pulse of red_tx_valid. With CTRL.LOOPBACK clear it then waits for one pulse
-of red_rx_valid with the global sums. A pulse of red_rx_valid while no reply
-is awaited is ignored.
+of red_rx_valid with the global sums. A reply is awaited from the cycle in
+which red_tx_valid is high. A pulse of red_rx_valid while no reply is
+awaited is ignored.
 
 6 Resets
 ========
@@ -240,8 +244,9 @@ What a reset of one domain does at the ports is shown in the following
 table. The first rising edge of the domain's clock after the pin falls
 captures it, the second asserts the synchronised reset, and the handshake
 outputs are low after the third. No transfer completes from the fourth edge
-on, where the logic behind them is reset. The outputs stay low until the
-third edge after the pin rises.
+on, where the logic behind them is reset. Beats that a load accepts from the
+first edge after rst_n falls may be lost with the aborted load. The outputs
+stay low until the third edge after the pin rises.
 
 ============== =============================== ===========================
 Port           While rst_n is asserted         While reg_rst_n is asserted
@@ -294,7 +299,8 @@ LOAD or UNLOAD during a solve or transfer       refused, CMD_ERROR
 LOAD and UNLOAD in one write                    both refused, CMD_ERROR; a START in the same
                                                 write is judged alone
 START while a start is pending                  refused, CMD_ERROR
-LOAD or UNLOAD with PLANE 6 or 7                refused, CMD_ERROR
+LOAD or UNLOAD with PLANE 6 or 7                refused, CMD_ERROR; a START in the same
+                                                write is judged alone
 load beat offered during a solve                not accepted (noc_in_ready low)
 credit and flit in the same cycle on a link     both take effect; the counter is unchanged
 flits of both edge tiles ready in one cycle     one is sent, the other next, in turn
@@ -314,9 +320,10 @@ ports). Every cycle count of the tile's ports is given here.
 
 Edge n is the rising edge of clk that samples the input named in the first
 column. The output is captured by an outside flop at the edge given in the
-last column. The counts hold at FMA_PIPES = 3 with every halo point on time
-and every send credited. The cycle relations are shown in the following
-table.
+last column. The rows to ctrl_sweep_done, psum_valid and ctrl_sweep_cycles
+hold at FMA_PIPES = 3, and every other row at every FMA_PIPES, with every
+halo point on time and every send credited. The cycle relations are shown
+in the following table.
 
 ============================================= ============================ ===========
 Input at edge n                               Output or effect             Edge

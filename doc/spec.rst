@@ -236,7 +236,7 @@ The scalars of sweep i are then computed in this sequence::
 The reciprocals of g_(i-1) and a_(i-1) can be formed during the sweep, so
 only recip(den) lies on the critical path. Each add of this section is
 fma(x, 1.0, y). The TOL comparison of section 2.3 is the IEEE 754
-less-or-equal on values, with TOL sampled with each pair of sums.
+less-or-equal on values, with the TOL captured at the start of the solve.
 
 4 Tile
 ======
@@ -348,8 +348,8 @@ done only when every tile is drained and both cluster links have sent their
 last flit.
 
 The owed count of a ring is the points one sweep sends to it less those
-taken since the last front started, and it is zero when no front has
-started since the previous drain. A read front that waits for its scalars
+that a front stopped by ctrl_stop has taken, and it is zero when no sweep
+has ended since the previous drain. A read front that waits for its scalars
 admits at most five words and fetches the halo points of one more, so it
 takes at most 12 points from a spine or far ring and one from a west or east
 ring, and never a whole sweep's points. A stop cancels every halo take that
@@ -441,9 +441,8 @@ The planes belong to the sweep engine from the cycle after a start is taken
 until the sweep or drain ends. An access sampled in that time is dropped.
 A dropped read gives no plane_rvalid, and a dropped write changes nothing.
 An access with plane_sel 6 or 7 is dropped in the same way at any time. The
-environment must keep plane_valid low while ctrl_busy is high. The exact
-edges at which accesses are taken around a start and the end of a sweep are
-given in the interface specification (Tile partition).
+exact edges at which accesses are taken around a start and the end of a
+sweep are given in the interface specification (Tile partition).
 
 4.5.2 Sweep start and status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,11 +454,15 @@ one is in progress is ignored without any sign at the ports. ctrl_busy rises
 after a start that is taken and stays high until the sweep ends or, after a
 stop, until the drain ends.
 
-A sweep that ends normally gives a one-cycle pulse of ctrl_sweep_done. In the
-same cycle ctrl_busy falls and ctrl_drained rises. The sweep times from the
-start to ctrl_sweep_done hold when every halo point that the sweep reads has
-arrived in time and every send finds a credit. A late halo point or a
-missing credit stalls the sweep and adds to its time, and nothing is lost.
+A sweep that ends normally gives a one-cycle pulse of ctrl_sweep_done, and
+ctrl_busy falls in the same cycle. The last two points that the sweep sends
+on a side may then still wait in the side's send queue for their credits.
+ctrl_drained rises with ctrl_sweep_done, or two cycles after the sweep's
+last point has left (the edge that captures its tx_valid) if that is later.
+The sweep times from the start to ctrl_sweep_done hold when every halo point
+that the sweep reads has arrived in time and every send finds a credit. A
+late halo point, or a missing credit for any but the last two points of a
+side, stalls the sweep and adds to its time, and nothing is lost.
 
 The status outputs are listed in the following table.
 
@@ -470,7 +473,8 @@ ctrl_busy          high from a taken start, or a stop, until the sweep or
                    drain ends
 ctrl_sweep_done    one-cycle pulse at the end of a sweep that was not stopped
 ctrl_drained       high while ctrl_busy is low, no owed point is left in a
-                   ring and no point waits to be sent
+                   ring and no point waits to be sent (section 4.5.2 gives
+                   its rise at the end of a sweep)
 ctrl_nonfinite     set by an infinite or NaN result of any sweep kind, kept
                    until a HALO start is taken or a reset
 ctrl_sweep_cycles  time of the last ITERATE sweep, kept until the next
@@ -516,7 +520,9 @@ clears its send credits, drops points that arrive, grants no credits, reads
 ctrl_boundary must be held constant from reset on. A side that is switched
 on again behaves as after reset. It grants its first credits after the same
 delay as after rst_n, and a side that was off at any time during a solve
-stays as described in section 4.4 until the solve is drained.
+stays as described in section 4.4 until the solve is drained. At the tile, a
+solve runs from the first ctrl_start taken after reset or a drain until the
+drain that ctrl_stop begins, idle time between its sweeps included.
 
 ctrl_link_down is a soft reset of one side. It may rise and fall at any
 time. During a solve the side then reads +0 and drops its sends until the
@@ -537,7 +543,9 @@ by one cycle for each cycle of lateness, as the interface specification
 
 The scalar registers take scalar_alpha and scalar_beta at every pulse. A
 pulse during an ITERATE sweep after its first update changes a and b for the
-rest of that sweep, and also counts as the load of the next ITERATE sweep.
+FMA operations that issue after it, so a point may take the old values in
+some of its operations and the new ones in others. The pulse also counts as
+the load of the next ITERATE sweep.
 A taken HALO start and the end of a drain discard a load that has not been
 used. A pulse during a HALO, RESIDUAL or INIT sweep is kept for the next
 ITERATE sweep.
@@ -633,22 +641,22 @@ credits after the delay in the interface specification (Tile partition).
 The two soft resets of the datapath have the outcomes at the ports that the
 following table gives.
 
-=================================== =========================================
-Event                               Outcome at the ports
-=================================== =========================================
-ctrl_stop while idle                drain of the owed points of the last
-                                    solve, ctrl_busy high until it ends, no
-                                    other output
-ctrl_stop while the front waits     sweep abandoned, nothing written or
-for scalars                         sent, drain
-ctrl_stop after the first update    words in the update finish, their planes
-                                    and sends complete, no ctrl_sweep_done or
-                                    psum_valid, drain; outside the specified
-                                    use (below)
-ctrl_link_down on a side            that side is off while the bit is high
-                                    (section 4.5.4), other sides unaffected,
-                                    the sweep runs on with +0 on that side
-=================================== =========================================
+============================================ =========================================
+Event                                        Outcome at the ports
+============================================ =========================================
+ctrl_stop while idle                         drain of the owed points of the last
+                                             solve, ctrl_busy high until it ends, no
+                                             other output
+ctrl_stop while the front waits for scalars  sweep abandoned, nothing written or
+                                             sent, drain
+ctrl_stop after the first update             words in the update finish, their planes
+                                             and sends complete, no ctrl_sweep_done or
+                                             psum_valid, drain; outside the specified
+                                             use (below)
+ctrl_link_down on a side                     that side is off while the bit is high
+                                             (section 4.5.4), other sides unaffected,
+                                             the sweep runs on with +0 on that side
+============================================ =========================================
 
 A stop after the first update of a sweep is outside the tile's specified
 use. The points that the words in the update send on west and east then
@@ -694,11 +702,11 @@ Limit                                   Value
 ======================================= ======================================
 points outstanding on a tile rx port    at most the credits granted
 credits outstanding on a tile tx port   at most the ring size (section 4.3)
-plane accesses                          only while ctrl_busy is low, plane_sel
-                                        0 to 5
 ctrl_start                              only while ctrl_busy is low
-ctrl_stop                               only while idle or while an ITERATE
-                                        front waits for its scalars
+ctrl_stop                               only while idle or while the front of
+                                        an ITERATE sweep that follows an INIT
+                                        or ITERATE sweep of the same solve
+                                        waits for its scalars
 scalar_valid for an ITERATE sweep       after the first update of the ITERATE
                                         sweep before it
 ctrl_boundary                           constant from reset on
@@ -1149,7 +1157,8 @@ before, so only the read front of the next sweep runs during the gap. For a
 chip network whose round trip is L cycles the iteration is 1,957 + L cycles.
 The requirement of 2,048 cycles an iteration is met up to L = 91, which
 leaves 27 cycles of margin at the stand-in's 64. Beyond 91 each cycle of
-network latency adds one cycle to the iteration. A network whose latency
+network latency adds one cycle to the iteration. With CTRL.LOOPBACK set an
+iteration takes 1,956 cycles and the reduction 139. A network whose latency
 varies is held to its longest round trip, because the iteration is measured
 as the worst over the sweeps of a solve.
 
