@@ -257,7 +257,7 @@ halo tx_up     low                             unchanged
 halo tx_valid  low                             unchanged
 halo rx_credit low; no credit is granted       unchanged
 red_tx_valid   low                             unchanged
-reg_ack        low until the core leaves reset low; reg_req is ignored
+reg_ack        low, but for the case below     low; reg_req is ignored
 reg_irq        low                             low
 ============== =============================== ===========================
 
