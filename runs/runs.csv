@@ -82,3 +82,8 @@ gap-03,2026-12-23,56ecb47,cgt_cluster,eco,0.000,0.000,0.008,,,28856,5066.6,the s
 cluster-16,2026-12-23,5a6b92b,cgt_cluster,signoff,0.000,0.000,0.007,,0,28856,5066.6,SIGNOFF PASS 29 checks with --record; the eco stage against flat timing (gap-03); power 422.58 mW; a whole run on the 29116-cell layout of 7d5479b was stopped in its DRC
 flat-09,2026-12-23,5a6b92b,cgt_cluster,flat,,,0.007,,,,,FLAT CHECK PASS with the +5 ps hold and 5 ps port margins: flat hold +6.5 ps; least tile port margin 7.8 ps; flat setup +34.5 ps; insertion 581.4 ps; skew 72.0 ps; the same check fails on flat-08's reports
 release-04,2026-12-23,dc36296,cgt_cluster,release,0.000,0.000,0.007,,0,28856,5066.6,release run of release 1.3 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 16 and 20 items); FLAT CHECK PASS with the new margins; handoff built; final DEF and netlists and figures equal to tile-17 and cluster-16; CI passed beside it in 1159 s
+tile-18,2026-12-23,2510ff3,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,the tile rebuilt from unchanged sources on a new machine: SIGNOFF PASS 29 checks; figures equal to tile-17's (setup +61.3 ps; hold +8.4 ps; 51.694 mW)
+cluster-17,2026-12-23,ed16e01,cgt_cluster,eco,0.000,0.000,-0.010,,,29176,5073.6,trial: first layout of the register port's repair with release 1.3's eco stage: sign-off hold -9.8 ps on red_rx_data[27] (the last slew repair resized its delay cell); flat check fails on u_tile_4/plane_valid 12.8 ps past its setup budget
+bench-04,2026-12-23,a24528a,cgt_cluster,bench,,,,,,,,register write swept across core resets and STATUS read at every cycle of a solve's end: both runs fail on the port before the repair and pass after; mutants 27/30 17/20 (seed 1) and 28/30 19/20 (seed 2)
+cluster-17,2026-12-23,60b5c5c,cgt_cluster,signoff,0.000,0.000,0.006,,0,29176,5073.6,SIGNOFF PASS 29 checks with --record; register port repair; eco stage holds tile inputs to their setup budget and repairs hold after the last slew repair; power 422.53 mW; placed-cell goal 29200
+flat-10,2026-12-23,60b5c5c,cgt_cluster,flat,,,0.006,,,,,FLAT CHECK PASS: flat hold +6.4 ps; least tile port margin 5.3 ps hold FF and 40.9 ps setup SS; flat setup +33.3 ps; insertion 577.7 ps; skew 75.0 ps

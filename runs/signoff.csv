@@ -2,21 +2,21 @@ name,figure,value
 cgt_cluster,bench_iteration_cycles,2021
 cgt_cluster,bench_reduction_cycles,204
 cgt_cluster,bench_sweep_cycles,1792
-cgt_cluster,cell_area_um2,5066.58
+cgt_cluster,cell_area_um2,5073.61
 cgt_cluster,core_area_um2,104451
 cgt_cluster,die_area_release_um2,191160
 cgt_cluster,die_area_um2,191160
 cgt_cluster,excepted_endpoints,608
 cgt_cluster,exceptions,26
-cgt_cluster,hold_slack_ns,0.00652
+cgt_cluster,hold_slack_ns,0.00642
 cgt_cluster,max_delays_ns,1.176
 cgt_cluster,outline_aspect,2.19661
 cgt_cluster,period_ns,1.176
-cgt_cluster,power_mw,422.581
-cgt_cluster,setup_slack_ns,0.072638
-cgt_cluster,synth_cells,22754
+cgt_cluster,power_mw,422.527
+cgt_cluster,setup_slack_ns,0.068064
+cgt_cluster,synth_cells,22811
 cgt_cluster,timed_endpoints,35790
-cgt_cluster,wire_length_um,535744
+cgt_cluster,wire_length_um,536142
 cgt_tile,bench_sweep_cycles,1792
 cgt_tile,cell_area_um2,5981.93
 cgt_tile,core_area_um2,18793
