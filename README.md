@@ -137,9 +137,8 @@ and can be removed at any time. The test command, which CI runs, is:
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutation checks, the clock gating check, the tile through
 global placement with its constraint, equivalence and floorplan checks,
-and the early checks of both levels. It took 19 minutes from a fresh
-clone of the release commit dc36296, with an empty HOME at eight threads,
-beside the release run.
+and the early checks of both levels. It took 17 minutes from a fresh
+clone of commit 4308301, with an empty HOME at eight threads.
 
 To rebuild both levels from the sources, sign them off under the release
 bars with the own checks, and assemble the hand-off folder:
