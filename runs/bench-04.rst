@@ -47,7 +47,7 @@ allows twelve bench runs (commit a24528a).
   reset value when it came by the fourth reg_clk edge after the fall.
 - regs ends with eight solves that end in their drain (MAX_ITER 0, LIMIT).
   The reduction answer is moved one clk cycle at a time against a planned
-  STATUS read, by bisection over leads of 0 to 255, so that reads land on
+  STATUS read, by bisection over advances of 0 to 255, so that reads land on
   both sides of the end one cycle apart. Every read must be BUSY alone
   (0x00000001) or DONE with LIMIT (0x00000500).
 
