@@ -359,7 +359,8 @@ rst_n low                                     handshake and status         n + 1
                                               outputs low
 rst_n high, first such edge                   plane access, ctrl_start,    n
                                               scalar_valid taken
-rst_n high, first such edge                   first halo point taken       n + 1
+rst_n high, first such edge                   first halo point and         n + 1
+                                              tx_credit taken
 rst_n high, first such edge                   ctrl_drained high            n + 2
 rst_n high, first such edge                   first and second rx_credit   n + 11,
                                               of each side that is on      n + 12

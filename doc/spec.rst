@@ -635,8 +635,9 @@ Rings, send queues, credit counters, the scalar load and the status are
 cleared, and credits granted before the reset are lost, so both ends of
 every link must be reset together. The edge that first samples rst_n high
 already takes a plane access, a ctrl_start and a scalar_valid. A halo point
-is taken from the next edge, and each side that is on grants its first two
-credits after the delay in the interface specification (Tile partition).
+and a tx_credit are taken from the next edge, and each side that is on grants
+its first two credits after the delay in the interface specification (Tile
+partition).
 
 The two soft resets of the datapath have the outcomes at the ports that the
 following table gives.
