@@ -87,3 +87,4 @@ cluster-17,2026-12-23,ed16e01,cgt_cluster,eco,0.000,0.000,-0.010,,,29176,5073.6,
 bench-04,2026-12-23,a24528a,cgt_cluster,bench,,,,,,,,register write swept across core resets and STATUS read at every cycle of a solve's end: both runs fail on the port before the repair and pass after; mutants 27/30 17/20 (seed 1) and 28/30 19/20 (seed 2)
 cluster-17,2026-12-23,60b5c5c,cgt_cluster,signoff,0.000,0.000,0.006,,0,29176,5073.6,SIGNOFF PASS 29 checks with --record; register port repair; eco stage holds tile inputs to their setup budget and repairs hold after the last slew repair; power 422.53 mW; placed-cell goal 29200
 flat-10,2026-12-23,60b5c5c,cgt_cluster,flat,,,0.006,,,,,FLAT CHECK PASS: flat hold +6.4 ps; least tile port margin 5.3 ps hold FF and 40.9 ps setup SS; flat setup +33.3 ps; insertion 577.7 ps; skew 75.0 ps
+credit-01,2026-12-24,74734da,cgt_tile,bench,,,,,,,,scratch bench of one halo port with the tile's reset and link_down flops: a tx_credit at the first edge after rst_n rises or ctrl_link_down falls is not counted (39 credits from 40 pulses); the documents say so at bf6ea1a

@@ -28,7 +28,8 @@ The specification's targets against the measured results are shown in the
 following table. Each figure names its run and the commit that the run
 read: tile-17 read 84089ed, bench-03 read 7caba2f, and cluster-17 and
 flat-10 read 60b5c5c. The tile was signed off again from unchanged sources
-at 2510ff3 (tile-18), with the figures of tile-17. Paths through the SRAMs rest on their typical-only
+at 2510ff3 (tile-18), with the figures of tile-17. Commits after 60b5c5c
+change documents, records and testbench names only. Paths through the SRAMs rest on their typical-only
 views with a 10% derate, so those figures, and the SRAMs' power and drop,
 are estimates.
 
@@ -86,6 +87,11 @@ Closed:
 - Releases 1.0 (334e69a), 1.1 (7351516), 1.2 (92597aa) and 1.3
   (dc36296), each with its release run from a fresh clone of its release
   commit (release-01 to release-04), and each buildable from its commit.
+- The specification (4.5.9) and the interface specification's Tile
+  partition say that a tx_credit, like a halo point, is first taken at the
+  edge after the one that first samples rst_n high, as a scratch bench of
+  a halo port showed (credit-01); the RTL is unchanged, so the figures
+  above stand.
 
 Open:
 
@@ -137,8 +143,8 @@ and can be removed at any time. The test command, which CI runs, is:
 It runs the model's tests, the sign-off command's lock, design, bench,
 coverage and mutation checks, the clock gating check, the tile through
 global placement with its constraint, equivalence and floorplan checks,
-and the early checks of both levels. It took 17 minutes from a fresh
-clone of commit 4308301, with an empty HOME at eight threads.
+and the early checks of both levels. It took 15 minutes from a fresh
+clone of commit bf6ea1a, with an empty HOME at eight threads.
 
 To rebuild both levels from the sources, sign them off under the release
 bars with the own checks, and assemble the hand-off folder:
