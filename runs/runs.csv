@@ -43,7 +43,7 @@ flat-04,2026-12-21,27d55de,cgt_cluster,flat,0.000,0.000,0.009,,,,,sign-off netli
 gap-01,2026-12-21,27d55de,cgt_cluster,flat,,,,,,,,tile port margins at the eco stage / sign-off views / flat (FMA_PIPES 2): worst hold loss 18.2 ps (psum outputs); margins per class derived
 margin-01,2026-12-21,b1170d0,cgt_cluster,bench,,,,,,,,workload at stand-in latency L from 1 to 2000: iteration 1957 + L; 2048 met up to L = 91; word period 6 with four lanes (about -250 cycles) to go to review; shorter scalar chain (35 to 55) kept in reserve
 cells-01,2026-12-21,6ded55e,cgt_cluster,final,0.000,0.000,0.011,,,32202,5287.3,placed cells by class and stage (FMA_PIPES 3): 3084 delay cells; 450 untimed hold cells on scan_en; 512 of 539 register hold cells and 300 of 981 port input hold cells spare on extracted wires; 501 buffers on constant nets to the far ports
-pipes3-01,2026-12-21,1243e3c,cgt_tile,place,0.000,0.000,-0.011,,,37766,5880.3,FMA_PIPES 3: bench sweep 1792 reduction 204 iteration 2021; 35451 synthesised; 142 x 133 um at 54.0%; SS slack +62.7 ps (stencil adder, then FMA multipliers)
+pipes3-01,2026-12-21,1243e3c,cgt_tile,place,0.000,0.000,-0.011,,,37766,5880.3,"FMA_PIPES 3: bench sweep 1792 reduction 204 iteration 2021; 35451 synthesised; 142 x 133 um at 54.0%; SS slack +62.7 ps (stencil adder, then FMA multipliers)"
 tile-13,2026-12-21,7188f80,cgt_tile,signoff,0.000,0.000,0.004,,0,40634,6099.9,whole run: SIGNOFF FAIL; ir VSS 1.84% at the top row's rail; mutants 25 of 30; setup +52.4 ps
 cluster-10,2026-12-21,7188f80,cgt_cluster,signoff,0.000,0.000,0.011,,0,32202,5287.3,whole run: SIGNOFF FAIL; 12 far-port pins at 423 ps slew from a buffer in the entry rows; levels (tile-13 failed); setup +104.3 ps
 cluster-11,2026-12-21,f78c259,cgt_cluster,signoff,0.000,0.000,,,,,,stopped: 11 slew misses up to 266 ps on port wires across the 133 um tile; reg_addr[9] met logic; floorplan changed to 151 x 125 um tiles
@@ -51,7 +51,7 @@ tile-14,2026-12-21,4da67f3,cgt_tile,signoff,0.000,0.000,0.008,,0,40846,6114.5,wh
 flat-05,2026-12-21,67ab60b,cgt_cluster,flat,0.000,0.000,0.008,,,,,sign-off netlists and parasitics of tile-14 and cluster-12: FLAT CHECK PASS; setup +21.5 ps SS; hold +7.8 ps FF; insertion 584.7 ps; skew 44.2 ps; least port margin 7.3 ps
 cells-02,2026-12-21,67ab60b,cgt_cluster,final,0.000,0.000,0.011,,,32187,5265.7,cells by class of the signed-off top: scan_en hold cells gone; 992 port input hold cells and 1722 tile output pads at the eco stage; 2084 delay cells
 cluster-12,2026-12-21,67ab60b,cgt_cluster,signoff,0.000,0.000,0.009,,0,32187,5265.7,whole run after tile-14 in the same clone: SIGNOFF PASS with 28 checks (levels and goals included); 648 x 308 um (2.10); setup +107.1 ps; hold +9.4 ps; drop 0.471%
-handoff-01,2026-12-21,aa89894,cgt_cluster,handoff,,,,,,,,make handoff from the build of tile-14 / cluster-12 / flat-05: 41 files; manifest checks the GDS, views and SDC against sign-off and the netlists and SPEF against flat timing
+handoff-01,2026-12-21,aa89894,cgt_cluster,handoff,,,,,,,,"make handoff from the build of tile-14 / cluster-12 / flat-05: 41 files; manifest checks the GDS, views and SDC against sign-off and the netlists and SPEF against flat timing"
 release-00,2026-12-22,67ab60b,cgt_cluster,release,0.000,0.000,0.009,,0,32187,5265.7,signoff run --release on the build of tile-14 and cluster-12: SIGNOFF PASS on both levels (28 and 29 checks); record checks within 2% of runs/signoff.csv
 clock-01,2026-12-21,812f669,cgt_cluster,cts,,,,,,,,clock trials: tile tree options gain at most 10 ps; entry buffer at the pin takes 45 ps off the tile pins; trunk at the layers' own width (skew 75 to 37 ps); 150 um hops kept
 release-01,2026-12-22,334e69a,cgt_cluster,release,0.000,0.000,0.009,,0,32187,5265.7,release run: fresh clone of release-1.0 with make signoff under the release bars then make handoff at 14 threads: SIGNOFF PASS on both levels (28 and 29 checks); own checks pass; every figure equal to the README
@@ -62,15 +62,15 @@ cells-04,2026-12-22,d32dfc9,cgt_cluster,count,,,,,,28826,5064.1,both levels' pla
 gap-02,2026-12-22,152b476,cgt_cluster,margins,,,,,,,,tile port losses from the eco stage to flat timing measured again: inputs lose 7.0 to 8.6 ps of hold at FF; every class positive in flat (least 5.8 ps)
 tile-15,2026-12-22,aed92c8,cgt_tile,signoff,0.000,0.000,0.005,,0,38306,5989.9,SIGNOFF PASS 28 checks with --record; goals placed_cells 38306 (at most 39000) and power 51.71 mW (at most 51.7343)
 cluster-13,2026-12-22,d32dfc9,cgt_cluster,signoff,0.000,0.000,0.004,,0,28826,5064.1,SIGNOFF PASS 29 checks with --record; 648 x 295 um (191160 um2); goals placed_cells 28826 (at most 29000) and power 422.75 mW (at most 422.845)
-flat-06,2026-12-22,d32dfc9,cgt_cluster,flat,,,-0.008,,,,,FLAT CHECK FAIL: insertion without derates 634.6 ps (600); flat hold -8.0 ps at halo_e_tx_data; u_tile_5 scan_in 4.7 ps over budget; reset, scan, SLVT and drop sum pass
+flat-06,2026-12-22,d32dfc9,cgt_cluster,flat,,,-0.008,,,,,"FLAT CHECK FAIL: insertion without derates 634.6 ps (600); flat hold -8.0 ps at halo_e_tx_data; u_tile_5 scan_in 4.7 ps over budget; reset, scan, SLVT and drop sum pass"
 tile-16,2026-12-22,951fe61,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SIGNOFF PASS 28 checks with --record; tree leaves of 30 flops within 60 um under a BUFx16f root; goals placed_cells 38169 (at most 39000) and power 51.69 mW (at most 51.7343)
 cluster-14,2026-12-22,0d1ff48,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; no column buffers; spaced trunk; halo launch registers on own clock buffers; goals placed_cells 28680 (at most 29000) and power 422.56 mW (at most 422.845); a run at e45e0bf failed electrical (5 pins over slew)
-flat-07,2026-12-22,0d1ff48,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: insertion without derates 581.4 ps (600); skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps; reset, scan, SLVT and drop sum pass
+flat-07,2026-12-22,0d1ff48,cgt_cluster,flat,,,0.003,,,,,"FLAT CHECK PASS: insertion without derates 581.4 ps (600); skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps; reset, scan, SLVT and drop sum pass"
 release-02,2026-12-22,7351516,cgt_cluster,release,0.000,0.000,0.003,,0,28680,5047.8,release run of release 1.1 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 18 and 20 items); FLAT CHECK PASS; handoff built; figures and final DEF and netlist equal to tile-16 and cluster-14
 bench-03,2026-12-23,7caba2f,cgt_tile,bench,,,,,,,,tile's own bench (11 runs) and cluster cases; draws tile 28/30 20/20 and 27/30 19/20; cluster 27/30 17/20 and 28/30 19/20; seed 3 tile 28/30 19/20 and cluster 24/30 15/20 (under its bar); mutant proofs: 1 equal and 2 reasons shown wrong
 tile-17,2026-12-23,84089ed,cgt_tile,signoff,0.000,0.000,0.008,,0,38169,5981.9,SIGNOFF PASS 28 checks with --record on the tile's own bench; mutants 28/30 20/20; gatesim 22 of 22; power 51.694 mW (activity from the tile bench's workload); other figures as tile-16
 cluster-15,2026-12-23,7caba2f,cgt_cluster,signoff,0.000,0.000,0.007,,0,28680,5047.8,SIGNOFF PASS 29 checks with --record; mutants 27/30 17/20; power 422.58 mW; a first run at the same commit failed levels (tile GDS streamed again before tile-17)
-flat-08,2026-12-23,7caba2f,cgt_cluster,flat,,,0.003,,,,,FLAT CHECK PASS: as flat-07 (insertion without derates 581.4 ps; skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps); reset, scan, SLVT and drop sum pass
+flat-08,2026-12-23,7caba2f,cgt_cluster,flat,,,0.003,,,,,"FLAT CHECK PASS: as flat-07 (insertion without derates 581.4 ps; skew 72.3 ps; flat hold +2.8 ps; least tile port margin 1.9 ps); reset, scan, SLVT and drop sum pass"
 release-03,2026-12-23,92597aa,cgt_cluster,release,0.000,0.000,0.003,,0,28680,5047.8,release run of release 1.2 from a fresh clone at 11 threads: SIGNOFF PASS both levels under the release bars (28 and 29 checks; record 16 and 20 items); FLAT CHECK PASS; handoff built; final DEF and netlists and figures equal to tile-17 and cluster-15; CI passed beside it in 1104 s
 gap-03,2026-12-23,7caba2f,cgt_cluster,margins,,,,,,,,release 1.2 layout: eco stage against flat timing; tile inputs lose 7.6 to 11.0 ps of hold on the mean (tile mean at an ideal clock edge: 8.5 ps at FF); halo outputs read +16.0 at the stage and +2.8 flat (pessimism removal 39.0 against 20.7 ps)
 gap-03,2026-12-23,7d5479b,cgt_cluster,eco,0.000,0.000,0.008,,,29116,5085.9,flat references in the eco stage: FLAT CHECK PASS on sign-off's extraction (hold +6.5 ps; least tile port 7.8 ps); tile input losses -0.9 to 2.5 ps on the mean; the repair over-padded the top's outputs (16 to 20 ps flat) with 172 hold cells more
